@@ -1,5 +1,5 @@
 module dfe #(
-  parameter int QUEUE_DEPTH = 24,
+  parameter int QUEUE_DEPTH = 16,
   parameter int SCAN_CHAINS = 48
 ) (
   input  logic                   clk,

@@ -59,7 +59,8 @@ module dfe_axi_write (
   logic w_ready;
   logic b_valid;
 
-  assign axi_awready = aw_ready & rst_port_n;
+  // bist_hold closes aw in its own cycle, so it is gated here and not registered
+  assign axi_awready = aw_ready & ~bist_hold & rst_port_n;
   assign axi_wready = w_ready & rst_port_n;
   assign axi_bvalid = b_valid & rst_port_n;
 
@@ -97,7 +98,7 @@ module dfe_axi_write (
       aw_ready <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
-      aw_ready <= ~aw_full_next & ~bist_hold;
+      aw_ready <= ~aw_full_next;
     end
   end
 
@@ -430,16 +431,35 @@ module dfe_axi_write (
     end
   end
 
-  assign done_legal_head = done_legal[done_head[1:0]];
-  assign ins_valid = done_ready != 3'd0 && done_legal_head && b_room;
-  assign ins_line = done_line[done_head[1:0]];
-  assign ins_buf = done_buf[done_head[1:0]];
-  assign ins_id = done_id[done_head[1:0]];
-  assign ins_mask = done_mask[done_head[1:0]];
-  assign ins_partial = done_partial[done_head[1:0]];
+  // insert register, so that the lockstep unit sees the request straight from flops
+  logic ins_full;
+  logic ins_load;
+  logic illegal_pop;
 
-  assign done_pop = done_ready != 3'd0 && b_room && (!done_legal_head || ins_ack);
-  assign b_push = done_pop;
+  assign done_legal_head = done_legal[done_head[1:0]];
+  assign ins_load = done_ready != 3'd0 && done_legal_head && (!ins_full || ins_ack);
+  assign illegal_pop = done_ready != 3'd0 && !done_legal_head && !ins_full && b_room;
+  assign done_pop = ins_load | illegal_pop;
+  assign ins_valid = ins_full && b_room;
+  assign b_push = (ins_valid && ins_ack) | illegal_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ins_full <= 1'b0;
+    end else begin
+      ins_full <= ins_load | (ins_full & ~ins_ack);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ins_load) begin
+      ins_line <= done_line[done_head[1:0]];
+      ins_buf <= done_buf[done_head[1:0]];
+      ins_id <= done_id[done_head[1:0]];
+      ins_mask <= done_mask[done_head[1:0]];
+      ins_partial <= done_partial[done_head[1:0]];
+    end
+  end
 
   // b fifo with its output register
   logic [3:0][7:0] b_id;
@@ -457,8 +477,8 @@ module dfe_axi_write (
 
   always_ff @(posedge clk) begin
     if (b_push) begin
-      b_id[b_tail[1:0]] <= done_id[done_head[1:0]];
-      b_error[b_tail[1:0]] <= ~done_legal_head;
+      b_id[b_tail[1:0]] <= illegal_pop ? done_id[done_head[1:0]] : ins_id;
+      b_error[b_tail[1:0]] <= illegal_pop;
     end
   end
 
@@ -481,20 +501,21 @@ module dfe_axi_write (
     end
   end
 
-  // idle only while aw is closed, so that no request slips in behind the flag
+  // idle from the state of the cycle before, under bist_hold, which stops every
+  // new request: once empty, the write side stays empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_idle <= 1'b0;
     end else begin
-      write_idle <= ~aw_full_next
-                    && bist_hold
-                    && aw_tail_next == aw_head + {2'b00, aw_pop}
-                    && slice_count_next == 2'd0
-                    && !(head_go && head_legal)
-                    && done_tail + {2'b00, done_push} == done_head + {2'b00, done_pop}
-                    && b_tail + {2'b00, b_push} == b_head + {2'b00, b_load}
-                    && !b_valid_next
-                    && &line_free_next;
+      write_idle <= bist_hold
+                    && !aw_full
+                    && aw_tail == aw_head
+                    && slice_count == 2'd0
+                    && done_tail == done_head
+                    && !ins_full
+                    && b_tail == b_head
+                    && !b_valid
+                    && &line_free;
     end
   end
 

@@ -86,7 +86,16 @@ module dfe_merge (
     end
   end
 
-  // shared correction: old beats on arrival, new beats 4 and 5 cycles after the read
+  // check bytes of new beat 1, which the next read replaces
+  logic [31:0] new_check;
+
+  always_ff @(posedge clk) begin
+    if (step[5]) begin
+      new_check <= read_check[63:32];
+    end
+  end
+
+  // shared correction: old beats on arrival, new beats 5 and 6 cycles after the read
   logic [255:0]    decode_data;
   logic [31:0]     decode_check;
   logic [255:0]    decode_out;
@@ -95,12 +104,12 @@ module dfe_merge (
   logic [3:0]      decode_ue;
 
   always_comb begin
-    if (step[4]) begin
+    if (step[5]) begin
       decode_data = read_data[255:0];
       decode_check = read_check[31:0];
-    end else if (step[5]) begin
+    end else if (step[6]) begin
       decode_data = read_data[511:256];
-      decode_check = read_check[63:32];
+      decode_check = new_check;
     end else begin
       decode_data = old_data;
       decode_check = old_check;
@@ -120,8 +129,8 @@ module dfe_merge (
 
   logic [7:0][63:0] old_word;
   logic [7:0]       old_ue;
-  logic [7:0][63:0] new_word;
-  logic [7:0]       new_ue;
+  logic [3:0][63:0] new_word;
+  logic [3:0]       new_ue;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -129,14 +138,10 @@ module dfe_merge (
         old_word[j + (old_last ? 4 : 0)] <= decode_out[64 * j +: 64];
         old_ue[j + (old_last ? 4 : 0)] <= decode_ue[j];
       end
-      if (step[4]) begin
-        new_word[j] <= decode_out[64 * j +: 64];
-        new_ue[j] <= decode_ue[j];
-      end
-      if (step[5]) begin
-        new_word[j + 4] <= decode_out[64 * j +: 64];
-        new_ue[j + 4] <= decode_ue[j];
-      end
+    end
+    if (step[5] || step[6]) begin
+      new_word <= decode_out;
+      new_ue <= decode_ue;
     end
   end
 
@@ -164,7 +169,7 @@ module dfe_merge (
     end
   end
 
-  // merge by byte and encode, beat 0 at step 6, beat 1 at step 7
+  // merge by byte and encode, beat 0 at step 6 and beat 1 at step 7
   logic [3:0][63:0] merged;
   logic [3:0][7:0]  merged_check;
   logic [3:0]       poison;
@@ -177,11 +182,11 @@ module dfe_merge (
       word = 3'(j + (step[7] ? 4 : 0));
       strobes = strobe_word[8 * word +: 8];
       for (int b = 0; b < 8; b++) begin
-        merged[j][8 * b +: 8] = strobes[b] ? new_word[word][8 * b +: 8] : old_word[word][8 * b +: 8];
+        merged[j][8 * b +: 8] = strobes[b] ? new_word[j][8 * b +: 8] : old_word[word][8 * b +: 8];
       end
       poison[j] = strobe_ue
                   || (!(&strobes) && old_ue[word])
-                  || ((|strobes) && new_ue[word]);
+                  || ((|strobes) && new_ue[j]);
     end
   end
 
@@ -225,7 +230,7 @@ module dfe_merge (
     end
   end
 
-  // ecc events: data words as decoded, the strobe word after them
+  // ecc events, one source per cycle
   logic            flags_valid;
   logic [1:0]      flags_source;
   logic [2:0]      flags_base;
@@ -242,7 +247,7 @@ module dfe_merge (
       flags_valid <= 1'b0;
       strobe_pending <= 1'b0;
     end else begin
-      flags_valid <= old_take | step[4] | step[5];
+      flags_valid <= old_take | step[5] | step[6];
       if (step[4]) begin
         strobe_pending <= 1'b1;
       end else if (!flags_valid) begin
@@ -253,7 +258,7 @@ module dfe_merge (
 
   always_ff @(posedge clk) begin
     flags_source <= old_take ? SOURCE_OLD : SOURCE_NEW;
-    flags_base <= (old_take ? old_last : step[5]) ? 3'd4 : 3'd0;
+    flags_base <= (old_take ? old_last : step[6]) ? 3'd4 : 3'd0;
     flags_ce <= decode_ce;
     flags_ue <= decode_ue;
     flags_syndrome <= decode_syndrome;

@@ -143,11 +143,13 @@ module dfe_wbuf (
     end
   end
 
-  // launch registers beside the macros
+  // launch registers: address and control beside the macros, data in the band
   logic [9:0]       launch_ce;
   logic [9:0]       launch_we;
   logic [9:0][6:0]  launch_addr;
-  logic [9:0][63:0] launch_data;
+  logic [3:0][63:0] lane_data;
+  logic [63:0]      strobe_data;
+  logic [63:0]      check_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,19 +173,16 @@ module dfe_wbuf (
     for (int m = 0; m < 4; m++) begin
       launch_addr[m] <= phase ? write_line : stage_line[1];
       launch_addr[m + 4] <= phase ? stage_line[2] : write_line;
-      if (phase && first_beat) begin
-        launch_data[m] <= write_data[64 * m +: 64];
-      end
-      if (!phase && second_beat) begin
-        launch_data[m + 4] <= write_data[64 * m +: 64];
-      end
     end
     launch_addr[STROBE] <= phase ? side_line : stage_line[1];
     launch_addr[CHECK] <= phase ? side_line : stage_line[1];
-    if (phase && side_valid) begin
-      launch_data[STROBE] <= side_strobe_word;
-      launch_data[CHECK] <= side_check;
-    end
+  end
+
+  // groups a and b write on alternate cycles, so each lane needs one data register
+  always_ff @(posedge clk) begin
+    lane_data <= write_data;
+    strobe_data <= side_strobe_word;
+    check_data <= side_check;
   end
 
   // macros and their collars
@@ -219,7 +218,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[0]),
     .func_we    (launch_we[0]),
     .func_addr  (launch_addr[0]),
-    .func_wdata (launch_data[0]),
+    .func_wdata (lane_data[0]),
     .bist_ce    (bist_ce[0]),
     .bist_we    (bist_we[0]),
     .bist_addr  (bist_addr[0]),
@@ -233,7 +232,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[1]),
     .func_we    (launch_we[1]),
     .func_addr  (launch_addr[1]),
-    .func_wdata (launch_data[1]),
+    .func_wdata (lane_data[1]),
     .bist_ce    (bist_ce[1]),
     .bist_we    (bist_we[1]),
     .bist_addr  (bist_addr[1]),
@@ -247,7 +246,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[2]),
     .func_we    (launch_we[2]),
     .func_addr  (launch_addr[2]),
-    .func_wdata (launch_data[2]),
+    .func_wdata (lane_data[2]),
     .bist_ce    (bist_ce[2]),
     .bist_we    (bist_we[2]),
     .bist_addr  (bist_addr[2]),
@@ -261,7 +260,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[3]),
     .func_we    (launch_we[3]),
     .func_addr  (launch_addr[3]),
-    .func_wdata (launch_data[3]),
+    .func_wdata (lane_data[3]),
     .bist_ce    (bist_ce[3]),
     .bist_we    (bist_we[3]),
     .bist_addr  (bist_addr[3]),
@@ -275,7 +274,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[4]),
     .func_we    (launch_we[4]),
     .func_addr  (launch_addr[4]),
-    .func_wdata (launch_data[4]),
+    .func_wdata (lane_data[0]),
     .bist_ce    (bist_ce[4]),
     .bist_we    (bist_we[4]),
     .bist_addr  (bist_addr[4]),
@@ -289,7 +288,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[5]),
     .func_we    (launch_we[5]),
     .func_addr  (launch_addr[5]),
-    .func_wdata (launch_data[5]),
+    .func_wdata (lane_data[1]),
     .bist_ce    (bist_ce[5]),
     .bist_we    (bist_we[5]),
     .bist_addr  (bist_addr[5]),
@@ -303,7 +302,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[6]),
     .func_we    (launch_we[6]),
     .func_addr  (launch_addr[6]),
-    .func_wdata (launch_data[6]),
+    .func_wdata (lane_data[2]),
     .bist_ce    (bist_ce[6]),
     .bist_we    (bist_we[6]),
     .bist_addr  (bist_addr[6]),
@@ -317,7 +316,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[7]),
     .func_we    (launch_we[7]),
     .func_addr  (launch_addr[7]),
-    .func_wdata (launch_data[7]),
+    .func_wdata (lane_data[3]),
     .bist_ce    (bist_ce[7]),
     .bist_we    (bist_we[7]),
     .bist_addr  (bist_addr[7]),
@@ -331,7 +330,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[STROBE]),
     .func_we    (launch_we[STROBE]),
     .func_addr  (launch_addr[STROBE]),
-    .func_wdata (launch_data[STROBE]),
+    .func_wdata (strobe_data),
     .bist_ce    (bist_ce[STROBE]),
     .bist_we    (bist_we[STROBE]),
     .bist_addr  (bist_addr[STROBE]),
@@ -345,7 +344,7 @@ module dfe_wbuf (
     .func_ce    (launch_ce[CHECK]),
     .func_we    (launch_we[CHECK]),
     .func_addr  (launch_addr[CHECK]),
-    .func_wdata (launch_data[CHECK]),
+    .func_wdata (check_data),
     .bist_ce    (bist_ce[CHECK]),
     .bist_we    (bist_we[CHECK]),
     .bist_addr  (bist_addr[CHECK]),
@@ -353,29 +352,14 @@ module dfe_wbuf (
     .rdata      (macro_rdata[CHECK])
   );
 
-  // capture registers in the band, loaded the cycle after a read
-  logic [9:0] capture;
-
+  // capture registers in the band; the macro holds its output between reads
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      capture <= '0;
-    end else begin
-      capture <= launch_ce & ~launch_we;
-    end
+    read_data <= macro_rdata[7:0];
+    read_strobe <= macro_rdata[STROBE];
+    read_check <= macro_rdata[CHECK];
   end
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 8; m++) begin
-      if (capture[m]) begin
-        read_data[64 * m +: 64] <= macro_rdata[m];
-      end
-    end
-    if (capture[STROBE]) begin
-      read_strobe <= macro_rdata[STROBE];
-    end
-    if (capture[CHECK]) begin
-      read_check <= macro_rdata[CHECK];
-    end
     if (stage_valid[3] && stage_merge[3]) begin
       read_strobe_check <= strobe_check[stage_line[3]];
     end
