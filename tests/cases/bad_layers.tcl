@@ -1,0 +1,2 @@
+# settings that let signals climb onto the supply mesh
+set signal_layers {M2 M8}
