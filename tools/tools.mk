@@ -1,0 +1,63 @@
+TOOL_VERSIONS = $(eval TOOL_VERSIONS := $$(shell gatesyn --version; laypnr --version; eqcheck --version; poppy --version))$(TOOL_VERSIONS)
+
+# synthesis
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH)
+	@echo "synthesis: $(SYNTH)/synth.log"
+	@gatesyn tools/synth.tcl top $(TOP) sdc $(FUNC_SDC) netlist $@ reports $(SYNTH) \
+	  threads $(THREADS) libs "$(SLOW_LIBS)" lefs "$(LEFS)" files "$(RTL)" \
+	  > $(SYNTH)/synth.log 2>&1 || { tail -n 20 $(SYNTH)/synth.log; exit 1; }
+	@cat $(SYNTH)/summary.txt
+
+# layout stages, each from the database of the one before
+# $(call layout,STAGE VARIABLES,SCRIPT,LOG)
+layout = cd $(CURDIR) && TOP=$(TOP) THREADS=$(THREADS) SDC=$(FUNC_SDC) SCAN_CHAINS=$(SCAN_CHAINS) \
+  REPORT_DIR=$(PD)/reports $(1) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 \
+  || { tail -n 30 $(3); exit 1; }
+
+$(PD)/1_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(PD)/reports
+	@echo "floorplan: $(PD)/1_floorplan.log"
+	@$(call layout,NETLIST=$(NETLIST) ODB_OUT=$@ DEF_OUT=$(PD)/1_floorplan.def,flow/floorplan.tcl,$(PD)/1_floorplan.log)
+
+$(PD)/2_scan_swap.odb: $(STAMPS)/scan_swap
+	@echo "scan swap: $(PD)/2_scan_swap.log"
+	@$(call layout,ODB_IN=$(PD)/1_floorplan.odb ODB_OUT=$@,flow/scan_swap.tcl,$(PD)/2_scan_swap.log)
+
+$(PD)/3_pdn.odb: $(STAMPS)/pdn
+	@echo "power grid: $(PD)/3_pdn.log"
+	@$(call layout,ODB_IN=$(PD)/2_scan_swap.odb ODB_OUT=$@ DEF_OUT=$(PD)/3_pdn.def,flow/pdn.tcl,$(PD)/3_pdn.log)
+
+$(PD)/4_place.odb: $(STAMPS)/place
+	@echo "placement and scan stitching: $(PD)/4_place.log"
+	@$(call layout,ODB_IN=$(PD)/3_pdn.odb ODB_OUT=$@ DEF_OUT=$(PD)/4_place.def VERILOG_OUT=$(PD)/4_place.v,flow/place.tcl,$(PD)/4_place.log)
+
+$(PD)/5_route.odb: $(STAMPS)/route
+	@echo "clock tree and routing: $(PD)/5_route.log"
+	@$(call layout,ODB_IN=$(PD)/4_place.odb ODB_OUT=$@ DEF_OUT=$(PD)/5_route.def,flow/route.tcl,$(PD)/5_route.log)
+
+$(PD)/6_final.odb: $(STAMPS)/final
+	@echo "final: $(PD)/6_final.log"
+	@$(call layout,ODB_IN=$(PD)/5_route.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_final.def VERILOG_OUT=$(PD)/6_final.v,flow/final.tcl,$(PD)/6_final.log)
+
+# the gate that the placed design must pass in every landing
+# STA-0363 to STA-0368 are names that match nothing, STA-0471 an exception left empty
+$(PD)/gate.log: $(STAMPS)/gate
+	@echo "flow gate: $@"
+	@$(call layout,ODB_IN=$(PD)/4_place.odb,tools/flow_gate.tcl,$@.part)
+	@if grep -E 'STA-036[3-8]|STA-0471' $@.part; then echo "constraints name objects that do not exist"; exit 1; fi
+	@mv $@.part $@
+	@grep '^gate' $@
+
+# equivalence of the placed, scan-stitched netlist with the RTL
+$(STAMPS)/equivalence: $(PD)/4_place.odb $(NETLIST) $(RTL) tools/eqcheck.sh tools/eqcheck.yaml tools/drop_ports.py FORCE
+	$(call stamp,$(PD)/4_place.v $(NETLIST) $(RTL) tools/eqcheck.sh tools/eqcheck.yaml tools/drop_ports.py,$(TOP))
+
+$(EQ)/passed: $(STAMPS)/equivalence
+	@echo "equivalence: $(EQ)/eqcheck.log"
+	@tools/eqcheck.sh $(TOP) $(PD)/4_place.v $(SYNTH)/stages $(EQ) $(THREADS) "$(SLOW_LIBS)" "$(RTL)"
+	@touch $@
+
+# testbench runs in the simulator
+bench:
+	@tools/bench.sh $(BUILD)/bench
