@@ -218,7 +218,7 @@ Where requests meet
    * - Write-buffer and read-buffer slots
      - Fixed slot schedule. No access contends. Full-rate traffic in any mix keeps one line every two cycles.
    * - Read-modify-write under full-rate writes
-     - Once the old line has returned, the merge takes the write buffer for one line time. ``axi_wready`` and back-end write data wait for it, so the read-modify-write completes in bounded time.
+     - Once the old line has returned, the merge takes the write buffer for one line time. ``axi_wready`` and back-end write data wait for it, so the read-modify-write completes in bounded time: its final write command is issued within 256 cycles of its last W beat while the back end takes every command and beat at once.
    * - BIST start against traffic
      - New AW and AR are refused at once. W beats of accepted writes, B and R go on. The run starts when the block is idle.
    * - Illegal among legal requests
@@ -251,6 +251,18 @@ in the order in which it accepts them.
      - Bank ``b`` can take a command now. A scheduling hint, registered on entry. ``be_cmd_ready`` still governs the transfer.
 
 The back end stores the check bytes as they are given and returns them as stored.
+It must accept write data for its oldest write command that has none, even while a
+read ahead of it waits for ``be_rready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Bound
+   * - Write data
+     - At most 8 write commands are accepted ahead of their beat 1 on ``be_w``. A credit returns when beat 1 is accepted.
+   * - Read data
+     - At most 32 read commands (reads and the reads of read-modify-writes) are outstanding. A credit returns when the line leaves for R or for the merge.
 
 Registers
 ---------
@@ -329,17 +341,23 @@ and ``ahb_hreadyout`` stays low until it completes.
      - RO
      - [11:0] cycles of the last run.
 
-Unlisted bits read 0 and ignore writes.
+Unlisted bits read 0 and ignore writes. A legal write to a read-only register gets
+OKAY and has no effect.
 
 Error logs and fault outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each corrected word counts once in ECC_CE_COUNT and sets the CE flag, and each
-uncorrectable word counts once in ECC_UE_COUNT and sets the UE flag. The log
+Each decoded word that is corrected counts once in ECC_CE_COUNT and sets the CE flag,
+and each decoded word that is uncorrectable counts once in ECC_UE_COUNT and sets the UE
+flag. On the read path these are the eight words of each legal line read (an illegal
+read is not decoded). In a read-modify-write they are the eight old words, the eight
+new words and the strobe word, each decoded once, whether or not the merge uses its
+bytes. A poisoned word adds no event of its own, since its uncorrectable source was
+already counted. The log
 (ERR_ADDR_LO, ERR_ADDR_HI, ERR_INFO) holds the most recent event, but a corrected
 event never overwrites a logged uncorrectable one until the UE flag is cleared. When
 several events come in one cycle, an uncorrectable one is logged first, then the read
-path before the merge, then the lowest word.
+path before the merge, then the lowest word. The strobe word is logged as word 0.
 
 ``fault_ecc_ce`` and ``fault_ecc_ue`` follow the CE and UE flags one cycle late. They
 stay high until cleared through FAULT_CLEAR or by a core reset. ``fault_lockstep``
@@ -372,6 +390,33 @@ copy receives it. With ``target`` 1 it flips bit ``bit`` of the main copy's sign
 register input. The flip is made at the next insertion into the queue. With ``arm``
 it is made once and ``arm`` clears itself. With ``persistent`` it is made at every
 insertion while the bit is set, which emulates a hard fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request bit (``target`` 0)
+     - Field
+   * - 0
+     - write
+   * - 1
+     - partial (read-modify-write)
+   * - 2 to 35
+     - line address
+   * - 36 to 42
+     - buffer line
+   * - 43 to 50
+     - AXI ID
+   * - 51 to 54
+     - sector mask
+   * - 55
+     - illegal
+   * - 56 to 63
+     - ``len``
+
+With ``target`` 1, signature bits 0 to 23 are the four address signatures (6 bits
+each) and bits 24 to 55 the four mask signatures (8 bits each). The mask bits of a
+read, and signature bits 56 to 63, are stored nowhere, so flipping them raises no
+alarm.
 
 Lockstep alarm timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -442,8 +487,8 @@ Resets
    * - Both low
      - Everything returns to reset values.
 
-After ``rst_n`` rises, AW and AR are accepted in the first cycles in which
-``axi_awready`` and ``axi_arready`` are high, and those accesses complete normally.
+After ``rst_n`` rises, ``axi_awready`` and ``axi_arready`` rise within 10 cycles, and
+the first accesses complete normally.
 
 Performance
 -----------

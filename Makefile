@@ -1,0 +1,131 @@
+TOP := dfe
+THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
+SCAN_CHAINS := $(shell sed -n 's/.*parameter int SCAN_CHAINS *= *\([0-9]*\).*/\1/p' rtl/dfe.sv)
+
+BUILD := build
+SYNTH := $(BUILD)/synth
+PD := $(BUILD)/pd
+EQ := $(BUILD)/equivalence
+STAMPS := $(BUILD)/stamps
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/dfe_func.sdc
+SDC_FILES := $(FUNC_SDC) constraints/dfe_clocks.sdc constraints/dfe_ports.sdc /opt/signoff/sdc.tcl
+NETLIST := $(SYNTH)/$(TOP).v
+SIGNOFF := signoff/$(TOP).toml
+
+# kit: slow corner, three thresholds
+# the SRAM's Liberty is in ns and pF, so it comes last: the first file sets the units
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram7_128x64.lib
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram7_128x64.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
+
+synth: $(NETLIST)
+
+floorplan: $(PD)/3_pdn.odb
+
+place: $(PD)/4_place.odb
+
+ci-flow: $(PD)/gate.log
+
+equivalence: $(EQ)/passed
+
+early: $(PD)/4_place.odb
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --early $(PD)/4_place.def
+
+# the floorplan and scan check, then its bad cases, each of which must make its own check fail
+check: $(PD)/4_place.odb
+	@DEF_IN=$(PD)/4_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(PD)/check.log 2>&1 || { cat $(PD)/check.log; exit 1; }
+	@cat $(PD)/check.log
+	@CASES=tests/cases DEF_IN=$(PD)/4_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(PD)/check_cases.log 2>&1 || { cat $(PD)/check_cases.log; exit 1; }
+	@cat $(PD)/check_cases.log
+
+picture: $(PD)/4_place.odb
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(PD)/4_place.def IMAGE_OUT=$(BUILD)/$(TOP)_place.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PD)/picture.log 2>&1
+
+model:
+	model/run.sh
+
+signoff: $(PD)/6_final.gds
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF)
+
+ci-signoff:
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --only lock,design,bench
+
+# every step runs, so that one failure does not hide the next
+ci:
+	@passed=0; failed=0; \
+	for step in ci-signoff ci-flow equivalence early check; do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(SYNTH) $(PD) $(EQ) $(STAMPS) $(BUILD)/bench $(BUILD)/signoff
+
+# the GDS merge of the routed block
+# the SRAM abstract has no layout of its own, so its cell may stay empty
+$(PD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEFS) --reference-dir $(PD)
+
+$(PD)/6_final.gds: $(PD)/6_final.odb $(PD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(PD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(PD)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(PD)/6_final_gds.log 2>&1
+
+# Each stage depends on a stamp that holds the hash of its inputs' content and is
+# rewritten only when that hash changes, so dates alone never redo a stage.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS) $(2)'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+FLOW_SETTINGS := flow/settings.tcl
+
+$(STAMPS)/synth: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOP))
+
+$(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(TOP))
+
+$(STAMPS)/scan_swap: $(PD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS) FORCE
+	$(call stamp,$(PD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS))
+
+$(STAMPS)/pdn: $(PD)/2_scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS) FORCE
+	$(call stamp,$(PD)/2_scan_swap.odb flow/pdn.tcl $(FLOW_SETTINGS))
+
+$(STAMPS)/place: $(PD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp,$(PD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(SCAN_CHAINS))
+
+$(STAMPS)/gate: $(PD)/4_place.odb tools/flow_gate.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp,$(PD)/4_place.odb tools/flow_gate.tcl $(FLOW_SETTINGS) $(SDC_FILES))
+
+$(STAMPS)/route: $(PD)/4_place.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp,$(PD)/4_place.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES))
+
+$(STAMPS)/final: $(PD)/5_route.odb flow/final.tcl $(FLOW_SETTINGS) FORCE
+	$(call stamp,$(PD)/5_route.odb flow/final.tcl $(FLOW_SETTINGS))
+
+include tools/tools.mk
