@@ -1,0 +1,554 @@
+Bandung-DFE specification
+=========================
+
+Bandung-DFE is the DRAM front end of one DDR5-6400 ECC sub-channel of an automotive
+ADAS SoC, which carries four of these blocks. It takes 64-byte line reads and writes
+from the NoC on a 256-bit AXI4 slave port, keeps write data SEC-DED encoded in a
+128-line write buffer, schedules one request per cycle to the DRAM back end through a
+lockstep command queue, and returns read data through a 128-line read buffer,
+corrected on its way out. An AHB-Lite slave on the fabric clock holds configuration,
+error logs and the memory BIST control. The block is built flat in ASAP7 at 800 MHz,
+with nineteen ``fakeram7_128x64`` macros, in a 4:1 strip between the NoC router
+(north) and the DRAM back end (south).
+
+The ports, registers and the outcome of every case in which requests meet are given
+in the interface document (``doc/interface.rst``). This document gives the structure,
+the pipeline, the floorplan and clocking, and derives the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_axi_write``
+     - ``dfe_axi_write``
+     - AW and W register slices, request check, write-address FIFO, write-buffer line allocation, encoding, sector masks, B FIFO
+   * - ``u_axi_read``
+     - ``dfe_axi_read``
+     - AR register slice, request check, read-buffer line allocation, R correction, R slice
+   * - ``u_wbuf``
+     - ``dfe_wbuf``
+     - Ten write-buffer macros, slot schedule, launch and capture registers, strobe check bytes
+   * - ``u_rbuf``
+     - ``dfe_rbuf``
+     - Nine read-buffer macros, slot schedule, launch and capture registers
+   * - ``u_merge``
+     - ``dfe_merge``
+     - Read-modify-write: correct, merge by byte, re-encode, poison
+   * - ``u_be_link``
+     - ``dfe_be_link``
+     - Command skid, write-data FIFO and credits, in-order return FIFO, read-data slice and steering
+   * - ``u_sched_main``, ``u_sched_check``
+     - ``dfe_sched``
+     - Queue entries, age and dependency state, sector masks, arbiter, signatures
+   * - ``u_lockstep``
+     - ``dfe_lockstep``
+     - Input select, two-cycle checker delay, injection, comparator, alarm
+   * - ``u_ahb_regs``
+     - ``dfe_ahb_regs``
+     - AHB-Lite slave, crossing, core register file, logs
+   * - ``u_mbist_ctrl``
+     - ``dfe_mbist_ctrl``
+     - March C- sequencer, broadcast pipeline, result collection, scheduler pattern
+   * - per macro
+     - ``dfe_mbist_collar``
+     - Command register, select, compare and sticky fail
+   * - wrappers
+     - ``dfe_sram_128x64``, ``dfe_clock_gate``, ``dfe_sync``, ``dfe_reset_sync``
+     - Macro with its collar mux, clock gate, two-flop synchronizer, reset synchronizer
+   * - ``u_ecc_*``
+     - ``dfe_ecc_enc``, ``dfe_ecc_dec``
+     - (72,64) encoder and decoder of one word
+
+Data path
+---------
+
+A line is two beats. Word ``k`` of every line lives in data macro ``k`` of its buffer
+at the line's buffer address, so lane ``j`` (0 to 3) owns words ``j`` and ``j+4`` and
+bits ``64j+63:64j`` of every 256-bit bus. The strobe macro holds the 64 byte strobes of
+a line, and each check macro holds the eight check bytes of a line.
+
+Write
+~~~~~
+
+An accepted AW enters the write-address FIFO with its write-buffer line. Its W beats
+are registered at the north edge, encoded per word and written into their four data
+macros. Strobes and check bytes of beat 0 are held until beat 1, when the strobe word
+and all eight check bytes are written. The strobe word gets its own check byte, kept
+in flops, because both side macros are full. Once beat 1 is written the write asks
+for a queue entry. B is sent when it has one.
+
+Keeping write addresses out of the queue until their data is complete costs nothing
+at full rate, since data follows its address within a few cycles, and it removes the
+deadlock in which writes without data fill the queue while the reads that would
+produce their data wait behind them.
+
+Issue
+~~~~~
+
+Each cycle the arbiter grants the oldest eligible entry. An entry is eligible when no
+older entry to the same line, and for a read no older read with the same ID, is still
+in the queue, its bank is ready and was not granted within ``holdoff`` cycles, a write
+has write-data credit, a read has read credit, and the command skid has room.
+Eligibility is registered a cycle ahead, so the pick path is the age matrix and the
+payload mux. The grant clears its entry's next eligibility, credit is reserved at the
+grant, and the bank just granted is masked at once.
+
+A read and a full write leave the queue at their grant. A partial write is granted
+first as a read with tag bit 7 set, stays in the queue, and keeps blocking younger
+requests to its line until its final write is granted.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+The old line returns from the back end and is corrected per word in the south band.
+The new data, strobes and check bytes are read from the write buffer and corrected.
+The merge takes new bytes where strobes are set and old bytes elsewhere, re-encodes
+each word and writes the line back, with poisoned check bytes where a source word was
+uncorrectable. The entry then carries mask ``1111`` and is granted as a write. Once
+the merge holds an old line it owns the write buffer's slots for one line time, and
+``axi_wready`` and the back-end write-data reader wait for it, so a read-modify-write
+completes in bounded time under full-rate writes.
+
+Write data and read return
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a write command is accepted, its line is read from the write buffer and sent in
+command order as two beats with its check bytes. The line is freed after beat 1.
+Returned read beats are written into the read-buffer line named by the tag. Lines
+leave on R in fill order. On the way out each word is corrected, and a beat with an
+uncorrectable word gets SLVERR.
+
+Memories and slot schedule
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Macros
+     - Content per line
+   * - Write
+     - ``u_wbuf_data0`` to ``u_wbuf_data7``, ``u_wbuf_strb``, ``u_wbuf_check``
+     - Eight data words, 64 strobes, eight check bytes
+   * - Read
+     - ``u_rbuf_data0`` to ``u_rbuf_data7``, ``u_rbuf_check``
+     - Eight data words, eight check bytes
+
+Each macro is single ported. At full rate each data macro is written once and read
+once every two cycles. The ports are shared by a fixed schedule on a free-running
+phase bit. Group A (words 0 to 3) writes on even cycles and reads on odd ones, group
+B the reverse. A one-beat skid at each writer aligns beat 0 with a group-A write slot.
+No access ever contends.
+
+Every macro sits behind ``dfe_sram_128x64``, whose collar mux is the only logic
+between the launch registers and the macro pins. The macro's Liberty view is typical
+only, so it is timed with a 10% derate. Its inputs need about 55 ps of hold at every
+corner, which takes several hold buffers on each of its 73 inputs. The lane channel
+therefore holds only address and control launch registers, collar muxes and hold
+buffers. The data launch and capture registers and the BIST compare sit in the bands,
+because a macro read has about 850 ps of slack at SS and the extra wire costs
+nothing.
+
+Lockstep
+--------
+
+``u_sched_main`` and ``u_sched_check`` are two instances of ``dfe_sched``. Every input
+of the checker passes through a two-stage delay, so it repeats the main copy's work
+two cycles later. Only the main copy drives the design. This is the temporal
+diversity form of lockstep (Rodrigues, *Heterogeneous Fault Tolerance Architecture
+based on Arm and RISC-V Processors*, section 2.3.1, Design Diversity Applied To
+Lockstep): identical copies run a few cycles apart, so that one transient on a shared
+supply or clock does not corrupt both at the same point of the work.
+
+Each copy folds its state into four address signatures and four mask signatures,
+registered every cycle. Within a signature, each queue entry (or write-buffer line,
+for the masks) contributes the parity of its bits in that group, weighted by a code
+that is its own position plus one. The groups are the valid bit alone, the request
+fields, the line address, and the age and dependency rows. A single divergent bit, or
+two entries or lines that diverge together (a write to the wrong line or entry),
+always changes a signature. The main copy's signatures and grant are delayed two
+cycles and compared with the checker's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Fault in the main copy
+   * - e0
+     - A state bit flips
+   * - e1
+     - The main signature register takes the divergent fold
+   * - e2
+     - First delay stage
+   * - e3
+     - The delayed signature meets the checker's signature of the same work
+   * - e4
+     - Comparator register
+   * - e5
+     - ``fault_lockstep`` output register
+
+The budget is six edges, so one edge is spare. A fault in the checker copy is seen at
+e3 of its own, which is earlier. ``fault_lockstep`` stays set until a core reset,
+because the copies cannot realign without one.
+
+The copies are kept apart in synthesis (hierarchy and registers kept, so the delay
+line is never merged with the main copy's input registers) and in placement, with one
+inclusive region each and an 18 um channel between them, so that their cells stay at
+least 15 um apart after legalization.
+
+MBIST
+-----
+
+``dfe_mbist_ctrl`` runs March C- on all 19 macros in parallel. Its commands travel
+east on a registered broadcast bus, one register stage per 80 um or so, and each
+collar registers them again. Each collar compares read data with the expected value
+one cycle after the read and keeps a sticky fail bit. Fail bits return on a registered
+path. After the march, a scheduler pattern phase drives a fixed sequence of inserts
+into both scheduler copies through the checker's delay line with the back-end link
+held, and the comparator watches. A comparison alarm alone cannot tell a transient
+from a permanent fault. Repeating the work under test tells them apart, which is the
+use of online testing after a detected error that Saxena et al. describe
+(*Dependable Computing and Online Testing in Adaptive and Configurable Systems*,
+section Application performance and reliability).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - March C- (10 operations x 128 addresses)
+     - 1,280
+   * - Broadcast stages, collar registers, compare and fail return
+     - about 20
+   * - Scheduler pattern: 256 inserts, then the queue drains
+     - about 270
+   * - Total, start taking effect to ``bist_done`` (BIST_CYCLES after a run)
+     - 1,568 (limit 3,000)
+
+Clocks, resets and crossings
+----------------------------
+
+All data-path logic is on ``clk``. The AHB slave is on ``hclk``. Configuration, logs
+and BIST control are core registers, held once. Every AHB access to them is a request
+and acknowledge handshake across the domains, with address, data and write flag held
+while they cross. The held registers have no reset and load only for a new request
+while both ends are out of reset, so a fabric reset during a crossing never writes a
+partial value. Both ends of the crossing are held in reset while either domain is in
+reset, each through a synchronized copy of the other domain's reset.
+
+``rst_n`` is resynchronized in ``dfe_reset_sync`` (two plain flops) and every core
+register resets synchronously, so that every flop maps to a scan flop. Every valid and
+ready output is gated by the raw ``rst_n``, so that no handshake completes at an edge
+while it is low. ``hresetn`` is used as it comes, with its release timed as an
+``hclk`` input, so the AHB slave takes a transfer in the first cycle after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - Held by case analysis
+   * - ``func``
+     - 1.25 ns
+     - 2.5 ns
+     - ``scan_mode`` 0, ``scan_en`` 0
+   * - ``mbist``
+     - 1.25 ns
+     - 2.5 ns
+     - ``scan_mode`` 0, ``scan_en`` 0, collar select at BIST
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_mode`` 1, ``scan_en`` 1
+
+Test
+----
+
+Scan flops replace the plain flops after the floorplan and are stitched by location
+after the first global placement. Each chain holds at most 400 flops on one clock.
+The core has 16,961 flops and the fabric domain 75 (``QUEUE_DEPTH`` 16), so the core
+needs at least 43 chains and the fabric one. ``SCAN_CHAINS`` is fixed at 48, which
+leaves about 2,000 flops of room below the 400 limit (the longest chain holds 361).
+At depth 24 the core had 19,295 flops and needed 49 chains, one reason for the depth
+chosen below. ``scan_en`` reaches every clock-gate test enable
+through a buffer tree. ``scan_mode`` bypasses the reset synchronizer, holds the
+collar select at functional and enables ``scan_out``. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells at synthesis, flops counted as scan flops
+     - 12,261
+   * - Allowance for the clock tree and hold buffers (12%)
+     - 1,471
+   * - Macros (19 x 16.72 x 21.6)
+     - 6,862
+   * - Core at 52% utilization
+     - 39,606
+   * - Core, 4:1 die with 1.62 um margins
+     - 403.92 x 98.55 um (die 407.16 x 101.79 um)
+
+The plan's first estimate was a core of 362 x 90 um for 10,100 um2 of cells. The
+synthesized design is larger (see Size), so the outline was derived again from the
+synthesis count. It is frozen at RTL freeze from the first full pass.
+
+Strip, west to east
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Region
+   * - 0 to 25
+     - AHB slave, register file, crossings, reset synchronizer, comparator and fault outputs, MBIST controller
+   * - 25 to 60
+     - Checker copy region
+   * - 60 to 78
+     - Separation channel
+   * - 78 to 113
+     - Main copy region, under the AXI address pins and above the command pins
+   * - 113 to 404
+     - Five macro columns of 57.4 um, 1 um apart: lane 0, lane 1, check column, lane 2, lane 3
+
+Each lane column has its two read-buffer macros in the upper row and its two
+write-buffer macros in the lower row. The two macros of a row are mirrored, so that
+their pin edges face a channel in the middle of the column (2 x 16.72 + 23.9 = 57.4
+um). The channel holds 4 x 9 address and control launch registers, the collar muxes of
+4 x 73 inputs and about five hold buffers on each input. It must be at least 14 um,
+because rows shorter than that beside a macro get no tap cells, and it takes the width
+that the outline leaves after the west logic (113 um) and ten macros. Neighbouring
+columns stand back to back, 1 um apart, with a placement blockage in the gap. The check column
+holds the write-buffer strobe and check macros and the read-buffer check macro. The
+north band above the read-buffer row holds the AXI W slices and encoders and the R
+correction and R slices of each lane. The south band below the write-buffer row holds
+the back-end data slices and the merge of each lane.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+   * - North
+     - AXI AW 63, W 291, B 12, AR 63, R 269
+     - 698
+   * - South
+     - Command 49, write data 291, read data 299, bank state 32
+     - 671
+   * - West
+     - Clocks and resets 4, AHB-Lite 86, faults 3, BIST 2, scan 98
+     - 193
+   * - East
+     - none
+     - 0
+
+Lane ``j``'s data pins lie directly above and below its column, in bit order. The AXI
+control and the command pins lie over the main scheduler region. North and south
+pins use the vertical layers, at about 0.5 um average pitch over the 362 um edge.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. The grid uses M1 rails, M5 straps over the macros to reach
+their M4 supply pins, and an M8 and M9 mesh that carries the supply, with the block's
+supply pins on M9. Static IR drop must stay within 3% of the supply, with 3 mW in
+every active macro. The SoC's grid above the block adds its own drop, so the block's
+share of the 3% is its own.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V, 100 C with 5% OCV and 40 ps of setup uncertainty, a core path has
+about 1,150 ps of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside (ps)
+     - Inside (ps)
+     - Plan
+   * - AXI input
+     - 500
+     - 710
+     - Straight into the edge register slices
+   * - AXI output
+     - 500
+     - 710
+     - From registers in the north band
+   * - Back-end input and output
+     - 440
+     - 770
+     - Straight into and out of south-band registers
+   * - AHB input and output (2,500 ps)
+     - 1,100
+     - 1,325
+     - One level of address decode before the data-phase registers
+   * - Fault and BIST outputs
+     - 680
+     - 530
+     - From registers at the west edge
+   * - SRAM read
+     - none
+     - 1,150
+     - About 240 ps access and up to 30 um of wire into capture registers in the band
+   * - SRAM write
+     - none
+     - 1,150
+     - Launch registers in the channel and the band, then the collar mux and the pin
+   * - Arbiter pick
+     - none
+     - 1,150
+     - Age matrix and payload mux, eligibility registered a cycle ahead
+   * - ECC correction
+     - none
+     - 1,150
+     - One stage of its own, never with a macro access or a long wire
+   * - Crossings of the strip
+     - none
+     - 1,150
+     - Registered every 80 um or so where they carry logic
+
+Inside figures are the period less the outside budget and the uncertainty. SLVT cells
+stay at or below 32% of all cells. Functional SRAM paths close with no timing
+exception.
+
+Size
+----
+
+The first synthesis counts the cells as the size check does (buffers and ties
+aside), and ``QUEUE_DEPTH`` is then set within 16 to 32 to come nearest 50,000. Even at
+16 the design is about 1.5 times the plan's estimate. The main causes are the
+inverters that every flop needs (the kit's scan flops have an inverted output only,
+about 15,000 cells), the per-pair age and conflict state of each scheduler copy, the
+128-line strobe check bytes in flops and the 32-deep return FIFO. The locked ceiling
+of the size check is 150,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - ``QUEUE_DEPTH``
+     - Logic cells
+   * - First
+     - 24
+     - 87,700
+   * - Set
+     - 16
+     - 77,069
+
+Verification
+------------
+
+Model checking
+~~~~~~~~~~~~~~
+
+The ordering rules are model-checked in Murphi before the scheduler is relied on
+(``make model``, outside CI). ``model/run.sh`` builds each model with rumur and runs it
+on two threads with a limit of five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Content
+     - Size
+     - States
+     - Time
+   * - ``dfe_messages.m``
+     - NoC master (with writes whose W waits for a later read's R), write-address FIFO, buffer lines, queue, command skid, write-data FIFO, return FIFO, merge, in-order back end
+     - 2 lines, 2 IDs, 2 writes, 2 reads, queue of 3, write-data credit 1
+     - 4,345,617
+     - 66 s
+   * - ``dfe_pipeline.m``
+     - One scheduler copy, clock by clock: entries, age and dependency matrices, RMW state, sector masks, eligibility a cycle ahead, credits, bank hold-off
+     - 3 entries, 2 lines in one bank, hold-off 0 and 1
+     - 176,700
+     - 40 s
+
+The message model checks that a read returns every write inserted before it, and at
+least every write whose B came before its AR, that B follows AW order and same-ID R
+follows AR order, that every buffer line is used only by its owner and freed at its
+last use, that no message arrives that a state does not expect, and that no state is
+stuck. The pipeline model checks every grant against a reference order: granted once,
+oldest eligible, same line, same-ID reads, an RMW entry blocking until its final
+write, credits and hold-off. It also bounds the stall time.
+
+The models leave out illegal requests, beats, ECC, the lockstep copy, BIST and resets
+(message model) and the checker copy, hold-off above 1, ``bank_hint``, masked writes
+that are not RMWs and the command skid (pipeline model). Two banks in the pipeline
+model and three writes in the message model ran past the limit. Three writes with one
+read were checked once (5,527,320 states) and are not part of ``make model``.
+
+The models fixed the following rules, which the RTL keeps:
+
+* Next eligibility is formed from the registered tables together with this cycle's
+  grant. The granted entry is cleared, the credit counts this cycle's reservation and
+  the granted bank's hold-off counts as loaded. Everything else acts a cycle later, so
+  an entry is granted two cycles after its insertion at the earliest.
+* When an entry leaves, clearing its dependency column has priority over a row written
+  by an insertion in the same cycle.
+* The read of an RMW is ordered only by the same-line rule and takes a read credit.
+  Its final write takes a write-data credit.
+* The B FIFO must not overflow while ``axi_bready`` is low, because a write-buffer
+  line is freed at its last back-end beat, which can come before the B is taken. The
+  model takes a B FIFO entry at AW. The RTL instead inserts a complete write only
+  while the B FIFO has room, so the write waits with its data and W and AW stop in
+  turn. The model was not rerun in the RTL's form. The ``backpressure`` bench run holds
+  ``axi_bready`` low over more writes than the FIFO holds.
+* The merge writes the whole line back with mask 1111. This is correct only because
+  the RMW entry blocks younger entries to its line until its final write.
+
+Each deliberate break of a rule (B before insertion, AW taking a queue entry, no
+same-line rule, no eligibility clear, credit or hold-off read before this cycle's
+grant, an RMW releasing its line at its read, a dependency column left set) was
+reported by the checker in 4 to 9 cycles, and each trace is a case of the ``order``
+and ``backpressure`` bench runs. The single-read test of review case R8 finds a
+missing eligibility clear only with ``holdoff`` at 0, so the bench runs it there.
+
+Testbench
+~~~~~~~~~
+
+The self-checking
+testbench (``tb/``) is written from this specification and the interface document,
+with a reference model, a back-end model that stores data and check bits, executes
+in order and reports bank readiness, an AXI master and an AHB-Lite master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE line
+     - Run
+     - Meaning
+     - Goal
+   * - ``cycles_per_line``
+     - ``workload``
+     - Core cycles per line transferred, in steady state
+     - at most 2.0
+   * - ``alarm_cycles``
+     - ``lockstep``
+     - Clock edges from the first divergent state to ``fault_lockstep`` high
+     - at most 6
+   * - ``bist_cycles``
+     - ``mbist``
+     - Core cycles from the start taking effect to ``bist_done``
+     - at most 3,000
