@@ -61,3 +61,14 @@ $(EQ)/passed: $(STAMPS)/equivalence
 # testbench runs in the simulator
 bench:
 	@tools/bench.sh $(BUILD)/bench
+
+# the P&R tool's timer runs the SRAM exception check
+TIMER = laypnr -exit -no_splash -threads $(THREADS)
+
+sram-timing: $(PD)/4_place.odb
+	@mkdir -p $(BUILD)/sram_timing
+	@DEF_IN=$(SRAM_DEF) timeout 600 $(TIMER) scripts/check_sram_timing.tcl > $(BUILD)/sram_timing/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|exception)' $(BUILD)/sram_timing/check.log; \
+	  grep -qE '^(PASS|FAIL) sram timing: ' $(BUILD)/sram_timing/check.log \
+	    || echo "FAIL sram timing: stopped with exit $$status, see $(BUILD)/sram_timing/check.log"; \
+	  exit $$status
