@@ -33,6 +33,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
+.PHONY: scan-shift reset-x sram-timing own-checks own-cases
 
 synth: $(NETLIST)
 
@@ -63,6 +64,23 @@ picture: $(PD)/4_place.odb
 model:
 	model/run.sh
 
+# the project's own checks: scan shift through every chain, control outputs known
+# after reset in four states, no exception on a functional SRAM path
+SHIFT_NETLIST ?= $(PD)/4_place.v
+SRAM_DEF ?= $(PD)/4_place.def
+
+scan-shift: $(PD)/4_place.odb
+	@scripts/scan_shift.sh $(SHIFT_NETLIST)
+
+reset-x:
+	@scripts/reset_x.sh
+
+own-checks: scan-shift reset-x sram-timing
+
+# each bad case must fail its check on the expected items alone
+own-cases: $(PD)/4_place.odb
+	@TIMER="$(TIMER)" SHIFT_NETLIST=$(SHIFT_NETLIST) SRAM_DEF=$(SRAM_DEF) tests/cases/run_cases.sh
+
 signoff: $(PD)/6_final.gds
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF)
 
@@ -72,7 +90,7 @@ ci-signoff:
 # every step runs, so that one failure does not hide the next
 ci:
 	@passed=0; failed=0; \
-	for step in ci-signoff ci-flow equivalence early check; do \
+	for step in ci-signoff ci-flow equivalence early check own-checks own-cases; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
