@@ -11,7 +11,7 @@ $(NETLIST): $(STAMPS)/synth
 
 # layout stages, each from the database of the one before
 # $(call layout,STAGE VARIABLES,SCRIPT,LOG)
-layout = cd $(CURDIR) && TOP=$(TOP) THREADS=$(THREADS) SDC=$(FUNC_SDC) SCAN_CHAINS=$(SCAN_CHAINS) \
+layout = cd $(CURDIR) && TOP=$(TOP) THREADS=$(THREADS) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_CHAINS=$(SCAN_CHAINS) \
   REPORT_DIR=$(PD)/reports $(1) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }
 
@@ -32,13 +32,31 @@ $(PD)/4_place.odb: $(STAMPS)/place
 	@echo "placement and scan stitching: $(PD)/4_place.log"
 	@$(call layout,ODB_IN=$(PD)/3_pdn.odb ODB_OUT=$@ DEF_OUT=$(PD)/4_place.def VERILOG_OUT=$(PD)/4_place.v,flow/place.tcl,$(PD)/4_place.log)
 
-$(PD)/5_route.odb: $(STAMPS)/route
-	@echo "clock tree and routing: $(PD)/5_route.log"
-	@$(call layout,ODB_IN=$(PD)/4_place.odb ODB_OUT=$@ DEF_OUT=$(PD)/5_route.def,flow/route.tcl,$(PD)/5_route.log)
+# the tree builder trades skew for slack unless it is bounded
+CTS_ARGS = -max_skew 40
+
+$(PD)/5_cts.odb: $(STAMPS)/cts
+	@echo "clock tree: $(PD)/5_cts.log"
+	@$(call layout,ODB_IN=$(PD)/4_place.odb ODB_OUT=$@ DEF_OUT=$(PD)/5_cts.def CTS_ARGS="$(CTS_ARGS)",flow/cts.tcl,$(PD)/5_cts.log)
+
+$(PD)/6_route.odb: $(STAMPS)/route
+	@echo "routing: $(PD)/6_route.log"
+	@$(call layout,THREADS=$(ROUTE_THREADS) ODB_IN=$(PD)/5_cts.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_route.def VERILOG_OUT=$(PD)/6_route.v GRT_ODB_OUT=$(PD)/6_global.odb,flow/route.tcl,$(PD)/6_route.log)
 
 $(PD)/6_final.odb: $(STAMPS)/final
 	@echo "final: $(PD)/6_final.log"
-	@$(call layout,ODB_IN=$(PD)/5_route.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_final.def VERILOG_OUT=$(PD)/6_final.v,flow/final.tcl,$(PD)/6_final.log)
+	@$(call layout,ODB_IN=$(PD)/6_route.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_final.def VERILOG_OUT=$(PD)/6_final.v SPEF_OUT=$(PD)/6_final.spef,flow/final.tcl,$(PD)/6_final.log)
+
+# timing views, one corner a session, so that the fast view keeps fast delays
+$(VIEWS)/$(TOP)_SS.lib: $(PD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views: $(VIEWS)/views_slow.log"
+	@$(call layout,ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef VIEW_CORNER=slow VIEW_DIR=$(VIEWS) LEF_OUT=$(VIEWS)/$(TOP).lef,flow/views.tcl,$(VIEWS)/views_slow.log)
+
+$(VIEWS)/$(TOP)_FF.lib: $(PD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views: $(VIEWS)/views_fast.log"
+	@$(call layout,ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef VIEW_CORNER=fast VIEW_DIR=$(VIEWS),flow/views.tcl,$(VIEWS)/views_fast.log)
 
 # the gate that the placed design must pass in every landing
 # STA-0363 to STA-0368 are names that match nothing, STA-0471 an exception left empty
