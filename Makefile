@@ -7,10 +7,14 @@ BUILD := build
 SYNTH := $(BUILD)/synth
 PD := $(BUILD)/pd
 EQ := $(BUILD)/equivalence
+VIEWS := $(BUILD)/views
+ROUTE_THREADS ?= 8
 STAMPS := $(BUILD)/stamps
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/dfe_func.sdc
+SHIFT_SDC := constraints/dfe_shift.sdc
+PYTHON_EXE ?= python3
 SDC_FILES := $(FUNC_SDC) constraints/dfe_clocks.sdc constraints/dfe_ports.sdc /opt/signoff/sdc.tcl
 NETLIST := $(SYNTH)/$(TOP).v
 SIGNOFF := signoff/$(TOP).toml
@@ -33,7 +37,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
-.PHONY: scan-shift reset-x sram-timing own-checks own-cases
+.PHONY: scan-shift reset-x sram-timing own-checks own-cases route final gds views
 
 synth: $(NETLIST)
 
@@ -81,7 +85,9 @@ own-checks: scan-shift reset-x sram-timing
 own-cases: $(PD)/4_place.odb
 	@TIMER="$(TIMER)" SHIFT_NETLIST=$(SHIFT_NETLIST) SRAM_DEF=$(SRAM_DEF) tests/cases/run_cases.sh
 
-signoff: $(PD)/6_final.gds
+# the whole flow to GDS, the sign-off command and the project's own checks on the routed design
+signoff: views
+	$(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(PD)/6_final.v SRAM_DEF=$(PD)/6_final.def
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF)
 
 ci-signoff:
@@ -99,18 +105,34 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(PD) $(EQ) $(STAMPS) $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(SYNTH) $(PD) $(EQ) $(VIEWS) $(STAMPS) $(BUILD)/bench $(BUILD)/signoff
 
-# the GDS merge of the routed block
-# the SRAM abstract has no layout of its own, so its cell may stay empty
-$(PD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(LEFS) --reference-dir $(PD)
+route: $(PD)/6_route.odb
 
-$(PD)/6_final.gds: $(PD)/6_final.odb $(PD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(PD)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(PD)/klayout.lyt \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(PD)/6_final_gds.log 2>&1
+final: $(PD)/6_final.odb
+
+gds: $(PD)/6_final.gds
+
+# the GDS merge of the routed block; the SRAM abstract has no layout, so its cell stays empty
+$(PD)/6_final.gds: $(PD)/6_final.odb flow/gds.py
+	@echo "gds: $(PD)/gds.log"
+	@DEF_IN=$(PD)/6_final.def GDS_OUT=$@ TOP=$(TOP) $(PYTHON_EXE) flow/gds.py > $(PD)/gds.log 2>&1 \
+	  || { tail -n 20 $(PD)/gds.log; exit 1; }
+
+# hand-off views: layout, abstract, timing per corner, netlist, parasitics, constraints, pin orders
+views: $(PD)/6_final.gds $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib $(VIEWS)/$(TOP)_north_pins.txt
+	@cp $(PD)/6_final.v $(PD)/6_final.spef $(VIEWS)/
+	@cp constraints/dfe_*.sdc $(VIEWS)/
+	@ls $(VIEWS)
+
+$(VIEWS)/$(TOP)_north_pins.txt: $(PD)/6_final.odb scripts/pin_order.tcl
+	@mkdir -p $(VIEWS)
+	@DEF_IN=$(PD)/6_final.def OUT_DIR=$(VIEWS) TOP=$(TOP) openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(VIEWS)/pin_order.log 2>&1 \
+	  || { tail -n 20 $(VIEWS)/pin_order.log; exit 1; }
+
+route-picture: $(PD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(PD)/6_final.def IMAGE_OUT=$(BUILD)/$(TOP)_route.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PD)/route_picture.log 2>&1
 
 # Each stage depends on a stamp that holds the hash of its inputs' content and is
 # rewritten only when that hash changes, so dates alone never redo a stage.
@@ -140,10 +162,13 @@ $(STAMPS)/place: $(PD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETT
 $(STAMPS)/gate: $(PD)/4_place.odb tools/flow_gate.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(call stamp,$(PD)/4_place.odb tools/flow_gate.tcl $(FLOW_SETTINGS) $(SDC_FILES))
 
-$(STAMPS)/route: $(PD)/4_place.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
-	$(call stamp,$(PD)/4_place.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES))
+$(STAMPS)/cts: $(PD)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+	$(call stamp,$(PD)/4_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
 
-$(STAMPS)/final: $(PD)/5_route.odb flow/final.tcl $(FLOW_SETTINGS) FORCE
-	$(call stamp,$(PD)/5_route.odb flow/final.tcl $(FLOW_SETTINGS))
+$(STAMPS)/route: $(PD)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+	$(call stamp,$(PD)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
+
+$(STAMPS)/final: $(PD)/6_route.odb flow/final.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+	$(call stamp,$(PD)/6_route.odb flow/final.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
 
 include tools/tools.mk

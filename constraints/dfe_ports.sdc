@@ -48,3 +48,8 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# hresetn reaches the core only through its synchronizer and changes on hclk edges,
+# so its core copy is bounded to one fabric period: the input delay already holds
+# the fabric tree's latency, which a one-core-period bound cannot absorb
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

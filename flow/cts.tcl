@@ -110,6 +110,14 @@ foreach {pin old_net} $macro_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# scan nets
+# The functional constraints hold the scan ports still, so the timer gives their nets no slew
+# and repairs leave them as long as they are. They are repaired with the case analysis lifted,
+# which the constraints read below put back.
+unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+estimate_parasitics -placement
+repair_design
+
 # port budgets now follow the tree
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
@@ -138,8 +146,8 @@ report_worst_slack -min >> $report_dir/cts_before_repair.rpt
 repair_design
 repair_timing -setup -setup_margin 10
 
-# hold is met with a margin in both modes at both corners; the margin covers what the routed
-# wires and the block's placement at the top can take back
+# Hold is repaired to 15 ps in both modes at both corners, because routed wires and the
+# block's place in the top take part of it back.
 repair_timing -hold -hold_margin 15
 
 detailed_placement

@@ -49,12 +49,94 @@ proc join_regions {} {
   return $total
 }
 
+# each copy's logic joins its region when every load of the cell lies in that copy,
+# so that the lockstep separation holds for the copy's gates and not only its flops
+proc fill_regions {} {
+  set block [ord::get_db_block]
+  set member {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      dict set member $inst [$inst getGroup]
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $member $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set target ""
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          set inside 0
+          break
+        }
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            continue
+          }
+          set load [$other getInst]
+          if {![dict exists $member $load]} {
+            set inside 0
+            break
+          }
+          if {$target eq ""} {
+            set target [dict get $member $load]
+          } elseif {$target ne [dict get $member $load]} {
+            set inside 0
+            break
+          }
+        }
+        if {!$inside} {
+          break
+        }
+      }
+      if {$inside && $target ne ""} {
+        dict set member $inst $target
+        $target addInst $inst
+        set changed 1
+        incr joined
+      }
+    }
+  }
+  return $joined
+}
+
+puts "region members added before global placement: [fill_regions]"
+
 # global placement
 global_placement -timing_driven -density $place_density
 puts "region members added after global placement: [join_regions]"
 
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# a buffer at every port that switches
+buffer_ports -inputs -outputs
+
+# the scan ports are held by case analysis in these constraints, so buffer_ports
+# leaves them out: each gets its own buffer
+set port_master BUFx4_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set first [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]} [$bterm getName] _ base
+  insert_buffer -net [$net getName] -buffer_cell $port_master -buffer_name ${base}_port -net_name ${base}_port_net
+}
 
 # electrical repair
 estimate_parasitics -placement

@@ -6,19 +6,8 @@ file mkdir $report_dir
 read_libraries
 read_db $::env(ODB_IN)
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-
-# scan shift mode
-# The functional constraints hold the scan inputs still, so the paths from scan_in to the
-# head of each chain get their hold repair only under the shift constraints.
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
-foreach corner $corners {
-  define_scene ${corner}_shift -mode shift -liberty [corner_libs $corner]
-}
 source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
@@ -34,6 +23,7 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.30
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.20
+# without -allow_congestion, any overflow left stops the stage here
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # timing repair on the global routes
@@ -41,9 +31,29 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $report_dir/global_route.rpt
 report_tns -max >> $report_dir/global_route.rpt
 report_worst_slack -min >> $report_dir/global_route.rpt
-
 global_route -start_incremental
+
+# scan nets
+# The functional constraints hold the scan ports still, so the timer gives their nets no slew.
+# They are repaired with the case analysis lifted, which the constraints read below put back.
+unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
 repair_design
+
+# functional and shift modes
+read_sdc -mode func $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The functional constraints hold the scan inputs still, so the paths from scan_in to the
+# head of each chain get their hold repair only under the shift constraints.
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+foreach corner $corners {
+  define_scene ${corner}_shift -mode shift -liberty [corner_libs $corner]
+}
+estimate_parasitics -global_routing
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -74,7 +84,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # antenna check
-# The technology LEF has no antenna rules, so this finds nothing on ASAP7; it stays for a kit that has them.
+# The technology LEF of ASAP7 has no antenna rules, so this check finds nothing there.
 check_antennas -report_file $report_dir/antenna.rpt
 
 write_db $::env(ODB_OUT)

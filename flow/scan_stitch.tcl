@@ -140,7 +140,7 @@ proc buffer_loads {loads fanout prefix} {
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]
     set index [llength $inputs]
     set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set net [new_net "${prefix}_$index"]
+    set net [new_net "${prefix}_${index}_net"]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0

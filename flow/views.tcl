@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 
-# one corner a session: with both loaded, the fast model takes the slow clock-to-output
+# With both corners loaded, the fast model would take the slow clock-to-output, so each
+# corner is written in a session of its own.
 set corner $::env(VIEW_CORNER)
 if {$corner ni $corners} {
   error "VIEW_CORNER is $corner, not one of $corners"

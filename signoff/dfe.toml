@@ -33,3 +33,26 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 name = "hresetn"
 modes = ["func", "mbist"]
 input_ns = [0.0, 1.1]
+
+# inputs that no function needs
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "every legal write is two beats and an illegal write's beat count comes from awlen, so the last flag carries nothing that the block uses"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable field above bit 13, so the upper write-data bits are not stored"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the core reset is asserted asynchronously; it reaches the two-flop reset synchronizer and the gates that hold the handshake outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+reason = "the fabric reset reaches the core only through a two-flop synchronizer, which holds the core end of the register crossing in reset"
