@@ -80,7 +80,7 @@ module dfe_axi_read (
   logic        skid_next;
 
   assign axi_arready = arready_q && rst_port_n;
-  assign ar_take = axi_arvalid && axi_arready;
+  assign ar_take = axi_arvalid && arready_q;
 
   assign skid_next = slice_valid && !advance && (skid_valid || ar_take);
 
@@ -367,7 +367,7 @@ module dfe_axi_read (
   assign push_resp = (error_push || |word_ue) ? SLVERR : OKAY;
   assign push_last = error_push ? current_count == 8'd0 : decode_high;
 
-  assign pop = out_valid && rst_port_n && axi_rready;
+  assign pop = out_valid && axi_rready;
   assign queue_full = out_valid && held == 2'd2;
   assign out_load = !out_valid || pop;
 

@@ -59,7 +59,10 @@ module dfe_axi_write (
   logic w_ready;
   logic b_valid;
 
-  // bist_hold closes aw in its own cycle, so it is gated here and not registered
+  // bist_hold closes aw in its own cycle, so it is gated here and not registered.
+  // the raw reset gates only the ports: inside, the handshakes use the registers,
+  // so rst_n reaches no flop directly, and what they take while it is low is
+  // cleared by the synchronous reset two cycles later
   assign axi_awready = aw_ready & ~bist_hold & rst_port_n;
   assign axi_wready = w_ready & rst_port_n;
   assign axi_bvalid = b_valid & rst_port_n;
@@ -75,7 +78,7 @@ module dfe_axi_write (
   logic [7:0]  aw_len;
   logic        request_legal;
 
-  assign aw_take = axi_awvalid & axi_awready;
+  assign aw_take = axi_awvalid & aw_ready & ~bist_hold;
   assign request_legal = (axi_awburst == 2'b01 || axi_awburst == 2'b10)
                          && axi_awlen == 8'd1
                          && axi_awsize == 3'd5
@@ -177,7 +180,7 @@ module dfe_axi_write (
   logic       beat_last;
   logic       beat_legal;
 
-  assign w_take = axi_wvalid & axi_wready;
+  assign w_take = axi_wvalid & w_ready;
   assign beat_first = beat_count == 8'd0;
   assign beat_last = beat_count == entry_len[aw_beats[1:0]];
   assign beat_legal = entry_legal[aw_beats[1:0]];
@@ -314,8 +317,10 @@ module dfe_axi_write (
     flip_data = '0;
     flip_half = '0;
     if (inject_now) begin
-      if (flip_target < 4'd8 && flip_target[2] == ~head_first) begin
-        flip_data[64 * flip_target[1:0] +: 64] = flip_word;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (flip_target == 4'(lane) + (head_first ? 4'd0 : 4'd4)) begin
+          flip_data[64 * lane +: 64] = flip_word;
+        end
       end
       if (flip_target == 4'd8 || flip_target == 4'd9) begin
         flip_half = head_first ? flip_word[31:0] : flip_word[63:32];
@@ -470,7 +475,7 @@ module dfe_axi_write (
   logic            b_taken;
   logic            b_valid_next;
 
-  assign b_taken = axi_bvalid & axi_bready;
+  assign b_taken = b_valid & axi_bready;
   assign b_room = (b_tail - b_head) != 3'd4;
   assign b_load = b_tail != b_head && (!b_valid || b_taken);
   assign b_valid_next = b_load | (b_valid & ~b_taken);

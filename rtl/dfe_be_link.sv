@@ -97,7 +97,7 @@ module dfe_be_link (
   assign cmd_space = 3'(cmd_count) + 3'(grant_valid) < 3'(COMMANDS);
 
   assign be_cmd_valid = cmd_count != 2'd0 && rst_port_n;
-  assign cmd_pop = be_cmd_valid && be_cmd_ready;
+  assign cmd_pop = cmd_count != 2'd0 && be_cmd_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -224,7 +224,7 @@ module dfe_be_link (
   logic         old_next;
 
   assign be_rready = rready_q && rst_port_n;
-  assign r_take = be_rvalid && be_rready;
+  assign r_take = be_rvalid && rready_q;
   assign beat_leave = main_valid && (!main_tag[7] || old_ready);
   assign main_next = (main_valid && !beat_leave) || r_take;
   assign old_next = r_take ? be_rtag[7] : main_tag[7];
@@ -296,7 +296,7 @@ module dfe_be_link (
   assign request = wb_read_valid && wb_read_ready;
 
   assign be_wvalid = out_valid && rst_port_n;
-  assign w_take = be_wvalid && be_wready;
+  assign w_take = out_valid && be_wready;
   assign w_free = w_take && be_wlast;
   assign out_load = !out_valid || w_take;
   assign to_out = wb_beat_valid && out_load && held == 3'd0;
