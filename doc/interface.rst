@@ -161,7 +161,10 @@ A legal request is a single line: ``len`` = 1, ``size`` = 5, burst INCR (1) or W
    * - Illegal read
      - The aligned line is read from the back end, so that the read keeps its place in the R order. The answer is ``arlen``\ +1 beats of SLVERR with zero data, ``axi_rlast`` on the last.
 
-B responses come in AW order, legal and illegal writes alike. W beats are accepted
+B responses come in AW order, legal and illegal writes alike. With ``axi_bready``
+held low, at most 15 writes are accepted: 5 in the B FIFO and its output register, 4
+complete writes waiting for it, 1 in the insert register, 4 in the write-address FIFO
+and 1 in the AW register slice. W beats are accepted
 only for an accepted AW, in AW order. The AXI rule that W may arrive before its AW
 is not supported: the NoC sends AW first.
 
@@ -183,9 +186,13 @@ written back as a whole line. A read-modify-write costs two DRAM line transfers.
 Reads
 ~~~~~
 
-An AR is accepted when a queue entry and a read-buffer line are free and no BIST
-start is pending or running. Lines return on R in the order in which the back end
-returns them. Reads with the same ID return in AR order.
+An AR is taken into the AR register slice when the slice has room and no BIST start
+is pending or running, and it enters the queue as soon as a queue entry and a
+read-buffer line are free. Up to three ARs can therefore wait outside a full queue.
+Lines return on R in the order in which the back end returns them. Reads with the
+same ID return in AR order. With ``axi_rready`` held low, reads keep issuing until the
+read credit (32) and the lines between the read buffer and R are used up, so between
+32 and 39 read commands are sent.
 
 Where requests meet
 -------------------
@@ -214,7 +221,7 @@ Where requests meet
    * - Write addresses whose data waits for later reads
      - Allowed. Writes without data hold no queue entry, so the reads are accepted and complete.
    * - Commands to one bank
-     - A bank is not granted again within ``holdoff`` cycles (CONFIG) of its last grant, and only while ``be_bank_ready`` for it is high (if ``bank_hint`` is set).
+     - A bank is not granted again within ``holdoff`` cycles (CONFIG) of its last grant, and only while ``be_bank_ready`` for it is high. With ``bank_hint`` clear, ``be_bank_ready`` is ignored and the hold-off still applies.
    * - Write-buffer and read-buffer slots
      - Fixed slot schedule. No access contends. Full-rate traffic in any mix keeps one line every two cycles.
    * - Read-modify-write under full-rate writes

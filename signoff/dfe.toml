@@ -37,6 +37,11 @@ input_ns = [0.0, 1.1]
 # inputs that no function needs
 [[allow]]
 what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are handled alike, so only bit 1, which says that a transfer is requested, is read"
+
+[[allow]]
+what = "unread_input"
 names = ["axi_wlast"]
 reason = "every legal write is two beats and an illegal write's beat count comes from awlen, so the last flag carries nothing that the block uses"
 
@@ -55,4 +60,26 @@ reason = "the core reset is asserted asynchronously; it reaches the two-flop res
 [[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
-reason = "the fabric reset reaches the core only through a two-flop synchronizer, which holds the core end of the register crossing in reset"
+to = ["u_ahb_regs.u_cdc.u_fabric_reset_sync.meta"]
+reason = "the fabric reset reaches the core only through a two-flop synchronizer, which holds the core end of the register crossing in reset; in the fabric domain it is an ordinary input timed on hclk"
+
+# the register crossing between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_cdc.request", "u_ahb_regs.u_cdc.ack"]
+reason = "request and acknowledge of the four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stable"]
+reason = "the synchronized core reset enters the fabric domain through a two-flop synchronizer, which holds the fabric end of the crossing in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_cdc.held_addr", "u_ahb_regs.u_cdc.held_wdata", "u_ahb_regs.u_cdc.held_write"]
+reason = "address, write data and write flag are held from the request until the acknowledge, and the core loads them only when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_cdc.response_data", "u_ahb_regs.u_cdc.response_error"]
+reason = "read data and error are held from the acknowledge until the request falls, and the fabric end loads them only when its synchronized acknowledge rises"

@@ -282,6 +282,7 @@ package dfe_ref;
     int          after_b;
     int          after_r;
     int          after_aw;
+    int          delay;
   } address_item_t;
 
   typedef struct {
@@ -358,6 +359,14 @@ package dfe_ref;
     read_rec reads[$];
   endclass
 
+  typedef struct {
+    logic        write;
+    logic [33:0] line;
+    logic [7:0]  tag;
+    logic [3:0]  mask;
+    longint      time_accepted;
+  } command_rec_t;
+
   class backend_read;
     bit       rmw;
     write_rec write;
@@ -376,6 +385,7 @@ package dfe_ref;
     read_rec   ar_log[$];
     write_rec  wdata_expect[$];
     backend_read be_reads[$];
+    command_rec_t cmd_log[$];
     int        w_beat;
     int        bew_beat;
     line_data_t bew_data;
@@ -546,7 +556,7 @@ package dfe_ref;
       ecc_group('{event_log});
     endfunction
 
-    // events whose order is not known: the log then holds any one of the most severe
+    // events in an unknown order leave any one of the most severe in the log
     function void ecc_group(ecc_log_t events[$]);
       ecc_log_t severe[$];
       foreach (events[i]) begin
@@ -567,7 +577,7 @@ package dfe_ref;
       end
     endfunction
 
-    // events decoded in one cycle: an uncorrectable one is logged, then the lowest word
+    // of events decoded in one cycle, an uncorrectable one is logged, then the lowest word
     function void ecc_same_cycle(ecc_log_t events[$]);
       ecc_log_t ordered[$];
       ecc_log_t winner[$];
@@ -767,6 +777,7 @@ package dfe_ref;
       backend_read entry;
       int bank;
       cmd_count++;
+      cmd_log.push_back('{write, addr, tag, mask, now});
       bank = int'(addr[4:0]);
       if (holdoff_check > 0 && now - bank_last[bank] <= holdoff_check)
         mismatch("be_cmd", $sformatf("bank %0d idle for %0d cycles after its last command", bank, holdoff_check),
@@ -974,6 +985,7 @@ package dfe_ref;
     int b_done;
     int r_done;
     longint aw_time[int];
+    longint b_time[int];
 
     function int push_aw(address_item_t item);
       aw.push_back(item);
@@ -1075,6 +1087,7 @@ package dfe_ref;
       item.after_b = after_b;
       item.after_r = 0;
       item.after_aw = 0;
+      item.delay = 0;
       index = stream.push_aw(item);
       for (int b = 0; b <= int'(len); b++) begin
         if (b < 2) begin
@@ -1099,7 +1112,7 @@ package dfe_ref;
     endfunction
 
     function int read_request(logic [7:0] id, logic [39:0] addr, logic [7:0] len, logic [2:0] size, logic [1:0] burst,
-                                        int after_b = 0, int after_r = 0, int after_aw = 0);
+                                        int after_b = 0, int after_r = 0, int after_aw = 0, int delay = 0);
       address_item_t item;
       item.id = id;
       item.addr = addr;
@@ -1109,11 +1122,12 @@ package dfe_ref;
       item.after_b = after_b;
       item.after_r = after_r;
       item.after_aw = after_aw;
+      item.delay = delay;
       return stream.push_ar(item);
     endfunction
 
-    function int read_line(logic [7:0] id, logic [33:0] line, int after_b = 0, int after_r = 0, int after_aw = 0);
-      return read_request(id, {line, 6'd0}, 8'd1, 3'd5, $urandom_range(1) ? 2'd1 : 2'd2, after_b, after_r, after_aw);
+    function int read_line(logic [7:0] id, logic [33:0] line, int after_b = 0, int after_r = 0, int after_aw = 0, int delay = 0);
+      return read_request(id, {line, 6'd0}, 8'd1, 3'd5, $urandom_range(1) ? 2'd1 : 2'd2, after_b, after_r, after_aw, delay);
     endfunction
 
     function int read_expect(logic [7:0] id, logic [33:0] line, line_data_t expected, int after_b = 0);

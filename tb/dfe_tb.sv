@@ -666,6 +666,7 @@ module dfe_tb;
   task automatic finish_run(bit lockstep_allowed = 0);
     wait_idle("drain at the end of the run");
     check_memory("end of run");
+    check_ecc_state("end of run");
     if (!lockstep_allowed && fault_lockstep !== 1'b0)
       mismatch("fault_lockstep", "0 with no injection", $sformatf("%b", fault_lockstep));
     $display("run %s: %0d AW, %0d AR, %0d back-end commands, %0d core cycles", test_name, model.aw_count, model.ar_count,
@@ -816,6 +817,8 @@ module dfe_tb;
     if (partial.t_final - partial.t_wlast > 256)
       mismatch("be_cmd", "the final write of a partial write within 256 cycles of its data",
                $sformatf("%0d cycles", partial.t_final - partial.t_wlast));
+    if (stream_end <= partial.t_final)
+      mismatch("axi_w", "the write stream still running when the partial write completes", "the stream ended first");
 
     // same-ID reads stay in AXI order while their first bank is busy
     u_backend.bank_forced_low[6] = 1;
@@ -835,13 +838,199 @@ module dfe_tb;
       void'(traffic.read_line(8'd50 + 8'(i % 4), traffic.make_line(15, i), 0, 0, stream.aw_done + 1));
     wait_idle("writes waiting for later reads", 5000);
 
+    queue_full_write_then_read();
+    dependent_writes_to_one_line();
+    rmw_then_full_write(0);
+    rmw_then_full_write(3);
+    two_partial_writes_to_one_sector();
+    write_after_read_sweep(1);
+    write_after_read_sweep(3);
+    set_holdoff(3);
     finish_run();
+  endtask
+
+  task automatic set_holdoff(int holdoff);
+    reg_write(REG_CONFIG, 32'h10 | 32'(holdoff));
+  endtask
+
+  function automatic int commands_to(logic [33:0] line, int from, output command_rec_t found[$]);
+    found.delete();
+    for (int i = from; i < model.cmd_log.size(); i++)
+      if (model.cmd_log[i].line == line)
+        found.push_back(model.cmd_log[i]);
+    return found.size();
+  endfunction
+
+  // the bank is held not ready, so that no read leaves the queue
+  task automatic fill_queue(int count, output int accepted, output int occupancy);
+    logic [31:0] status;
+    int first;
+    first = model.ar_count;
+    u_backend.hold_cmd = 1;
+    u_backend.bank_forced_low[31] = 1;
+    for (int i = 0; i < count; i++)
+      void'(traffic.read_line(8'(60 + i % 4), traffic.make_line(16 + i, 31)));
+    cycles(80);
+    accepted = model.ar_count - first;
+    reg_read(REG_STATUS, status);
+    occupancy = int'(status[13:8]);
+  endtask
+
+  task automatic release_queue();
+    u_backend.hold_cmd = 0;
+    u_backend.bank_forced_low[31] = 0;
+  endtask
+
+  // write into the last queue entry
+  task automatic queue_full_write_then_read();
+    logic [33:0] line;
+    line_data_t data;
+    int depth;
+    int accepted;
+    int occupancy;
+    int b_before;
+
+    set_traffic_knobs(0, 0);
+    fill_queue(48, accepted, depth);
+    $display("order: %0d reads taken with a held bank, queue occupancy %0d", accepted, depth);
+    if (accepted >= 48 || depth < 16 || depth > 32 || depth > accepted)
+      mismatch("axi_ar", "AR refused once the queue (16 to 32 entries) is full", $sformatf("%0d accepted, occupancy %0d",
+               accepted, depth));
+
+    // full queue, no B
+    line = traffic.make_line(18, 7);
+    data = traffic.random_line();
+    b_before = stream.b_done;
+    void'(traffic.write_line(8'd70, line, data, '1));
+    void'(traffic.read_expect(8'd71, line, data, stream.b_done + 1));
+    cycles(60);
+    if (stream.b_done != b_before)
+      mismatch("axi_b", "no B while the queue is full", "a B");
+    release_queue();
+    wait_idle("write into a full queue");
+
+    // one entry left, read after B
+    for (int delay = 0; delay < 5; delay++) begin
+      fill_queue(depth - 1, accepted, occupancy);
+      if (accepted != depth - 1 || occupancy != depth - 1)
+        mismatch("axi_ar", $sformatf("%0d reads in the held queue", depth - 1), $sformatf("%0d accepted, occupancy %0d",
+                 accepted, occupancy));
+      line = traffic.make_line(19, delay);
+      data = traffic.random_line();
+      b_before = stream.b_done;
+      void'(traffic.write_line(8'd70, line, data, '1));
+      void'(traffic.read_line(8'd71, line, stream.b_done + 1, 0, 0, delay));
+      model.expect_reads[stream.ar_pushed - 1] = data;
+      cycles(60);
+      if (stream.b_done != b_before + 1)
+        mismatch("axi_b", "B of a write that takes the last queue entry", "none");
+      release_queue();
+      wait_idle($sformatf("read %0d cycles after the B of the last queue entry", delay));
+    end
+  endtask
+
+  // writes waiting for a read of their line
+  task automatic dependent_writes_to_one_line();
+    logic [33:0] line;
+    line_data_t old_data;
+    line_data_t data;
+    int r_base;
+    int aw_base;
+    int index;
+    line = traffic.make_line(17, 3);
+    old_data = traffic.current_line(line);
+    r_base = stream.r_done;
+    aw_base = stream.aw_pushed;
+    for (int i = 0; i < 6; i++) begin
+      data = traffic.random_line();
+      void'(traffic.write_line(8'd72 + 8'(i), line, data, i == 5 ? 64'h0000_0000_00FF_0000 : '1, 0, r_base + 1));
+    end
+    index = traffic.read_line(8'd78, line, 0, 0, aw_base + 4);
+    model.expect_reads[index] = old_data;
+    wait_idle("writes to one line waiting for a read of it", 3000);
+    void'(traffic.read_expect(8'd78, line, traffic.current_line(line)));
+    wait_idle("read after the dependent writes");
+  endtask
+
+  // partial then full write, old line late
+  task automatic rmw_then_full_write(int holdoff);
+    logic [33:0] line;
+    line_data_t partial_data;
+    line_data_t full_data;
+    command_rec_t found[$];
+    int from;
+    set_holdoff(holdoff);
+    set_traffic_knobs(0, 0);
+    u_backend.rmw_latency = 20;
+    line = traffic.make_line(24, holdoff);
+    partial_data = traffic.random_line();
+    full_data = traffic.random_line();
+    from = model.cmd_log.size();
+    void'(traffic.write_line(8'd80, line, partial_data, 64'h0000_0000_0000_0010));
+    void'(traffic.write_line(8'd81, line, full_data, '1));
+    void'(traffic.read_expect(8'd82, line, full_data, stream.b_done + 2));
+    wait_idle($sformatf("partial then full write at hold-off %0d", holdoff));
+    u_backend.rmw_latency = 0;
+    if (commands_to(line, from, found) != 4 || found[0].write || !found[0].tag[7] || !found[1].write
+        || found[1].tag != {1'b0, found[0].tag[6:0]} || found[1].mask != 4'b1111 || !found[2].write
+        || found[2].mask != 4'b1111 || found[3].write)
+      mismatch("be_cmd", $sformatf("RMW read, merged write, full write and read of line 0x%09h at hold-off %0d", line, holdoff),
+               describe_commands(found));
+  endtask
+
+  function automatic string describe_commands(command_rec_t found[$]);
+    string text;
+    text = $sformatf("%0d commands:", found.size());
+    foreach (found[i])
+      text = {text, $sformatf(" %s tag 0x%02h mask %b at %0d,", choose(found[i].write, "write", "read"), found[i].tag,
+              found[i].mask, found[i].time_accepted)};
+    return text;
+  endfunction
+
+  task automatic two_partial_writes_to_one_sector();
+    logic [33:0] line;
+    line_data_t expected;
+    line_data_t first;
+    line_data_t second;
+    line = traffic.make_line(24, 9);
+    expected = traffic.current_line(line);
+    first = traffic.random_line();
+    second = traffic.random_line();
+    void'(traffic.write_line(8'd83, line, first, 64'h0000_0000_0000_0002));
+    void'(traffic.write_line(8'd84, line, second, 64'h0000_0000_0000_0100));
+    expected = apply_strobes(apply_strobes(expected, first, 64'h2), second, 64'h100);
+    void'(traffic.read_expect(8'd85, line, expected, stream.b_done + 2));
+    wait_idle("two partial writes to one sector");
+  endtask
+
+  // write inserted behind a granted read
+  task automatic write_after_read_sweep(int holdoff);
+    logic [33:0] line;
+    int write_index;
+    int read_index;
+    write_rec write;
+    read_rec read;
+    set_holdoff(holdoff);
+    set_traffic_knobs(0, 0);
+    for (int hold = 0; hold < 13; hold++) begin
+      line = traffic.make_line(25 + holdoff, hold);
+      write_index = traffic.write_line(8'd86, line, traffic.random_line(), '1, hold);
+      read_index = traffic.read_line(8'd87, line, 0, 0, write_index + 1);
+      wait_idle($sformatf("write %0d cycles after its AW, behind a read", hold), 400);
+      write = model.aw_log[write_index];
+      read = model.ar_log[read_index];
+      // the read is in the queue two edges after its AR, so a write completed later must follow it
+      if (write.t_wlast >= read.t_ar + 2 && read.t_cmd > write.t_final)
+        mismatch("be_cmd", $sformatf("the read of line 0x%09h (AR at %0d) before the write inserted after it (last W at %0d)",
+                 line, read.t_ar, write.t_wlast), $sformatf("write at %0d, read at %0d", write.t_final, read.t_cmd));
+    end
   endtask
 
   task automatic test_backpressure();
     logic [31:0] status;
-    int commands;
     int reads;
+    int lines;
+    int commands;
     watchdog_limit = cycle + 80000;
 
     // random stalls everywhere, with line and ID collisions
@@ -897,51 +1086,150 @@ module dfe_tb;
     if (model.read_outstanding_max != 32)
       mismatch("be_cmd", "a read credit of 32", $sformatf("%0d", model.read_outstanding_max));
 
-    // exactly one back-end command per request into an empty queue
-    for (int round = 0; round < 4; round++) begin
+    // read credit with R held
+    reads = model.read_cmds;
+    lines = model.r_lines;
+    u_axi.hold_r = 1;
+    for (int i = 0; i < 40; i++)
+      void'(traffic.read_line(8'(i), traffic.make_line(30, i % 32)));
+    cycles(100);
+    commands = model.read_cmds;
+    cycles(100);
+    $display("backpressure: %0d read commands, %0d lines on R with axi_rready low", model.read_cmds - reads, model.r_lines - lines);
+    if (model.read_cmds - reads < READ_CREDIT || model.read_cmds - reads >= 40 || model.read_cmds != commands
+        || model.r_lines != lines)
+      mismatch("be_cmd", $sformatf("%0d or a few more reads, then none, while axi_rready is low", READ_CREDIT),
+               $sformatf("%0d reads, %0d in the last 100 cycles", model.read_cmds - reads, model.read_cmds - commands));
+    u_axi.hold_r = 0;
+    wait_idle("read credit with R held");
+
+    single_requests(3);
+    single_requests(0);
+    bank_holdoff(1);
+    bank_holdoff(3);
+
+    // write-data credit
+    write_credit_case(20, 32);
+    set_holdoff(0);
+    write_credit_case(12, 2);
+    set_holdoff(3);
+
+    b_fifo_full();
+    finish_run();
+  endtask
+
+  // one command per request
+  task automatic single_requests(int holdoff);
+    int commands;
+    int reads;
+    set_holdoff(holdoff);
+    for (int round = 0; round < 5; round++) begin
       commands = model.cmd_count;
       reads = model.read_cmds;
       if (round == 1)
         u_backend.hold_cmd = 1;
       case (round)
-        0, 1: void'(traffic.read_line(8'd3, traffic.make_line(22, round)));
-        2: void'(traffic.write_line(8'd3, traffic.make_line(22, round), traffic.random_line(), '1));
-        default: void'(traffic.write_line(8'd3, traffic.make_line(22, round), traffic.random_line(), 64'h00FF_0000_0000_0000));
+        0, 1: void'(traffic.read_line(8'd3, traffic.make_line(22 + holdoff, round)));
+        2: void'(traffic.write_line(8'd3, traffic.make_line(22 + holdoff, round), traffic.random_line(), '1));
+        3: void'(traffic.write_line(8'd3, traffic.make_line(22 + holdoff, round), traffic.random_line(), 64'h00FF_0000_0000_0000));
+        default: void'(traffic.write_line(8'd3, traffic.make_line(22 + holdoff, round), traffic.random_line(),
+                                          64'h0000_FFFF_0000_0000));
       endcase
       cycles(30);
       u_backend.hold_cmd = 0;
       cycles(150);
       wait_idle("single request");
-      if (model.cmd_count - commands != (round == 3 ? 2 : 1) || model.read_cmds - reads != (round == 2 ? 0 : 1))
-        mismatch("be_cmd", $sformatf("%0d command(s) for a single %s", round == 3 ? 2 : 1, choose(round < 2, "read", "write")),
-                 $sformatf("%0d", model.cmd_count - commands));
+      if (model.cmd_count - commands != (round == 3 ? 2 : 1) || model.read_cmds - reads != (round < 2 || round == 3 ? 1 : 0))
+        mismatch("be_cmd", $sformatf("%0d command(s) for a single %s at hold-off %0d", round == 3 ? 2 : 1,
+                 choose(round < 2, "read", "write"), holdoff), $sformatf("%0d", model.cmd_count - commands));
     end
+  endtask
 
-    // write-data credit exhausted while be_wready is low
+  // bank hold-off
+  task automatic bank_holdoff(int holdoff);
+    logic [33:0] first;
+    logic [33:0] second;
+    set_holdoff(holdoff);
+    model.holdoff_check = holdoff;
+    for (int pair = 0; pair < 4; pair++) begin
+      first = traffic.make_line(26, 10 + pair);
+      second = traffic.make_line(27, 10 + pair);
+      case (pair)
+        0: begin
+          void'(traffic.write_line(8'd4, first, traffic.random_line(), '1));
+          void'(traffic.write_line(8'd4, second, traffic.random_line(), 64'h0000_0000_0000_00F0));
+        end
+        1: begin
+          void'(traffic.read_line(8'd4, first));
+          void'(traffic.read_line(8'd5, second));
+        end
+        2: begin
+          void'(traffic.write_line(8'd4, first, traffic.random_line(), '1));
+          void'(traffic.read_line(8'd5, second));
+        end
+        default: begin
+          void'(traffic.write_line(8'd4, first, traffic.random_line(), 64'h0F00_0000_0000_0000));
+          void'(traffic.write_line(8'd4, second, traffic.random_line(), '1));
+        end
+      endcase
+      wait_idle($sformatf("two lines of one bank at hold-off %0d", holdoff));
+    end
+    model.holdoff_check = -1;
+  endtask
+
+  // credit with be_w held, then line by line
+  task automatic write_credit_case(int writes, int banks);
+    int lines_before;
     u_backend.hold_w = 1;
-    for (int i = 0; i < 20; i++)
-      void'(traffic.write_line(8'(i), traffic.make_line(20, i), traffic.random_line(), '1));
+    lines_before = model.bew_lines;
+    for (int i = 0; i < writes; i++)
+      void'(traffic.write_line(8'(i), traffic.make_line(40 + i / banks, (i % banks) * (32 / banks)), traffic.random_line(), '1));
     cycles(200);
     if (model.write_cmds - model.bew_lines != WRITE_CREDIT)
       mismatch("be_cmd", $sformatf("%0d write commands ahead of their data while be_wready is low", WRITE_CREDIT),
                $sformatf("%0d", model.write_cmds - model.bew_lines));
-    u_backend.hold_w = 0;
+    for (int line = 0; line < 3; line++) begin
+      u_backend.w_beats_allowed = 2;
+      u_backend.hold_w = 0;
+      cycles(40);
+      if (model.bew_lines != lines_before + line + 1 || model.write_cmds - model.bew_lines != WRITE_CREDIT)
+        mismatch("be_cmd", $sformatf("one more write command for line %0d of data accepted, %0d ahead", line + 1, WRITE_CREDIT),
+                 $sformatf("%0d lines accepted, %0d commands ahead", model.bew_lines - lines_before, model.write_cmds - model.bew_lines));
+    end
+    u_backend.w_beats_allowed = -1;
     wait_idle("write credit");
+  endtask
 
-    finish_run();
+  // B FIFO full
+  task automatic b_fifo_full();
+    int aw_before;
+    int accepted;
+    u_axi.hold_b = 1;
+    aw_before = model.aw_count;
+    for (int i = 0; i < 200; i++)
+      void'(traffic.write_line(8'(i % 16), traffic.make_line(28 + i / 32, i % 32), traffic.random_line(), '1));
+    cycles(600);
+    accepted = model.aw_count - aw_before;
+    cycles(100);
+    $display("backpressure: %0d of 200 writes accepted with axi_bready low", accepted);
+    if (accepted >= 200 || model.aw_count - aw_before != accepted || axi_awready !== 1'b0)
+      mismatch("axi_awready", "low once the B FIFO is full", $sformatf("%0d writes accepted, %0d more in 100 cycles",
+               accepted, model.aw_count - aw_before - accepted));
+    u_axi.hold_b = 0;
+    wait_idle("B FIFO full");
+    if (stream.b_done != stream.aw_done)
+      mismatch("axi_b", "every B after axi_bready rises", $sformatf("%0d of %0d", stream.b_done, stream.aw_done));
   endtask
 
   task automatic test_ecc();
-    logic [33:0] lines[16];
-    line_data_t data[16];
-    line_data_t merged;
-    line_strobe_t strobe;
+    logic [33:0] lines[20];
+    line_data_t data[20];
     logic [31:0] value;
     watchdog_limit = cycle + 60000;
     u_backend.read_latency = 12;
 
-    for (int i = 0; i < 16; i++) begin
-      lines[i] = traffic.make_line(i == 0 ? 0 : 1, 2 * i);
+    for (int i = 0; i < 20; i++) begin
+      lines[i] = traffic.make_line(i == 0 ? 0 : (i < 16 ? 1 : 2), 2 * (i % 16));
       data[i] = traffic.random_line();
       void'(traffic.write_line(8'd1, lines[i], data[i], '1));
     end
@@ -983,68 +1271,37 @@ module dfe_tb;
 
     // merge with a corrected old word that is kept in part
     corrupt_line(lines[6], 2, 64'd1 << 5, 8'h00);
-    strobe = 64'h0000_0000_000F_0000;
-    merged = traffic.random_line();
-    void'(traffic.write_line(8'd3, lines[6], merged, strobe));
-    void'(traffic.read_expect(8'd4, lines[6], apply_strobes(data[6], merged, strobe), stream.b_done + 1));
-    wait_idle("merge old CE");
-    check_ecc_state("merge with a corrected old word");
+    merge_case("merge with a corrected old word", lines[6], data[6], 64'h0000_0000_000F_0000, 1);
 
     // an uncorrectable old word kept in part is poisoned
     corrupt_line(lines[7], 4, (64'd1 << 10) | (64'd1 << 20), 8'h00);
-    strobe = 64'h0000_00F0_0000_0000;
-    void'(traffic.write_line(8'd3, lines[7], traffic.random_line(), strobe));
-    void'(traffic.read_line(8'd4, lines[7], stream.b_done + 1));
-    wait_idle("merge old UE");
-    check_ecc_state("merge with an uncorrectable old word");
+    merge_case("merge with an uncorrectable old word", lines[7], data[7], 64'h0000_00F0_0000_0000, 0);
 
     // an uncorrectable old word replaced whole takes the new data
-    corrupt_line(lines[8], 6, (64'd1 << 1) | (64'd1 << 2), 8'h00);
-    strobe = 64'h0003_FF00_0000_0000;
-    merged = traffic.random_line();
-    void'(traffic.write_line(8'd3, lines[8], merged, strobe));
-    void'(traffic.read_expect(8'd4, lines[8], apply_strobes(data[8], merged, strobe), stream.b_done + 1));
-    wait_idle("merge old UE replaced whole");
-    check_ecc_state("merge with an uncorrectable old word replaced whole");
+    corrupt_line(lines[8], 5, (64'd1 << 1) | (64'd1 << 2), 8'h00);
+    merge_case("merge with an uncorrectable old word replaced whole", lines[8], data[8], 64'h0003_FF00_0000_0000, 1);
 
     // merge with one and with two flips in the new data
     reg_write(REG_INJECT_ECC, 32'h1 | (32'd1 << 2) | (32'd9 << 8));
     model.arm_injection(4'd1, 6'd9, 0);
-    strobe = 64'h0000_0000_0000_0C00;
-    merged = traffic.random_line();
-    void'(traffic.write_line(8'd3, lines[9], merged, strobe));
-    void'(traffic.read_expect(8'd4, lines[9], apply_strobes(data[9], merged, strobe), stream.b_done + 1));
-    wait_idle("merge new CE");
+    merge_case("merge with a corrected new word", lines[9], data[9], 64'h0000_0000_0000_0C00, 1);
     reg_expect(REG_INJECT_ECC, 32'h0, 32'h1);
-    check_ecc_state("merge with a corrected new word");
 
     reg_write(REG_INJECT_ECC, 32'h3 | (32'd3 << 2) | (32'd10 << 8));
     model.arm_injection(4'd3, 6'd10, 1);
-    strobe = 64'h0000_0000_0300_0000;
-    void'(traffic.write_line(8'd3, lines[10], traffic.random_line(), strobe));
-    void'(traffic.read_line(8'd4, lines[10], stream.b_done + 1));
-    wait_idle("merge new UE");
-    check_ecc_state("merge with an uncorrectable new word");
+    merge_case("merge with an uncorrectable new word", lines[10], data[10], 64'h0000_0000_0300_0000, 0);
 
     // merge with one and with two flips in the strobe word
     reg_write(REG_INJECT_ECC, 32'h1 | (32'd8 << 2) | (32'd20 << 8));
     model.arm_injection(4'd8, 6'd20, 0);
-    strobe = 64'h0000_0000_000F_0000;
-    merged = traffic.random_line();
-    void'(traffic.write_line(8'd3, lines[11], merged, strobe));
-    void'(traffic.read_expect(8'd4, lines[11], apply_strobes(data[11], merged, strobe), stream.b_done + 1));
-    wait_idle("merge strobe CE");
-    check_ecc_state("merge with a corrected strobe word");
+    merge_case("merge with a corrected strobe word", lines[11], data[11], 64'h0000_0000_000F_0000, 1);
 
     reg_write(REG_INJECT_ECC, 32'h3 | (32'd8 << 2) | (32'd33 << 8));
     model.arm_injection(4'd8, 6'd33, 1);
-    strobe = 64'h0000_0001_0000_0000;
-    void'(traffic.write_line(8'd3, lines[12], traffic.random_line(), strobe));
-    void'(traffic.read_line(8'd4, lines[12], stream.b_done + 1));
-    wait_idle("merge strobe UE");
-    check_ecc_state("merge with an uncorrectable strobe word");
+    merge_case("merge with an uncorrectable strobe word", lines[12], data[12], 64'h0000_0001_0000_0000, 0);
 
     // a check-bit flip and a double data flip on full writes reach the back end and are found on read
+    reg_write(REG_FAULT_CLEAR, 32'h6);
     reg_write(REG_INJECT_ECC, 32'h1 | (32'd9 << 2) | (32'd26 << 8));
     model.arm_injection(4'd9, 6'd26, 0);
     void'(traffic.write_line(8'd3, lines[13], data[13], '1));
@@ -1060,12 +1317,73 @@ module dfe_tb;
     check_ecc_state("write with a double data flip");
     reg_expect(REG_INJECT_ECC, 32'h0, 32'h1);
 
+    // two CEs in one beat
+    corrupt_line(lines[15], 2, 64'd1 << 40, 8'h00);
+    corrupt_line(lines[15], 1, 64'd1 << 3, 8'h00);
+    void'(traffic.read_expect(8'd2, lines[15], data[15]));
+    wait_idle("two read-path CEs in one beat");
+    check_ecc_state("two corrected words in one beat");
+
+    // unused source words
+    corrupt_line(lines[16], 4, 64'd1 << 12, 8'h00);
+    merge_case("merge with a corrected old word replaced whole", lines[16], data[16], 64'h0000_03FF_0000_0000, 1);
+
+    reg_write(REG_INJECT_ECC, 32'h1 | (32'd6 << 2) | (32'd44 << 8));
+    model.arm_injection(4'd6, 6'd44, 0);
+    merge_case("merge with a corrected new word that has no strobes", lines[17], data[17], 64'h0000_0000_0000_0030, 1);
+
+    reg_write(REG_INJECT_ECC, 32'h3 | (32'd0 << 2) | (32'd17 << 8));
+    model.arm_injection(4'd0, 6'd17, 1);
+    merge_case("merge with an uncorrectable new word that has no strobes", lines[18], data[18], 64'h0000_0000_0000_F000, 1);
+
+    // two CEs in one merge
+    corrupt_line(lines[19], 2, 64'd1 << 33, 8'h00);
+    reg_write(REG_INJECT_ECC, 32'h1 | (32'd5 << 2) | (32'd2 << 8));
+    model.arm_injection(4'd5, 6'd2, 0);
+    merge_case("merge with a corrected old and a corrected new word", lines[19], data[19], 64'h0000_0000_0F00_0000, 1);
+
+    // events on lines of opposite address bits
+    for (int i = 0; i < 2; i++) begin
+      logic [33:0] line;
+      line = i == 0 ? 34'h2_AAAA_AAAA : 34'h1_5555_5555;
+      void'(traffic.write_line(8'd1, line, data[i], '1));
+      wait_idle("line of opposite address bits");
+      corrupt_line(line, 7 * i, 64'd1 << (11 + 40 * i), 8'h00);
+      void'(traffic.read_expect(8'd2, line, data[i]));
+      wait_idle("read-path CE at an address pattern");
+      check_ecc_state($sformatf("read-path CE at line 0x%09h", line));
+      merge_case($sformatf("merge CE at line 0x%09h", line), line, data[i], 64'h0000_0000_0000_0001 << (24 * i + 17), 1);
+    end
+
+    // read-only log registers
+    reg_write(REG_ECC_CE_COUNT, 32'h0);
+    reg_write(REG_ECC_UE_COUNT, 32'h0);
+    reg_write(REG_ERR_ADDR_LO, 32'h0);
+    reg_write(REG_ERR_INFO, 32'h0);
+    check_ecc_state("writes to read-only registers");
+
     // flags clear, counters stay
     reg_write(REG_FAULT_CLEAR, 32'h6);
     check_ecc_state("clear of both flags");
     reg_read(REG_ECC_CE_COUNT, value);
     $display("ecc: %0d corrected and %0d uncorrectable events counted", value, model.ue_count);
     finish_run();
+  endtask
+
+  // a partial write, its events checked before and after the read back
+  task automatic merge_case(string what, logic [33:0] line, line_data_t old_data, line_strobe_t strobe, bit clean);
+    line_data_t merged;
+    reg_write(REG_FAULT_CLEAR, 32'h6);
+    merged = traffic.random_line();
+    void'(traffic.write_line(8'd3, line, merged, strobe));
+    wait_idle(what);
+    check_ecc_state(what);
+    if (clean)
+      void'(traffic.read_expect(8'd4, line, apply_strobes(old_data, merged, strobe)));
+    else
+      void'(traffic.read_line(8'd4, line));
+    wait_idle({what, ", read back"});
+    check_ecc_state({what, ", read back"});
   endtask
 
   task automatic measure_alarm(bit target, int bit_index, bit check_sticky);
@@ -1298,6 +1616,7 @@ module dfe_tb;
     logic response;
     bit aborted;
     int ticket;
+    int commands;
     watchdog_limit = cycle + 60000;
     u_backend.read_latency = 10;
 
@@ -1353,7 +1672,7 @@ module dfe_tb;
       $display("reset_core %0d: AW accepted %0d and AR %0d cycles after the release edge", trial,
                model.aw_log[model.aw_count - 1].t_aw - release_edge, model.ar_log[model.ar_count - 1].t_ar - release_edge);
       if (model.aw_log[model.aw_count - 1].t_aw - release_edge > 10 || model.ar_log[model.ar_count - 1].t_ar - release_edge > 10)
-        mismatch("axi_aw/axi_ar", "the first AW and AR accepted within 10 cycles of the release", "later");
+        mismatch("axi_awready/axi_arready", "high within 10 cycles of the release, with AW and AR waiting", "later");
       if (traffic.current_line(line) != data)
         mismatch("model", "the first write after the release applied", "not applied");
       void'(traffic.read_expect(8'd9, line, data));
@@ -1367,6 +1686,73 @@ module dfe_tb;
     check_ecc_state("traffic after the last core reset");
     if (model.inject_fired != 0)
       mismatch("model", "no injection after the core reset", "an injection");
+
+    // requests held outside a full queue leave nothing behind
+    u_backend.bank_forced_low[31] = 1;
+    for (int i = 0; i < 24; i++)
+      void'(traffic.read_line(8'(i % 4), traffic.make_line(20 + i, 31)));
+    for (int i = 0; i < 8; i++)
+      void'(traffic.write_line(8'(i), traffic.make_line(50 + i, 31), traffic.random_line(), '1));
+    cycles(100);
+    core_reset_quiet();
+    u_backend.bank_forced_low[31] = 0;
+    commands = model.cmd_count;
+    cycles(100);
+    if (model.cmd_count != commands || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      mismatch("be_cmd/axi_b/axi_r", "nothing after a core reset with requests held outside the queue",
+               $sformatf("%0d commands, bvalid %b, rvalid %b", model.cmd_count - commands, axi_bvalid, axi_rvalid));
+
+    // rst_n falls 0 to 3 edges after an AR or a last W beat, while the request is on its way in
+    for (int delay = 0; delay < 8; delay++) begin
+      set_traffic_knobs(0, 0);
+      if (delay < 4)
+        for (int i = 0; i < 12; i++)
+          void'(traffic.read_line(8'(i % 4), traffic.make_line(32 + delay, i)));
+      else
+        for (int i = 0; i < 6; i++)
+          void'(traffic.write_line(8'(i % 4), traffic.make_line(32 + delay, i), traffic.random_line(), '1));
+      cycles(4);
+      @(negedge clk);
+      while (!(delay < 4 ? axi_arvalid && axi_arready : axi_wvalid && axi_wready && axi_wlast))
+        @(negedge clk);
+      repeat (delay % 4) @(negedge clk);
+      core_reset_assert(0.05, 0);
+      cycles(8);
+      core_reset_discard();
+      core_reset_release(0);
+      commands = model.cmd_count;
+      cycles(100);
+      if (model.cmd_count != commands || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        mismatch("be_cmd/axi_b/axi_r", $sformatf("nothing after a core reset %0d edges after a request", delay % 4),
+                 $sformatf("%0d commands, bvalid %b, rvalid %b", model.cmd_count - commands, axi_bvalid, axi_rvalid));
+    end
+
+    // rst_n falls while R and B wait for their ready
+    u_axi.hold_r = 1;
+    u_axi.hold_b = 1;
+    for (int i = 0; i < 6; i++) begin
+      void'(traffic.read_line(8'(i % 4), traffic.make_line(40, i)));
+      void'(traffic.write_line(8'(i % 4), traffic.make_line(41, i), traffic.random_line(), '1));
+    end
+    cycles(150);
+    if (axi_rvalid !== 1'b1 || axi_bvalid !== 1'b1)
+      mismatch("axi_r/axi_b", "R and B waiting while their ready is held low", $sformatf("rvalid %b, bvalid %b", axi_rvalid, axi_bvalid));
+    core_reset_assert(0.3, 0);
+    cycles(8);
+    core_reset_discard();
+    u_axi.hold_r = 0;
+    u_axi.hold_b = 0;
+    core_reset_release(0);
+    commands = model.cmd_count;
+    cycles(100);
+    if (model.cmd_count != commands || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      mismatch("be_cmd/axi_b/axi_r", "nothing after a core reset with R and B waiting",
+               $sformatf("%0d commands, bvalid %b, rvalid %b", model.cmd_count - commands, axi_bvalid, axi_rvalid));
+
+    line = traffic.make_line(21, 31);
+    data = traffic.random_line();
+    void'(traffic.write_line(8'd1, line, data, '1));
+    void'(traffic.read_expect(8'd2, line, data, stream.b_done + 1));
     finish_run();
   endtask
 
@@ -1512,11 +1898,28 @@ module dfe_tb;
   endtask
 
   task automatic test_illegal();
+    logic [33:0] line;
     watchdog_limit = cycle + 40000;
     u_backend.read_latency = 12;
     illegal_sequence(0);
     set_traffic_knobs(25, 30);
     illegal_sequence(1);
+    set_traffic_knobs(0, 0);
+
+    // illegal reads of a damaged line
+    line = traffic.make_line(12, 5);
+    void'(traffic.write_line(8'd1, line, traffic.random_line(), '1));
+    wait_idle("line to damage");
+    corrupt_line(line, 0, 64'd1 << 9, 8'h00);
+    corrupt_line(line, 6, (64'd1 << 4) | (64'd1 << 50), 8'h00);
+    void'(traffic.read_request(8'd2, {line, 6'd0}, 8'd3, 3'd5, 2'd1));
+    void'(traffic.read_request(8'd2, {line, 6'h20}, 8'd1, 3'd5, 2'd1));
+    void'(traffic.read_request(8'd2, {line, 6'd0}, 8'd1, 3'd5, 2'd0));
+    wait_idle("illegal reads of a damaged line");
+    check_ecc_state("illegal reads of a damaged line");
+    void'(traffic.read_line(8'd2, line));
+    wait_idle("legal read of a damaged line");
+    check_ecc_state("legal read of a damaged line");
     finish_run();
   endtask
 

@@ -93,8 +93,13 @@ module dfe_tb_axi_master (
     return stream.queued() + int'(awvalid) + int'(wvalid) + int'(arvalid);
   endfunction
 
+  // delay counts from the B that after_b waits for
   function automatic bit address_ready(address_item_t item);
-    return stream.b_done >= item.after_b && stream.r_done >= item.after_r && stream.aw_done >= item.after_aw;
+    if (stream.b_done < item.after_b || stream.r_done < item.after_r || stream.aw_done < item.after_aw)
+      return 0;
+    if (item.delay > 0 && item.after_b > 0)
+      return cycle >= stream.b_time[item.after_b - 1] + item.delay;
+    return 1;
   endfunction
 
   function automatic bit write_ready(write_item_t item);
@@ -176,8 +181,10 @@ module dfe_tb_axi_master (
         stream.w_done++;
       if (ar_handshake)
         stream.ar_done++;
-      if (bvalid && bready)
+      if (bvalid && bready) begin
+        stream.b_time[stream.b_done] = cycle;
         stream.b_done++;
+      end
       if (rvalid && rready && rlast)
         stream.r_done++;
 

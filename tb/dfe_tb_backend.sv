@@ -53,7 +53,9 @@ module dfe_tb_backend (
   int     w_stall;
   int     r_gap;
   int     read_latency;
+  int     rmw_latency;
   int     bank_busy;
+  int     w_beats_allowed;  // -1 for no limit
   bit     hold_cmd;
   bit     hold_w;
   bit     hold_r;
@@ -79,7 +81,9 @@ module dfe_tb_backend (
     w_stall = 0;
     r_gap = 0;
     read_latency = 12;
+    rmw_latency = 0;
     bank_busy = 0;
+    w_beats_allowed = -1;
     hold_cmd = 0;
     hold_w = 0;
     hold_r = 0;
@@ -182,7 +186,7 @@ module dfe_tb_backend (
         end
         executed_writes++;
       end else begin
-        if (cycle < head.accepted + read_latency)
+        if (cycle < head.accepted + read_latency + (head.tag[7] ? rmw_latency : 0))
           return;
         for (int b = 0; b < 2; b++) begin
           line_data_t data;
@@ -228,6 +232,8 @@ module dfe_tb_backend (
         beat.tag = '0;
         beat.last = be_wlast;
         write_beats.push_back(beat);
+        if (w_beats_allowed > 0)
+          w_beats_allowed--;
       end
       execute();
 
@@ -245,7 +251,7 @@ module dfe_tb_backend (
       end
 
       be_cmd_ready <= !hold_cmd && !chance(cmd_stall) && commands.size() < 64;
-      be_wready <= !hold_w && !chance(w_stall);
+      be_wready <= !hold_w && !chance(w_stall) && w_beats_allowed != 0;
 
       for (int b = 0; b < 32; b++) begin
         if (busy_left[b] > 0)
