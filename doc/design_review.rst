@@ -135,3 +135,35 @@ Each held for the plan, so the specification was changed before the RTL was writ
      - high
      - Accepted write addresses wait in a four-entry FIFO. A write enters the queue only when its data is complete, and B follows that insertion.
      - ``order``: 24 write addresses whose data waits for later reads; the message model (``make model``).
+
+Changes after the first full pass
+---------------------------------
+
+The first sign-off runs of the routed design found the following cases in the
+design itself. Each changed the architecture, so each was worked through like the
+rows above before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The reset synchronizer's scan bypass was mapped by synthesis in a hazard-free form whose extra term keeps a path from ``rst_n`` with ``scan_mode`` low. The raw reset then reached the logic of 1,389 registers asynchronously in functional mode.
+     - medium
+     - The bypass is removed. Both synchronizer stages are scan flops, so the chains control the core reset in test.
+     - Sign-off crossings check (reset scheme), ``scan-shift``.
+   * - D2
+     - The AXI and back-end units formed their handshakes from the ports gated by ``rst_n``, so the raw reset reached 4,929 registers. A reset falling near an edge could leave them metastable for the two cycles before the synchronous reset.
+     - medium
+     - Handshakes inside the units use the valid and ready registers. What they take while ``rst_n`` is low is cleared by the synchronous reset, and the ports still show no handshake.
+     - Sign-off crossings check, ``reset_core``.
+   * - D3
+     - The ECC injection of a data word used a part select with a computed base, which one reading of the RTL dropped. Injection into data words then did nothing there, while the simulators and synthesis kept it.
+     - low
+     - The flip is written as a loop over the four lanes.
+     - ``ecc``, sign-off mutants check (its run with no mutant on).

@@ -244,7 +244,10 @@ reset, each through a synchronized copy of the other domain's reset.
 ``rst_n`` is resynchronized in ``dfe_reset_sync`` (two plain flops) and every core
 register resets synchronously, so that every flop maps to a scan flop. Every valid and
 ready output is gated by the raw ``rst_n``, so that no handshake completes at an edge
-while it is low. ``hresetn`` is used as it comes, with its release timed as an
+while it is low. Inside the units the handshakes are formed from the valid and ready
+registers, not from the gated ports, so the raw reset reaches only those gates and
+the synchronizer. What a unit takes while ``rst_n`` is low is cleared by the
+synchronous reset two cycles later. ``hresetn`` is used as it comes, with its release timed as an
 ``hclk`` input, so the AHB slave takes a transfer in the first cycle after it.
 
 .. list-table::
@@ -277,8 +280,11 @@ needs at least 43 chains and the fabric one. ``SCAN_CHAINS`` is fixed at 48, whi
 leaves about 2,000 flops of room below the 400 limit (the longest chain holds 361).
 At depth 24 the core had 19,295 flops and needed 49 chains, one reason for the depth
 chosen below. ``scan_en`` reaches every clock-gate test enable
-through a buffer tree. ``scan_mode`` bypasses the reset synchronizer, holds the
-collar select at functional and enables ``scan_out``. No chain ends on a
+through a buffer tree. ``scan_mode`` holds the collar select at functional and enables
+``scan_out``. The reset synchronizer has no scan bypass. Its two flops are scan flops,
+so the chains control the core reset in test, and a bypass mux would give the raw
+reset a structural path into register logic in functional mode (see the design
+review, D1). No chain ends on a
 synchronizer's first stage.
 
 Floorplan
@@ -552,3 +558,13 @@ in order and reports bank readiness, an AXI master and an AHB-Lite master.
      - ``mbist``
      - Core cycles from the start taking effect to ``bist_done``
      - at most 3,000
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that removed the reset synchronizer's scan bypass,
+after the first full pass to GDS and its sign-off runs (see ``runs/``). The outline is
+frozen with it: a core of 403.92 x 98.55 um in a die of 407.16 x 101.79 um, derived
+above from the synthesized area. ``flow/settings.tcl`` holds the frozen core height,
+and the floorplan reports any netlist that would derive another. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test.

@@ -93,7 +93,6 @@ module dfe #(
   dfe_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
     .rst_sync_n (rst_core_n)
   );
 

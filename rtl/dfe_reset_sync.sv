@@ -1,7 +1,6 @@
 module dfe_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_mode,
   output logic rst_sync_n
 );
 
@@ -13,7 +12,9 @@ module dfe_reset_sync (
     stable <= meta;
   end
 
-  // scan takes the reset straight from the port
-  assign rst_sync_n = scan_mode ? rst_n : stable;
+  // no scan bypass: synthesis maps a bypass mux in a hazard-free form whose extra
+  // term lets rst_n reach register logic even with scan_mode low, and both
+  // stages are scan flops, so the chains control the core reset in test
+  assign rst_sync_n = stable;
 
 endmodule
