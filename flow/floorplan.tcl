@@ -63,6 +63,14 @@ if {$outline_aspect * ($core_height + 2 * $margin) - 2 * $margin < $width_min} {
   set core_height [expr {($width_min + 2 * $margin) / $outline_aspect - 2 * $margin}]
   set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 }
+# the outline was frozen with the rtl from the first full pass; a netlist that would
+# now derive another height is reported, and the frozen one is kept
+if {[info exists frozen_core_height]} {
+  if {abs($core_height - $frozen_core_height) > $row_height / 2} {
+    puts [format "derived core height %.2f um, frozen %.2f um kept" $core_height $frozen_core_height]
+  }
+  set core_height $frozen_core_height
+}
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {round(($outline_aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
 set core_x0 $core_margin

@@ -56,6 +56,8 @@ set outline_aspect 4.0
 set core_margin 1.62
 # room for the clock tree, hold buffers on the macro inputs and repair
 set layout_growth 0.12
+# core height of the first full pass (die 407.16 x 101.79 um), frozen with the rtl
+set frozen_core_height 98.55
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 set logic_west 113.0
