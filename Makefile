@@ -91,7 +91,7 @@ signoff: views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF)
 
 ci-signoff:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --only lock,design,bench
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # every step runs, so that one failure does not hide the next
 ci:

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is a run that reached the stage given, with the figures that the flow's own
-reports gave (slack at the SS corner with OCV and uncertainty, ideal clocks before the
-clock tree). Records of the runs that decided something follow the table.
+reports gave: slack at the SS corner with OCV and uncertainty, with ideal clocks up to
+placement and propagated clocks with extracted parasitics after routing, hold at FF,
+global-route overflow and router DRC markers. Area is the standard-cell area. Cells after routing are the instances of the final netlist, taps, clock and hold buffers included, fill and macros aside. Records of the runs that decided something follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +59,26 @@ clock tree). Records of the runs that decided something follow the table.
      - n/a
      - 13,136
      - 82,182
+   * - 5
+     - 2f0d1eb
+     - GDS, sign-off stopped after slack, electrical, gatesim and power
+     - +35.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 13,488
+     - 93,795
+   * - 6
+     - bb52e5c
+     - GDS, whole sign-off run
+     - +34.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 13,484
+     - 93,936
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
@@ -70,3 +91,4 @@ Records
 * `001_first_synthesis.rst <001_first_synthesis.rst>`_: size and the first long paths.
 * `002_first_placement.rst <002_first_placement.rst>`_: channel blockages, chain count.
 * `003_signature_adders.rst <003_signature_adders.rst>`_: the signature fold through full adders.
+* `004_first_full_pass.rst <004_first_full_pass.rst>`_: the flow to GDS and the first sign-off run.
