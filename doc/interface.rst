@@ -20,7 +20,7 @@ Clocks and resets
    * - ``clk``
      - Core clock, 800 MHz (1.25 ns). Every port except the AHB-Lite port is on ``clk``.
    * - ``rst_n``
-     - Core reset, active low. Asserted asynchronously, released synchronously to ``clk``.
+     - Core reset, active low. Asserted asynchronously, released synchronously to ``clk``, low for at least 4 ``clk`` cycles.
    * - ``hclk``
      - Fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``.
    * - ``hresetn``
@@ -449,7 +449,8 @@ A run performs March C- on all 19 buffer macros in parallel (10 operations per
 address, backgrounds all zeros and all ones), then drives a fixed pattern of requests
 through both scheduler copies while the back-end link is held, and compares them.
 ``bist_done`` and BIST_STATUS.done rise at the end, at most 3,000 ``clk`` cycles after
-the run took effect, and stay high until the next accepted start or a core reset.
+the run took effect (a run of this design takes exactly 1,568, which BIST_CYCLES
+reports), and stay high until the next accepted start or a core reset.
 ``bist_fail`` and BIST_STATUS.fail are the OR of the 20 result bits while
 ``bist_done`` is high, and 0 otherwise. AW and AR are accepted again after
 ``bist_done`` rises. Buffer contents are not preserved, which is harmless because no

@@ -267,6 +267,7 @@ module dfe_tb;
   bit       passed;
   bit       reset_check_on;
   bit       lockstep_previous;
+  bit       lockstep_armed;
   longint   lockstep_rise;
   bit       bist_done_previous;
   longint   bist_done_rise;
@@ -287,6 +288,7 @@ module dfe_tb;
     monitor_on = 0;
     reset_check_on = 0;
     lockstep_previous = 0;
+    lockstep_armed = 0;
     lockstep_rise = -1;
     bist_done_previous = 0;
     bist_done_rise = -1;
@@ -357,8 +359,11 @@ module dfe_tb;
     end
 
     // an output seen high here was set at the previous edge
-    if (fault_lockstep === 1'b1 && !lockstep_previous)
+    if (fault_lockstep === 1'b1 && !lockstep_previous) begin
       lockstep_rise = cycle - 1;
+      if (monitor_on && rst_n === 1'b1 && !lockstep_armed)
+        mismatch("fault_lockstep", "low while no INJECT_LOCK flip is armed", $sformatf("high at edge %0d", lockstep_rise));
+    end
     lockstep_previous = fault_lockstep === 1'b1;
     if (bist_done === 1'b1 && !bist_done_previous)
       bist_done_rise = cycle - 1;
@@ -497,6 +502,8 @@ module dfe_tb;
     request_size = size;
     request_mask = mask;
     request_error = expect_error;
+    if (write && addr == REG_INJECT_LOCK && data[1:0] != 2'b00)
+      lockstep_armed = 1;
     requests_made++;
     wait (requests_done == requests_made);
   endtask
@@ -547,6 +554,7 @@ module dfe_tb;
     @(posedge clk);
     #(clk_period * offset_fraction);
     rst_n = 0;
+    lockstep_armed = 0;
     if (drive_high) begin
       u_axi.reset_drive = 1;
       u_backend.reset_drive = 1;
@@ -1031,6 +1039,7 @@ module dfe_tb;
     int reads;
     int lines;
     int commands;
+    int from;
     watchdog_limit = cycle + 80000;
 
     // random stalls everywhere, with line and ID collisions
@@ -1070,6 +1079,7 @@ module dfe_tb;
     end
 
     // read credit exhausted while the back end holds its data
+    from = model.cmd_log.size();
     u_backend.hold_r = 1;
     for (int i = 0; i < 40; i++)
       void'(traffic.read_line(8'(i), traffic.make_line(21, i % 32)));
@@ -1081,12 +1091,14 @@ module dfe_tb;
       mismatch("STATUS", "queue occupancy 8 with 8 reads waiting for read credit", $sformatf("%0d", status[13:8]));
     u_backend.hold_r = 0;
     wait_idle("read credit");
+    $display("backpressure: read-buffer lines up to %0d in use with be_r held", highest_line(from, 0));
     $display("backpressure: at most %0d write and %0d read commands ahead of their data", model.write_outstanding_max,
              model.read_outstanding_max);
     if (model.read_outstanding_max != 32)
       mismatch("be_cmd", "a read credit of 32", $sformatf("%0d", model.read_outstanding_max));
 
     // read credit with R held
+    from = model.cmd_log.size();
     reads = model.read_cmds;
     lines = model.r_lines;
     u_axi.hold_r = 1;
@@ -1102,6 +1114,7 @@ module dfe_tb;
                $sformatf("%0d reads, %0d in the last 100 cycles", model.read_cmds - reads, model.read_cmds - commands));
     u_axi.hold_r = 0;
     wait_idle("read credit with R held");
+    $display("backpressure: read-buffer lines up to %0d in use with axi_rready low", highest_line(from, 0));
 
     single_requests(3);
     single_requests(0);
@@ -1115,8 +1128,46 @@ module dfe_tb;
     set_holdoff(3);
 
     b_fifo_full();
+    write_lines_in_flight();
     finish_run();
   endtask
+
+  // every sector mask, with be_w held and then be_r held too
+  task automatic write_lines_in_flight();
+    int from;
+    int highest;
+    line_strobe_t strobe;
+    from = model.cmd_log.size();
+    for (int round = 0; round < 2; round++) begin
+      u_backend.hold_w = 1;
+      u_backend.hold_r = round == 1;
+      for (int i = 0; i < 60; i++) begin
+        strobe = '0;
+        for (int s = 0; s < 4; s++)
+          if ((i % 15 + 1) & (1 << s))
+            strobe[16*s +: 16] = '1;
+        if (round == 1 && i % 3 == 0)
+          strobe[16 * (i % 4) +: 16] = 16'h0F0F;
+        void'(traffic.write_line(8'(i % 8), traffic.make_line(44 + i / 32, i % 32), traffic.random_line(), strobe));
+      end
+      cycles(400);
+      u_backend.hold_w = 0;
+      u_backend.hold_r = 0;
+      wait_idle("write-buffer lines in flight");
+    end
+    highest = highest_line(from, 1);
+    $display("backpressure: write-buffer lines up to %0d in use with be_w held", highest);
+  endtask
+
+  // highest buffer line in the tags of the commands logged since from
+  function automatic int highest_line(int from, bit write);
+    int highest;
+    highest = -1;
+    for (int i = from; i < model.cmd_log.size(); i++)
+      if (model.cmd_log[i].write == write && int'(model.cmd_log[i].tag[6:0]) > highest)
+        highest = int'(model.cmd_log[i].tag[6:0]);
+    return highest;
+  endfunction
 
   // one command per request
   task automatic single_requests(int holdoff);
@@ -1224,7 +1275,9 @@ module dfe_tb;
   task automatic test_ecc();
     logic [33:0] lines[20];
     line_data_t data[20];
+    line_data_t rearm_data[2];
     logic [31:0] value;
+    int fired;
     watchdog_limit = cycle + 60000;
     u_backend.read_latency = 12;
 
@@ -1316,6 +1369,31 @@ module dfe_tb;
     wait_idle("data macro double flip");
     check_ecc_state("write with a double data flip");
     reg_expect(REG_INJECT_ECC, 32'h0, 32'h1);
+
+    // re-armed while the fired line still waits for its second beat
+    reg_write(REG_FAULT_CLEAR, 32'h6);
+    for (int i = 0; i < 2; i++)
+      rearm_data[i] = traffic.random_line();
+    reg_write(REG_INJECT_ECC, 32'h1 | (32'd5 << 2) | (32'd12 << 8));
+    model.arm_injection(4'd5, 6'd12, 0);
+    fired = model.inject_fired;
+    void'(traffic.write_line(8'd3, traffic.make_line(3, 5), rearm_data[0], '1));
+    stream.w[stream.w.size() - 1].hold = 400;
+    while (model.inject_fired == fired)
+      @(negedge clk);
+    reg_expect(REG_INJECT_ECC, 32'h0, 32'h1);
+    reg_write(REG_INJECT_ECC, 32'h1 | (32'd2 << 2) | (32'd40 << 8));
+    model.arm_injection(4'd2, 6'd40, 0);
+    if (model.w_pending.size() == 0)
+      mismatch("axi_w", "the second beat of the fired line still held at the re-arm", "already accepted");
+    void'(traffic.write_line(8'd3, traffic.make_line(3, 6), rearm_data[1], '1));
+    wait_idle("re-arm before the second beat");
+    reg_expect(REG_INJECT_ECC, 32'h0, 32'h1);
+    for (int i = 0; i < 2; i++) begin
+      void'(traffic.read_expect(8'd4, traffic.make_line(3, 5 + i), rearm_data[i]));
+      wait_idle("read back of a re-armed injection");
+    end
+    check_ecc_state("injection re-armed before the second beat");
 
     // two CEs in one beat
     corrupt_line(lines[15], 2, 64'd1 << 40, 8'h00);
@@ -1466,6 +1544,9 @@ module dfe_tb;
     end
   endtask
 
+  // the march and the scheduler pattern are fixed and the back-end link is held, so every run takes the same time
+  localparam int BIST_RUN_CYCLES = 1568;
+
   task automatic bist_figure(longint effect_bound, string what);
     logic [31:0] cycles_value;
     reg_read(REG_BIST_CYCLES, cycles_value);
@@ -1474,6 +1555,8 @@ module dfe_tb;
     $display("FIGURE bist_cycles %0d", bist_done_rise - effect_bound);
     if (cycles_value[11:0] > bist_done_rise - effect_bound + 1 || cycles_value[11:0] < 1280)
       mismatch("BIST_CYCLES", $sformatf("1280 to %0d cycles", bist_done_rise - effect_bound + 1), $sformatf("%0d", cycles_value[11:0]));
+    if (cycles_value[31:12] != 0 || cycles_value[11:0] != 12'(BIST_RUN_CYCLES))
+      mismatch("BIST_CYCLES", $sformatf("%0d, the length of every run (%s)", BIST_RUN_CYCLES, what), $sformatf("0x%08h", cycles_value));
   endtask
 
   // the first core edge after the AHB address phase of a request
@@ -1700,6 +1783,28 @@ module dfe_tb;
     cycles(100);
     if (model.cmd_count != commands || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
       mismatch("be_cmd/axi_b/axi_r", "nothing after a core reset with requests held outside the queue",
+               $sformatf("%0d commands, bvalid %b, rvalid %b", model.cmd_count - commands, axi_bvalid, axi_rvalid));
+
+    // rst_n low across one clk edge, with ARs waiting outside a full queue
+    u_backend.bank_forced_low[31] = 1;
+    for (int i = 0; i < 20; i++)
+      void'(traffic.read_line(8'(i % 4), traffic.make_line(10 + i, 31)));
+    cycles(100);
+    if (axi_arvalid !== 1'b1 || axi_arready !== 1'b0)
+      mismatch("axi_ar", "an AR refused behind a full queue", $sformatf("arvalid %b, arready %b", axi_arvalid, axi_arready));
+    core_reset_assert(0.3, 0);
+    @(posedge clk);
+    #(0.1) rst_n = 1;
+    stream.flush();
+    u_backend.flush();
+    model.flush();
+    u_backend.load_model(model);
+    cycles(8);
+    u_backend.bank_forced_low[31] = 0;
+    commands = model.cmd_count;
+    cycles(100);
+    if (model.cmd_count != commands || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      mismatch("be_cmd/axi_b/axi_r", "nothing after a core reset of one clk edge with ARs held outside the queue",
                $sformatf("%0d commands, bvalid %b, rvalid %b", model.cmd_count - commands, axi_bvalid, axi_rvalid));
 
     // rst_n falls 0 to 3 edges after an AR or a last W beat, while the request is on its way in
