@@ -171,7 +171,10 @@ for the masks) contributes the parity of its bits in that group, weighted by a c
 that is its own position plus one. The groups are the valid bit alone, the request
 fields, the line address, and the age and dependency rows. A single divergent bit, or
 two entries or lines that diverge together (a write to the wrong line or entry),
-always changes a signature. The main copy's signatures and grant are delayed two
+always changes a signature. Three or more positions that diverge together can still
+cancel (codes 1, 2 and 3 fold to zero). The scheduler's unit bench
+(``make sched-signature``) plants a wrong line for every pair of write-buffer lines and
+a wrong entry for every pair of queue entries in one of two copies. The main copy's signatures and grant are delayed two
 cycles and compared with the checker's.
 
 .. list-table::
@@ -562,7 +565,7 @@ in order and reports bank readiness, an AXI master and an AHB-Lite master.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that removed the reset synchronizer's scan bypass,
+The RTL is frozen at commit 2348a18, which removed the reset synchronizer's scan bypass,
 after the first full pass to GDS and its sign-off runs (see ``runs/``). The outline is
 frozen with it: a core of 403.92 x 98.55 um in a die of 407.16 x 101.79 um, derived
 above from the synthesized area. ``flow/settings.tcl`` holds the frozen core height,
