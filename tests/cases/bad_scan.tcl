@@ -2,10 +2,22 @@
 set block [ord::get_db_block]
 foreach chain {1 2} {
   set head {}
-  foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set head $iterm
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # the scan input may reach its first flop through a port buffer
+  for {set step 0} {$step < 3 && $head eq {}} {incr step} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set head $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
+    set net $next
+  }
+  if {$head eq {}} {
+    error "no scan input pin found behind scan_in\[$chain\]"
   }
   set tail [[[$block findInst scan_out_gate_[expr {$chain - 1}]] findITerm A] getNet]
   $head disconnect
