@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# wider cut pitches keep the stacked V6 and the V8 arrays within the spacing rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.12 0.12}
+# wider cut pitches keep the stacked V6 and the V8 arrays within the spacing rules.
+# Five rows keep the M6 landing of the stack under its 640 nm height limit, and give the
+# V6 and V7 arrays the same extent, so that M7 encloses each V7 cut at both ends.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # macros

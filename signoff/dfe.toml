@@ -18,6 +18,17 @@ sdc = ["constraints/dfe_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/dfe_shift.sdc"]
 
+# the outline frozen with the RTL (die 407.16 x 101.79 um, derived in the specification)
+[[goal]]
+figure = "die_width_um"
+min = 407.15
+max = 407.17
+
+[[goal]]
+figure = "die_height_um"
+min = 101.78
+max = 101.80
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.sv"]
@@ -83,3 +94,8 @@ reason = "address, write data and write flag are held from the request until the
 scheme = "qualified"
 from = ["u_ahb_regs.u_cdc.response_data", "u_ahb_regs.u_cdc.response_error"]
 reason = "read data and error are held from the acknowledge until the request falls, and the fabric end loads them only when its synchronized acknowledge rises"
+
+# the checker copy's unread grant line bits
+[[retimed]]
+registers = ["u_sched_check.grant_line*"]
+reason = "synthesis keeps all 34 bits of the checker copy's grant line register, whose upper 29 bits drive nothing, to keep the copies alike; the RTL reading drops them, so the register has no one-to-one partner. The equivalence checker proves the final netlist equal to the RTL with registers unpaired"
