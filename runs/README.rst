@@ -79,11 +79,35 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 13,484
      - 93,936
+   * - 7
+     - 2349e58
+     - GDS from a clean build of the frozen RTL, whole sign-off run: drc and rtl failed
+     - +102.2
+     - 0
+     - +10.3
+     - not kept
+     - 0
+     - 13,414
+     - 89,579
+   * - 8
+     - eacc336
+     - GDS with five-row grid via stacks, whole sign-off run: SIGNOFF PASS
+     - +71.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 13,409
+     - 89,570
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
 flow, with the chain limit raised in a private copy of the stitch script, and cannot
 be rebuilt from their commit alone.
+
+``runs/signoff.csv`` holds the main figures of run 8. It is written by
+``signoff run signoff/dfe.toml --record``, and the sign-off's record check compares
+later runs with it.
 
 Records
 -------
@@ -92,3 +116,4 @@ Records
 * `002_first_placement.rst <002_first_placement.rst>`_: channel blockages, chain count.
 * `003_signature_adders.rst <003_signature_adders.rst>`_: the signature fold through full adders.
 * `004_first_full_pass.rst <004_first_full_pass.rst>`_: the flow to GDS and the first sign-off run.
+* `005_frozen_signoff.rst <005_frozen_signoff.rst>`_: the frozen design's sign-off, the grid's via stacks and the checker's grant line.
