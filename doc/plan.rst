@@ -383,6 +383,13 @@ supply pins on M9. Static IR drop must stay within 3% of the supply, with 3 mW i
 every active macro. The SoC's grid above the block adds its own drop, so the block's
 share of the 3% is its own.
 
+Each crossing of an M5 strap (0.12 um) with an M8 strap (1.6 um) is joined by a stack
+of at most five rows of cuts at a 0.12 um pitch. The M6 landing of the stack is then
+0.534 um tall, within the 640 nm that M6 allows across its direction, and the V6 and
+V7 columns are equally long, so that M7 encloses the end cuts of V7. The sign-off run
+of the frozen design (run 8) measured 1.78% of static drop with the supply at the
+block's M9 pins.
+
 Timing budgets
 --------------
 
