@@ -99,6 +99,16 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 13,409
      - 89,570
+   * - 9
+     - 2011df1
+     - ``make signoff`` on a clean clone: the same routed DEF as run 8, SIGNOFF PASS with the record check
+     - +71.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 13,409
+     - 89,570
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the

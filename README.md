@@ -65,6 +65,10 @@ Closed, with the figures above:
 * The Murphi models: `make model` gave 4,345,617 states in 86 s for the message model
   and 176,700 states in 50 s for the pipeline model, both passing.
 * The RTL freeze and the frozen outline.
+* The rebuild from a clean checkout: `make signoff` on a fresh clone of commit 2011df1
+  (run 9) rebuilt the design to GDS, passed the project's own checks and ended in
+  SIGNOFF PASS, with its record check within 2% of run 8, in 108 minutes. Its routed
+  DEF is identical to run 8's.
 
 Open, or measured only in part:
 
@@ -89,9 +93,6 @@ Open, or measured only in part:
   written only by MBIST in the bench.
 * Case S3 (a fault that writes the wrong queue line) cannot be planted from the ports.
   It is covered by the scheduler's unit bench (`make sched-signature`) alone.
-* `make signoff` as one command was not run from a clean checkout. The build folder
-  was empty when run 7 was made, and its steps (`make views`, the own checks on the
-  routed netlist and `signoff run`) were run one by one.
 * The locked limits do not hold the outline. Two goals in `signoff/dfe.toml` hold the
   die at 407.16 x 101.79 um.
 
