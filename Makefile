@@ -41,7 +41,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
 .PHONY: scan-shift reset-x capture-check lockstep-selftest sram-timing own-checks own-cases route final gds views
 .PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views
-.PHONY: fault-campaign fault-sample
+.PHONY: fault-campaign fault-sample size-breakdown
 
 synth: $(NETLIST)
 
@@ -71,6 +71,10 @@ picture: $(PD)/4_place.odb
 
 model:
 	model/run.sh
+
+# cells of the synthesized netlist by kind, as the specification's size section gives them
+size-breakdown: $(NETLIST)
+	@$(PYTHON_EXE) scripts/cell_breakdown.py $(NETLIST)
 
 # the project's own checks: scan shift through every chain, control outputs known
 # after reset in four states, each write-buffer capture bank holding its own read for

@@ -779,11 +779,8 @@ Size
 
 The first synthesis counts the cells as the size check does (buffers and ties
 aside), and ``QUEUE_DEPTH`` is then set within 16 to 32 to come nearest 50,000. Even at
-16 the design is about 1.5 times the plan's estimate. The main causes are the
-inverters that every flop needs (the kit's scan flops have an inverted output only,
-about 15,000 cells), the per-pair age and conflict state of each scheduler copy, the
-128-line strobe check bytes in flops and the 32-deep return FIFO. The locked ceiling
-of the size check is 150,000.
+16 the design is about 1.5 times the plan's estimate. The locked ceiling of the size
+check is 150,000.
 
 .. list-table::
    :header-rows: 1
@@ -797,6 +794,58 @@ of the size check is 150,000.
    * - Set
      - 16
      - 77,069
+
+The plan's estimate of about 50,000 cells counted logic and flops only. It left out
+the inverter that nearly every flop needs, because the kit's scan flop has an
+inverted output only, and it did not yet hold the whole-state lockstep comparison, the
+strobe check bytes in flops or the 32-deep return FIFO. The corrected estimate is the
+release's synthesis at ``QUEUE_DEPTH`` 16, counted from its netlist by
+``make size-breakdown``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Flops
+     - 17,530
+   * - Inverters on a flop output
+     - 15,637
+   * - Logic gates and other inverters
+     - 49,099
+   * - Clock gates
+     - 11
+   * - Buffers and tie cells
+     - 313
+   * - Total, as the size check counts it (macros aside)
+     - 82,590
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - ``u_be_link`` (return FIFO, command skid, write-data FIFO)
+     - 3,916
+   * - ``u_wbuf`` (launch and capture registers, strobe check bytes)
+     - 2,527
+   * - ``u_sched_main`` and ``u_sched_check``
+     - 1,866 each
+   * - ``u_axi_write``
+     - 1,749
+   * - ``u_rbuf``
+     - 1,477
+   * - ``u_axi_read``
+     - 1,421
+   * - ``u_merge``
+     - 1,083
+   * - ``u_lockstep`` (delay lines, comparator, pattern stand-in)
+     - 962
+   * - ``u_ahb_regs``, ``u_mbist_ctrl``, ``u_reset_sync``
+     - 663
+
+Placement adds tap cells, port buffers, the clock tree and hold buffers, which bring
+the release to 95,091 placed cells.
 
 Verification
 ------------
