@@ -1735,6 +1735,28 @@ module dfe_tb;
     finish_run();
   endtask
 
+  // the lockstep steps of the start-up self-test in the integration notes
+  task automatic test_startup();
+    watchdog_limit = cycle + 12000;
+    u_backend.read_latency = 12;
+    $display("startup: step 4, INJECT_LOCK armed for bit 30 of the checker's request, one read");
+    measure_alarm(0, 30, 0);
+
+    $display("startup: step 5, persistent injection, BIST");
+    reg_write(REG_INJECT_LOCK, 32'h2 | (32'd30 << 4));
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done("persistent injection at start-up");
+    reg_expect(REG_BIST_RESULT, 32'h0008_0000);
+    reg_write(REG_INJECT_LOCK, 32'h0);
+    core_reset_quiet();
+
+    $display("startup: step 6, BIST");
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_done("start-up");
+    reg_expect(REG_BIST_RESULT, 32'h0);
+    finish_run();
+  endtask
+
   // AHB writes cut by a core reset, at every offset from their address phase
   task automatic transfers_cut_by_core_reset();
     int ticket;
@@ -2504,6 +2526,7 @@ module dfe_tb;
       "lockstep":     test_lockstep();
       "mbist":        test_mbist();
       "bist":         test_bist();
+      "startup":      test_startup();
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "illegal":      test_illegal();
