@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""usage: fault_campaign.py [--sample] [--only REGEX] [--jobs N] [--out DIR] [--seed N] [RTL_FILE]...
+"""usage: fault_campaign.py [--sample] [--only REGEX] [--jobs N] [--out DIR] [--seed N] [--design FILE] [--safe FILE] [RTL_FILE]...
 
 Upsets and stuck faults in the lockstep scheduler, its checker's delay line and the
-comparator. Each RTL_FILE stands in for the design file of the same name. Exit 0 pass,
-1 a fault was missed or a divergent stuck fault was not reported hard, 2 the campaign
-could not run. --only keeps the sites whose names match REGEX, to rerun a part.
+comparator. FILE of --design is a design description shaped like design.json (the
+default), whose RTL and bench lists are used instead. Each RTL_FILE stands in for the
+design file of the same name. --safe gives the list of stuck faults shown safe by a
+written argument (tests/cases/fault_campaign/safe_faults.toml by default). Exit 0 pass,
+1 a fault was missed, a divergent stuck fault was not reported, a fault of the
+comparator or the delay line is latent or the safe list is contradicted, 2 the
+campaign could not run. --only keeps the sites whose names match REGEX, to rerun a part.
 """
 
 import argparse
@@ -18,6 +22,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CELLS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -30,8 +35,21 @@ BUSY_SHARE = 0.75
 ALARM_BUDGET = 6
 RUN_SECONDS = 120
 
+# starts of the two-state reruns, for outcomes that four states leave unknown
+TWO_STATE_STARTS = ("random:1", "random:2", "random:3", "zeros")
+
+# the parts of the pattern result, in the order of the monitor's flags
+PARTS = ("pattern compare", "comparator self-test", "end counts", "pattern time-out")
+SELF_TEST = "comparator self-test"
+REFUSED = "refused start"
+
+SAFE_LIST = os.path.join(ROOT, "tests", "cases", "fault_campaign", "safe_faults.toml")
+
 RESULT = re.compile(r"^FAULT mode (\S+) site (-?\d+) first (-?\d+) alarm (-?\d+) port (-?\d+) copy (-?\d+) "
-                    r"register (\S+) edges (\d+) idle (\d) bench (\d) bist (\d) started (\d) result ([0-9a-f]+)$", re.M)
+                    r"register (\S+) edges (\d+) idle (\d) bench (\d) bist (\d) started (\d) result (\w+) "
+                    r"unknown (\d) refused (\d) parts (\w{4})$", re.M)
+STARTUP_STEP = re.compile(r"^startup: step (\d+)", re.M)
+MISMATCH = re.compile(r"^MISMATCH at \S+ ns on (.*)$", re.M)
 
 
 class CannotRun(Exception):
@@ -43,10 +61,10 @@ def give_up(message):
     sys.exit(2)
 
 
-def generate(out, stand_ins):
+def generate(out, design, stand_ins):
     gen = os.path.join(out, "gen")
-    status = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "fault_targets.py"), gen] + stand_ins,
-                            cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    status = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "fault_targets.py"), "--design", design, gen]
+                            + stand_ins, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     print(status.stdout.strip())
     if status.returncode != 0:
         give_up("the fault list could not be made")
@@ -54,12 +72,17 @@ def generate(out, stand_ins):
         return json.load(handle)
 
 
-def simulate(context, name, plusargs):
+def simulate(context, name, plusargs, start=None):
     """One bench run in the simulator, with the result line of the fault monitor."""
+    if start:
+        name = f"{name}_{start.replace(':', '')}"
     log = os.path.join(context["out"], "logs", f"{name}.log")
     command = [os.path.join(ROOT, "tools", "sim.sh"), log, context["top"], "-c", CELLS] + context["sources"] + \
         ["+incdir+" + os.path.join(ROOT, "tests")] + plusargs
     environment = dict(os.environ, SIM_THREADS="1", SIM_TIMEOUT=str(RUN_SECONDS))
+    environment.pop("SIM_START", None)
+    if start:
+        environment.update(SIM_START=start, SIM_START_MODULE=context["dut"])
     try:
         status = subprocess.run(command, cwd=ROOT, env=environment, stdout=subprocess.DEVNULL,
                                 stderr=subprocess.STDOUT, timeout=RUN_SECONDS + 60).returncode
@@ -70,12 +93,21 @@ def simulate(context, name, plusargs):
     if len(found) != 1 or status != 0:
         raise CannotRun(f"{name} ended with status {status} and {len(found)} result lines, see {log}")
     keys = ("mode", "site", "first", "alarm", "port", "copy", "register", "edges", "idle", "bench", "bist",
-            "started", "result")
+            "started", "result", "unknown", "refused", "parts")
     values = dict(zip(keys, found[0]))
     for key in keys:
-        if key not in ("mode", "register", "result"):
+        if key not in ("mode", "register", "result", "parts"):
             values[key] = int(values[key])
-    values["result"] = int(values["result"], 16)
+    # an unknown result digit leaves the result undecided
+    try:
+        values["result"] = int(values["result"], 16)
+    except ValueError:
+        values["result"] = None
+        values["unknown"] = 1 if values["bist"] else values["unknown"]
+    steps = STARTUP_STEP.findall(text)
+    mismatches = MISMATCH.findall(text)
+    values["step"] = steps[-1] if steps else "-"
+    values["mismatch"] = mismatches[0] if mismatches else ""
     return values
 
 
@@ -167,7 +199,101 @@ def upset(context, fault, goldens, campaign_seed):
             "environment": fault.get("environment", False)}
 
 
-def stuck(context, fault, value, goldens, campaign_seed):
+def checked_by_bist(fault):
+    return fault.get("comparator", False) or fault.get("delay_line", False)
+
+
+# A BIST run reports a fault hard when result bit 19 is set or when the start is
+# refused because the alarm is set again after the reset. Any unknown alarm, done flag
+# or result, or a run that ends with neither, leaves it undecided.
+def bist_outcome(check):
+    if check["unknown"]:
+        return "undecided", [], "unknown value"
+    if check["refused"]:
+        return "hard", [REFUSED], "refused"
+    if not check["bist"]:
+        return "undecided", [], "no result"
+    if check["result"] >> 19 & 1:
+        parts = [part for part, flag in zip(PARTS, check["parts"]) if flag == "1"]
+        return "hard", parts or ["unattributed"], f"{check['result']:05x}"
+    return "clean", [], f"{check['result']:05x}"
+
+
+# The software start-up test's lockstep steps (one armed injection with a read, one
+# persistent injection with BIST, one clean BIST) fail on a fault that hides the alarm
+# or spoils either BIST. An unknown value leaves it undecided.
+def startup_outcome(run):
+    if run["unknown"]:
+        return "undecided", "unknown value"
+    if run["bench"]:
+        return "passed", ""
+    return "detected", f"step {run['step']}: {run['mismatch'] or 'no end'}"
+
+
+def decide(context, fault, value, seed, start=None):
+    """The BIST after a core reset, then the start-up test if the BIST stays clean."""
+    name = f"{fault['index']}_{value}"
+    plusargs = [f"+fault_site={fault['index']}", f"+fault_value={value}"]
+    check = simulate(context, f"bist_{name}", ["--seed", str(seed), "+test=bist", "+fault_mode=bist"] + plusargs,
+                     start)
+    state, parts, text = bist_outcome(check)
+    decision = {"state": state, "parts": parts, "bist": text, "startup": "-"}
+    if state != "clean":
+        return decision
+    run = simulate(context, f"startup_{name}", ["--seed", str(seed), "+test=startup", "+fault_mode=startup"] + plusargs,
+                   start)
+    outcome, reason = startup_outcome(run)
+    decision["startup"] = reason or outcome
+    decision["state"] = {"detected": "startup", "passed": "unreported", "undecided": "undecided"}[outcome]
+    return decision
+
+
+def classify_checked(context, fault, value, seed, record, safe):
+    decision = decide(context, fault, value, seed)
+    record["decided"] = "four-state"
+    record["starts"] = ""
+    if decision["state"] == "undecided":
+        # every two-state start must report the fault for it to count as reported
+        decisions = [decide(context, fault, value, seed, start) for start in TWO_STATE_STARTS]
+        record["decided"] = "two-state"
+        record["starts"] = " ".join(f"{start}={d['state']}" for start, d in zip(TWO_STATE_STARTS, decisions))
+        states = {d["state"] for d in decisions}
+        parts = sorted({part for d in decisions for part in d["parts"]})
+        if states == {"hard"}:
+            state = "hard"
+        elif states <= {"hard", "startup"}:
+            state = "startup"
+        else:
+            state = "unreported"
+        self_test_only = state == "hard" and all(d["parts"] == [SELF_TEST] for d in decisions)
+        decision = {"state": state, "parts": [SELF_TEST] if self_test_only else parts,
+                    "bist": " ".join(d["bist"] for d in decisions),
+                    "startup": " ".join(d["startup"] for d in decisions)}
+    record["bist"] = decision["bist"]
+    record["parts"] = "+".join(decision["parts"]) or "-"
+    record["startup"] = decision["startup"]
+    if decision["state"] == "hard":
+        record["class"] = "self-test" if decision["parts"] == [SELF_TEST] else "hard"
+    elif decision["state"] == "startup":
+        record["class"] = "start-up"
+    elif record["decided"] == "four-state" and safe_row(safe, fault["site"], value):
+        record["class"] = "safe"
+    else:
+        record["class"] = "latent"
+    record["hard"] = record["class"] in ("hard", "self-test")
+    record["reported"] = record["class"] in ("hard", "self-test", "start-up")
+    record["latent"] = record["class"] == "latent"
+    return record
+
+
+def safe_row(safe, site, value):
+    for row in safe:
+        if row["value"] == value and re.fullmatch(row["sites"], site):
+            return row
+    return None
+
+
+def stuck(context, fault, value, goldens, campaign_seed, safe):
     golden, _ = choose(fault, goldens, campaign_seed)
     name = f"{fault['index']}_{value}"
     plusargs = ["--seed", str(golden["seed"]), "+test=workload", f"+requests={REQUESTS}", "+fault_mode=stuck",
@@ -183,7 +309,11 @@ def stuck(context, fault, value, goldens, campaign_seed):
     record = {"site": fault["site"], "bit": fault["bit"], "kind": fault["kind"], "value": value,
               "seed": golden["seed"], "alarm": traffic["alarm"], "copy": traffic["register"],
               "divergent": divergent, "bist": "-", "hard": False, "latent": fault["comparator"] and not divergent,
-              "environment": environment}
+              "environment": environment, "checked": checked_by_bist(fault), "class": "-", "parts": "-",
+              "startup": "-", "decided": "-", "starts": "", "reported": False}
+    # the comparator and the delay line go through the BIST whatever the traffic showed
+    if record["checked"]:
+        return classify_checked(context, fault, value, golden["seed"], record, safe)
     if not divergent and not environment:
         return record
 
@@ -203,6 +333,7 @@ def stuck(context, fault, value, goldens, campaign_seed):
     # a stand-in fault that leaves the pattern's result clean is latent
     if environment:
         record["latent"] = not record["hard"]
+    record["reported"] = record["hard"]
     return record
 
 
@@ -239,6 +370,34 @@ def write_table(path, rows, keys):
             handle.write(",".join(str(row[key]) for key in keys) + "\n")
 
 
+def ranges(bits):
+    """Bit indices as ranges, for example 0-3, 7, 9-10."""
+    spans = []
+    for bit in sorted(set(bits)):
+        if spans and bit == spans[-1][1] + 1:
+            spans[-1][1] = bit
+        else:
+            spans.append([bit, bit])
+    return ", ".join(str(a) if a == b else f"{a}-{b}" for a, b in spans)
+
+
+def load_safe(path):
+    """Rows of the safe list, each a site pattern, a stuck value and its derivation."""
+    try:
+        with open(path, "rb") as handle:
+            rows = tomllib.load(handle).get("fault", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        give_up(f"the safe list {path} cannot be read: {error}")
+    for row in rows:
+        if set(row) != {"sites", "value", "reason"} or row["value"] not in (0, 1) or not str(row["reason"]).strip():
+            give_up(f"a row of {path} needs exactly sites, value (0 or 1) and a reason: {row}")
+        try:
+            re.compile(row["sites"])
+        except re.error as error:
+            give_up(f"the pattern {row['sites']} of {path} is not a regular expression: {error}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__.splitlines()[0][7:])
     parser.add_argument("--sample", action="store_true")
@@ -246,48 +405,82 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--safe", default=SAFE_LIST)
     parser.add_argument("stand_ins", nargs="*")
     args = parser.parse_args()
     out = os.path.abspath(args.out or os.path.join(ROOT, "build", "fault_sample" if args.sample else "fault_campaign"))
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
+    design_path = os.path.abspath(args.design)
+    if not os.path.isfile(design_path):
+        give_up(f"no design description {args.design}")
+    if design_path != os.path.join(ROOT, "design.json"):
+        print(f"note: design description {args.design}")
     for replacement in args.stand_ins:
         if not os.path.isfile(replacement):
             give_up(f"no file {replacement}")
         print(f"note: {replacement} stands in for the design file")
     if shutil.which("yosys") is None:
         give_up("yosys is not on PATH")
+    safe = load_safe(os.path.abspath(args.safe))
     start = time.time()
 
-    targets = generate(out, [os.path.abspath(path) for path in args.stand_ins])
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        bench = json.load(handle)["bench"]
-    context = {"out": out, "top": bench["top"],
+    targets = generate(out, design_path, [os.path.abspath(path) for path in args.stand_ins])
+    with open(design_path) as handle:
+        design = json.load(handle)
+    bench = design["bench"]
+    for path in bench["files"]:
+        if not os.path.isfile(os.path.join(ROOT, path)):
+            give_up(f"no bench file {path}")
+    context = {"out": out, "top": bench["top"], "dut": design["top"],
                "sources": targets["files"] + bench["files"] + [os.path.join(out, "gen", "dfe_fault_inject.sv")]}
+
+    # every row of the safe list must name faults of the comparator or the delay line
+    checked_sites = [f["site"] for f in targets["faults"] if checked_by_bist(f)]
+    unmatched = [row["sites"] for row in safe if not any(re.fullmatch(row["sites"], site) for site in checked_sites)]
+
     goldens = golden_runs(context, args.seed)
     faults = sample_of(targets["faults"]) if args.sample else targets["faults"]
     if args.only:
         faults = [f for f in faults if re.search(args.only, f["site"])]
         if not faults:
             give_up(f"no site matches {args.only}")
+    checked = [f for f in faults if checked_by_bist(f)]
 
     # a run with no upset must match its own fault-free trace
     controls, errors = run_all([(upset, context, dict(site="none", index=-1, bit=0, kind="none"), [g], args.seed)
                                 for g in goldens], args.jobs)
     if errors or any(c["class"] != "masked" for c in controls):
         give_up(f"a run without an upset differs from its fault-free trace: {errors or controls}")
-    try:
-        clean = simulate(context, "bist_clean",
-                         ["--seed", str(goldens[0]["seed"]), "+test=bist", "+fault_mode=bist", "+fault_site=-1"])
-    except CannotRun as error:
-        give_up(f"the BIST run without a fault: {error}")
-    if not clean["bench"] or not clean["bist"] or clean["result"] != 0:
-        give_up(f"the BIST run without a fault did not pass: {clean}")
+
+    # without a fault, the BIST is clean and the start-up test passes, in four states and
+    # from every two-state start that may be needed
+    seed = str(goldens[0]["seed"])
+    starts = [None] + list(TWO_STATE_STARTS) if checked else [None]
+    for begin in starts:
+        where = f" from the two-state start {begin}" if begin else ""
+        try:
+            clean = simulate(context, "bist_clean", ["--seed", seed, "+test=bist", "+fault_mode=bist", "+fault_site=-1"],
+                             begin)
+        except CannotRun as error:
+            give_up(f"the BIST run without a fault{where}: {error}")
+        if not clean["bench"] or not clean["bist"] or clean["result"] != 0 or clean["unknown"]:
+            give_up(f"the BIST run without a fault{where} did not pass: {clean}")
+        if not checked:
+            continue
+        try:
+            clean = simulate(context, "startup_clean",
+                             ["--seed", seed, "+test=startup", "+fault_mode=startup", "+fault_site=-1"], begin)
+        except CannotRun as error:
+            give_up(f"the start-up test without a fault{where}: {error}")
+        if not clean["bench"] or clean["unknown"]:
+            give_up(f"the start-up test without a fault{where} did not pass: {clean}")
 
     phase = time.time()
     upsets, upset_errors = run_all([(upset, context, f, goldens, args.seed) for f in faults], args.jobs)
     upset_seconds = time.time() - phase
     phase = time.time()
-    stucks, stuck_errors = run_all([(stuck, context, f, v, goldens, args.seed) for f in faults for v in (0, 1)],
+    stucks, stuck_errors = run_all([(stuck, context, f, v, goldens, args.seed, safe) for f in faults for v in (0, 1)],
                                    args.jobs)
     stuck_seconds = time.time() - phase
     errors = upset_errors + stuck_errors
@@ -296,7 +489,7 @@ def main():
                 ("site", "bit", "kind", "seed", "edge", "class", "edges", "reason"))
     write_table(os.path.join(out, "stuck.csv"), stucks,
                 ("site", "bit", "kind", "value", "seed", "alarm", "copy", "divergent", "environment", "bist", "hard",
-                 "latent"))
+                 "latent", "class", "parts", "startup", "decided", "starts"))
 
     counts = collections.Counter(u["class"] for u in upsets)
     alarms = [u["edges"] for u in upsets if u["class"] == "detected"]
@@ -304,11 +497,18 @@ def main():
     divergent = [s for s in stucks if s["divergent"]]
     hard = [s for s in divergent if s["hard"]]
     refused = [s for s in divergent if s["bist"] == "refused"]
-    unreported = [s for s in divergent if not s["hard"]]
-    latent = [s for s in stucks if s["latent"] and not s["environment"]]
+    startup_only = [s for s in divergent if s["class"] == "start-up"]
+    unreported = [s for s in divergent if not s["reported"]]
     environment_stucks = [s for s in stucks if s["environment"]]
     environment_upsets = [u for u in upsets if u["environment"]]
     missed = [u for u in upsets if u["class"] == "missed"]
+    checked_stucks = [s for s in stucks if s["checked"]]
+    classes = collections.Counter(s["class"] for s in checked_stucks)
+    latent = [s for s in checked_stucks if s["latent"]]
+    part_counts = collections.Counter(part for s in checked_stucks if s["hard"] for part in s["parts"].split("+"))
+    two_state = [s for s in checked_stucks if s["decided"] == "two-state"]
+    listed_reported = [s for s in checked_stucks if safe_row(safe, s["site"], s["value"]) and s["class"] != "safe"]
+    listed_divergent = [s for s in checked_stucks if s["class"] == "safe" and s["divergent"]]
 
     lines = [
         f"campaign: {'sample' if args.sample else 'full'}{', sites ' + args.only if args.only else ''}, seed {args.seed}, traffic seeds "
@@ -326,8 +526,21 @@ def main():
         f"of those reported hard by the BIST result: {len(hard) - len(refused)}",
         f"of those reported hard because the alarm is set again after the reset, so the BIST start "
         f"is refused: {len(refused)}",
-        f"of those not reported hard: {len(unreported)}",
-        f"comparator stuck faults with no alarm (latent): {len(latent)}",
+        f"of those detected only by the software start-up test: {len(startup_only)}",
+        f"of those not reported: {len(unreported)}",
+        f"comparator and delay-line sites, each stuck fault through the BIST after a core reset: {len(checked)}, "
+        f"stuck faults {len(checked_stucks)}",
+        f"  reported hard: {classes['hard'] + classes['self-test']} (pattern compare {part_counts['pattern compare']}, "
+        f"comparator self-test {part_counts[SELF_TEST]}, end counts {part_counts['end counts']}, "
+        f"pattern time-out {part_counts['pattern time-out']}, refused start {part_counts[REFUSED]}; "
+        f"a fault may be caught by several parts)",
+        f"  reported hard by something other than the comparator self-test alone: {classes['hard']}",
+        f"  detected by the comparator self-test alone: {classes['self-test']}",
+        f"  detected by the start-up injection test (a software start-up test, integration notes steps 4 to 6): "
+        f"{classes['start-up']}",
+        f"  shown safe by a written argument ({os.path.relpath(os.path.abspath(args.safe), ROOT)}): {classes['safe']}",
+        f"  latent: {classes['latent']}",
+        f"  decided in two-state simulation ({', '.join(TWO_STATE_STARTS)}): {len(two_state)}",
         f"stuck faults in the pattern stand-in, no effect in traffic: {len(environment_stucks)}, "
         f"failing the BIST {sum(1 for s in environment_stucks if s['hard'])}, "
         f"latent {sum(1 for s in environment_stucks if s['latent'])}",
@@ -345,10 +558,22 @@ def main():
             reasons = collections.Counter(re.sub(r"\d+", "N", u["reason"]) for u in missed if group(u["site"]) == name)
             lines.append(f"  {name}: {items} ({'; '.join(f'{r} x{c}' for r, c in reasons.most_common())})")
     if unreported:
-        lines.append("divergent stuck faults not reported hard by register:")
+        lines.append("divergent stuck faults not reported by register:")
         for name, items in sorted(collections.Counter(group(s["site"]) for s in unreported).items()):
             values = collections.Counter(s["value"] for s in unreported if group(s["site"]) == name)
             lines.append(f"  {name}: {items} (stuck at 0 x{values[0]}, stuck at 1 x{values[1]})")
+    if two_state:
+        lines.append("decided in two-state simulation, reported only if every start reports it:")
+        for s in two_state:
+            lines.append(f"  {s['site']} stuck at {s['value']}: {s['class']} ({s['starts']})")
+    if latent:
+        lines.append("latent faults of the comparator and the delay line:")
+        lines.append(f"  {'register':<32} {'stuck at':>8} {'count':>6}  bits")
+        table = collections.defaultdict(list)
+        for s in latent:
+            table[(group(s["site"]), s["value"])].append(s["bit"] if "[" in s["site"] else None)
+        for (name, value), bits in sorted(table.items()):
+            lines.append(f"  {name:<32} {value:>8} {len(bits):>6}  {ranges(bits) if None not in bits else '-'}")
     for error in errors[:20]:
         lines.append(f"could not run: {error}")
     with open(os.path.join(out, "summary.txt"), "w") as handle:
@@ -368,13 +593,23 @@ def main():
         print(f"FAIL upsets: {len(missed)} of {len(upsets)} upsets missed")
         failed += 1
     if unreported:
-        print(f"FAIL stuck: {len(unreported)} of {len(divergent)} divergent stuck faults not reported hard")
+        print(f"FAIL stuck: {len(unreported)} of {len(divergent)} divergent stuck faults not reported")
+        failed += 1
+    if latent:
+        print(f"FAIL latent: {len(latent)} of {len(checked_stucks)} stuck faults of the comparator and the delay line "
+              f"are latent")
+        failed += 1
+    if unmatched or listed_reported or listed_divergent:
+        reasons = [f"{row} matches no site of the comparator or the delay line" for row in unmatched]
+        reasons += [f"{s['site']} stuck at {s['value']} is {s['class']}" for s in listed_reported]
+        reasons += [f"{s['site']} stuck at {s['value']} makes the copies diverge" for s in listed_divergent]
+        print(f"FAIL safe list: {'; '.join(reasons[:10])}")
         failed += 1
     if failed:
         print(f"FAIL fault campaign: see {out}/summary.txt")
         sys.exit(1)
     print(f"PASS fault campaign: {len(upsets)} upsets detected, masked or benign, {len(divergent)} divergent stuck faults "
-          f"reported hard")
+          f"reported, {len(checked_stucks)} stuck faults of the comparator and the delay line reported or shown safe")
 
 
 if __name__ == "__main__":

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""usage: fault_targets.py OUT_DIR [RTL_FILE]...
+"""usage: fault_targets.py [--design FILE] OUT_DIR [RTL_FILE]...
 
 The fault sites of the scheduler copies and the comparator, taken from the elaborated
-RTL, and the injector that is bound into the testbench for them. Each RTL_FILE stands
-in for the design file of the same name. Exit 2 if the design could not be elaborated.
+RTL, and the injector that is bound into the testbench for them. FILE is a design
+description shaped like design.json (the default), whose paths are taken from the
+repository root. Each RTL_FILE stands in for the design file of the same name. Exit 2
+if the design could not be elaborated.
 """
 
+import argparse
 import json
 import os
 import re
@@ -26,6 +29,9 @@ COMPARATOR = ("dynamic_mid_q", "dynamic_late_q", "entry_write_mid_q", "entry_wri
               "insert_late_q", "line_mid_q", "line_late_q", "group_q", "armed_q", "window_q", "fault_q",
               "pat_fail_q", "test_position_q", "test_check_q", "test_fail_q", "env_fail_q", "compare_test_q")
 
+# the checker's input delay line, run through the BIST like the comparator
+DELAY_LINE = ("delay_mid_q", "delay_out_q")
+
 # The back-end stand-in of the BIST pattern is held in reset outside the pattern and
 # feeds both copies alike through the delay line. Its faults can only disturb the
 # pattern, so they are judged by the BIST result alone.
@@ -40,8 +46,8 @@ def fail(message):
     sys.exit(2)
 
 
-def design_files(stand_ins):
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def design_files(design, stand_ins):
+    with open(design) as handle:
         files = json.load(handle)["files"]
     for replacement in stand_ins:
         names = [i for i, path in enumerate(files) if os.path.basename(path) == os.path.basename(replacement)]
@@ -220,7 +226,7 @@ def collect(modules, source):
     # a register that elaboration removed as unused is no fault site, but a name that the
     # source no longer declares means the lists above are out of date
     names = {r["name"] for r in registers if r["instance"] == "u_lockstep"}
-    for name in COMPARATOR + ENVIRONMENT:
+    for name in COMPARATOR + ENVIRONMENT + DELAY_LINE:
         if name in names:
             continue
         if not re.search(rf"\blogic\b[^;]*\b{name}\b", source):
@@ -230,6 +236,7 @@ def collect(modules, source):
         lockstep = register["instance"] == "u_lockstep"
         register["comparator"] = lockstep and register["name"] in COMPARATOR
         register["environment"] = lockstep and register["name"] in ENVIRONMENT
+        register["delay_line"] = lockstep and register["name"] in DELAY_LINE
     return registers + combs
 
 
@@ -250,7 +257,8 @@ def sites(signals):
                 faults.append({"site": f"{signal['instance']}.{signal['name']}{select}",
                                "instance": signal["instance"], "name": signal["name"], "kind": signal["kind"],
                                "word": word, "bit": bit, "comparator": signal.get("comparator", False),
-                               "environment": signal.get("environment", False)})
+                               "environment": signal.get("environment", False),
+                               "delay_line": signal.get("delay_line", False)})
     for index, fault in enumerate(faults):
         fault["index"] = index
     return faults
@@ -343,12 +351,16 @@ def injector(faults, signals, ports):
 
 
 def main():
-    if len(sys.argv) < 2:
-        print(__doc__)
-        sys.exit(2)
-    out_dir = sys.argv[1]
+    parser = argparse.ArgumentParser(usage=__doc__.splitlines()[0][7:])
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("out_dir")
+    parser.add_argument("stand_ins", nargs="*")
+    args = parser.parse_args()
+    if not os.path.isfile(args.design):
+        fail(f"no design description {args.design}")
+    out_dir = args.out_dir
     os.makedirs(out_dir, exist_ok=True)
-    files = design_files(sys.argv[2:])
+    files = design_files(args.design, args.stand_ins)
     modules = elaborate(files, out_dir)
     lockstep = [path for path in files if os.path.basename(path) == "dfe_lockstep.sv"]
     if len(lockstep) != 1:

@@ -17,6 +17,13 @@
   bit     bist_seen;
   bit     bist_started;
   logic [19:0] bist_result;
+  bit     reset_seen;
+  bit     running;
+  bit     unknown;
+  bit     refused;
+  longint refused_edge;
+  bit     collected;
+  logic [3:0] parts;
 
   localparam int MAX_SAMPLES = 16384;
   localparam int MAX_OVERRUN = 2000;
@@ -24,6 +31,7 @@
   // A BIST run whose scheduler never empties waits for a start that cannot come.
   // The bench allows 6,000 cycles for bist_done, so a run is over after 8,000 edges.
   localparam int BIST_EDGES = 8000;
+  localparam int STARTUP_EDGES = 12000;
   logic [2*PORT_BITS-1:0] golden [MAX_SAMPLES];
   int trace_file;
   int occupancy_file;
@@ -39,6 +47,13 @@
     bist_seen = 0;
     bist_started = 0;
     bist_result = '0;
+    reset_seen = 0;
+    running = 0;
+    unknown = 0;
+    refused = 0;
+    refused_edge = -1;
+    collected = 0;
+    parts = '0;
     inject_edge = 0;
     stuck_value = 0;
     golden_samples = 0;
@@ -67,7 +82,7 @@
       dfe_ref::go_on_after_mismatch = 1;
 
     // a stuck vector bit is forced from the start
-    if ((mode == "stuck" || mode == "bist") && is_vector(site)) begin
+    if ((mode == "stuck" || mode == "bist" || mode == "startup") && is_vector(site)) begin
       vector_value = stuck_value;
       force_vector(site);
     end
@@ -90,7 +105,7 @@
     end
     if (mode == "seu" && is_vector(site) && edges == inject_edge + 1)
       release_vector(site);
-    if ((mode == "stuck" || mode == "bist") && !is_vector(site))
+    if ((mode == "stuck" || mode == "bist" || mode == "startup") && !is_vector(site))
       write_register(site, 0, stuck_value);
   end
 
@@ -130,13 +145,42 @@
     if (mode == "golden")
       $fwrite(occupancy_file, "%0d %0d\n", edges, dfe_tb.dut.occupancy);
 
-    if (dfe_tb.dut.fault_lockstep && alarm_edge < 0)
+    // A two-state start leaves arbitrary values until the core reset, so outputs are
+    // read only once the core has been in reset and left it.
+    if (dfe_tb.dut.rst_core_n === 1'b0)
+      reset_seen = 1;
+    running = reset_seen && dfe_tb.dut.rst_core_n === 1'b1;
+
+    if (running && dfe_tb.dut.fault_lockstep === 1'b1 && alarm_edge < 0)
       alarm_edge = edges;
-    if (dfe_tb.dut.bist_busy)
+    if (running && dfe_tb.dut.bist_busy === 1'b1)
       bist_started = 1;
-    if (dfe_tb.dut.bist_done && !bist_seen) begin
+    if (running && dfe_tb.dut.bist_done === 1'b1 && !bist_seen) begin
       bist_seen = 1;
       bist_result = dfe_tb.dut.bist_result;
+      if ($isunknown(bist_result))
+        unknown = 1;
+    end
+
+    // outcomes that four states leave open
+    if (running && (mode == "bist" || mode == "startup") && $isunknown({dfe_tb.dut.fault_lockstep, dfe_tb.dut.bist_done}))
+      unknown = 1;
+
+    // a BIST start refused because the alarm is set
+    if (running && mode == "bist" && dfe_tb.dut.u_ahb_regs.start_request === 1'b1) begin
+      if ($isunknown(dfe_tb.dut.u_ahb_regs.start_refused))
+        unknown = 1;
+      else if (dfe_tb.dut.u_ahb_regs.start_refused && !refused) begin
+        refused = 1;
+        refused_edge = edges;
+      end
+    end
+
+    // the parts of the pattern result, as the result register takes them
+    if (running && mode == "bist" && !collected && dfe_tb.dut.u_mbist_ctrl.state == dfe_tb.dut.u_mbist_ctrl.COLLECT) begin
+      collected = 1;
+      parts = {dfe_tb.dut.u_lockstep.pat_fail_q, dfe_tb.dut.u_lockstep.test_fail_q, dfe_tb.dut.u_lockstep.env_fail_q,
+               dfe_tb.dut.u_mbist_ctrl.timeout};
     end
 
     // the copies are compared once the main copy has left reset two edges ago
@@ -158,6 +202,10 @@
     end
     if (mode == "bist" && (bist_seen && dfe_ref::mismatches > 0 || edges > BIST_EDGES))
       $finish;
+    if (mode == "bist" && refused && edges > refused_edge + 20)
+      $finish;
+    if (mode == "startup" && edges > STARTUP_EDGES)
+      $finish;
     if (mode == "stuck" && (alarm_edge >= 0 || copy_edge >= 0))
       $finish;
   end
@@ -174,7 +222,8 @@
       $fclose(trace_file);
       $fclose(occupancy_file);
     end
-    $display("FAULT mode %s site %0d first %0d alarm %0d port %0d copy %0d register %s edges %0d idle %0d bench %0d bist %0d started %0d result %05h",
+    $display("FAULT mode %s site %0d first %0d alarm %0d port %0d copy %0d register %s edges %0d idle %0d bench %0d bist %0d started %0d result %05h unknown %0d refused %0d parts %b",
              mode, site, first_state, alarm_edge, port_edge, copy_edge, copy_register == "" ? "-" : copy_register,
-             edges, idle, dfe_tb.passed && dfe_ref::mismatches == 0, bist_seen, bist_started, bist_result);
+             edges, idle, dfe_tb.passed && dfe_ref::mismatches == 0, bist_seen, bist_started, bist_result, unknown,
+             refused, parts);
   end
