@@ -38,6 +38,9 @@ DELAY_LINE = ("delay_mid_q", "delay_out_q")
 ENVIRONMENT = ("env_lfsr_q", "env_cycle_q", "owed_write_q", "owed_read_q", "merge_fifo_q", "merge_head_q",
             "merge_tail_q", "merge_count_q", "merges_q", "full_cycles_q")
 
+# a register of two packed dimensions, whose single index selects a whole element
+PACKED_2D = re.compile(r"\blogic\s*\[[^]]+\]\s*\[[^]]+\]\s*(\w+)\s*;")
+
 FLOP_TYPES = re.compile(r"^\$(a|s|al)?dff(e|sr|sre|ce)?$|^\$sdffc?e$|^\$dlatch$")
 
 
@@ -240,7 +243,7 @@ def collect(modules, source):
     return registers + combs
 
 
-def sites(signals):
+def sites(signals, packed):
     """Every fault site: one bit of a register, a register word or a vector."""
     faults = []
     for signal in signals:
@@ -259,6 +262,8 @@ def sites(signals):
                                "word": word, "bit": bit, "comparator": signal.get("comparator", False),
                                "environment": signal.get("environment", False),
                                "delay_line": signal.get("delay_line", False)})
+                if signal["kind"] == "register" and not signal["words"] and signal["name"] in packed:
+                    faults[-1]["flat_width"] = signal["low"] + signal["width"]
     for index, fault in enumerate(faults):
         fault["index"] = index
     return faults
@@ -322,7 +327,13 @@ def injector(faults, signals, ports):
     ]
     for fault in registers:
         target = "dfe_tb.dut." + fault["site"]
-        lines.append(f"      {fault['index']}: {target} = flip ? !{target} : value;")
+        if "flat_width" in fault:
+            whole = f"dfe_tb.dut.{fault['instance']}.{fault['name']}"
+            bit = fault["bit"]
+            lines.append(f"      {fault['index']}: begin logic [{fault['flat_width'] - 1}:0] flat; flat = {whole}; "
+                         f"flat[{bit}] = flip ? !flat[{bit}] : value; {whole} = flat; end")
+        else:
+            lines.append(f"      {fault['index']}: {target} = flip ? !{target} : value;")
     lines += ["      default: ;", "    endcase", "  endtask", "",
               "  // vector sites",
               "  bit vector_value;", "",
@@ -367,7 +378,12 @@ def main():
         fail("no single design file dfe_lockstep.sv")
     with open(os.path.join(ROOT, lockstep[0])) as handle:
         signals = collect(modules, handle.read())
-    faults = sites(signals)
+    packed = set()
+    for path in files:
+        if os.path.basename(path) in ("dfe_sched.sv", "dfe_lockstep.sv"):
+            with open(os.path.join(ROOT, path)) as handle:
+                packed.update(PACKED_2D.findall(handle.read()))
+    faults = sites(signals, packed)
     ports = output_ports(modules)
     with open(os.path.join(out_dir, "targets.json"), "w") as handle:
         json.dump({"files": files, "signals": signals, "faults": faults, "ports": ports}, handle, indent=1)
