@@ -240,6 +240,10 @@ def decide(context, fault, value, seed, start=None):
     decision = {"state": state, "parts": parts, "bist": text, "startup": "-"}
     if state != "clean":
         return decision
+    # a start-up test that fails without a fault tells nothing about one
+    if context["startup_broken"]:
+        decision["state"] = "unreported"
+        return decision
     run = simulate(context, f"startup_{name}", ["--seed", str(seed), "+test=startup", "+fault_mode=startup"] + plusargs,
                    start)
     outcome, reason = startup_outcome(run)
@@ -432,7 +436,7 @@ def main():
     for path in bench["files"]:
         if not os.path.isfile(os.path.join(ROOT, path)):
             give_up(f"no bench file {path}")
-    context = {"out": out, "top": bench["top"], "dut": design["top"],
+    context = {"out": out, "top": bench["top"], "dut": design["top"], "startup_broken": "",
                "sources": targets["files"] + bench["files"] + [os.path.join(out, "gen", "dfe_fault_inject.sv")]}
 
     # every row of the safe list must name faults of the comparator or the delay line
@@ -473,8 +477,10 @@ def main():
                              ["--seed", seed, "+test=startup", "+fault_mode=startup", "+fault_site=-1"], begin)
         except CannotRun as error:
             give_up(f"the start-up test without a fault{where}: {error}")
-        if not clean["bench"] or clean["unknown"]:
-            give_up(f"the start-up test without a fault{where} did not pass: {clean}")
+        if clean["unknown"]:
+            give_up(f"the start-up test without a fault{where} left an unknown value: {clean}")
+        if not clean["bench"] and not context["startup_broken"]:
+            context["startup_broken"] = f"fails without a fault{where} (step {clean['step']}: {clean['mismatch']})"
 
     phase = time.time()
     upsets, upset_errors = run_all([(upset, context, f, goldens, args.seed) for f in faults], args.jobs)
@@ -537,7 +543,7 @@ def main():
         f"  reported hard by something other than the comparator self-test alone: {classes['hard']}",
         f"  detected by the comparator self-test alone: {classes['self-test']}",
         f"  detected by the start-up injection test (a software start-up test, integration notes steps 4 to 6): "
-        f"{classes['start-up']}",
+        f"{classes['start-up']}{', not credited because the test ' + context['startup_broken'] if context['startup_broken'] else ''}",
         f"  shown safe by a written argument ({os.path.relpath(os.path.abspath(args.safe), ROOT)}): {classes['safe']}",
         f"  latent: {classes['latent']}",
         f"  decided in two-state simulation ({', '.join(TWO_STATE_STARTS)}): {len(two_state)}",
@@ -598,6 +604,9 @@ def main():
     if latent:
         print(f"FAIL latent: {len(latent)} of {len(checked_stucks)} stuck faults of the comparator and the delay line "
               f"are latent")
+        failed += 1
+    if context["startup_broken"]:
+        print(f"FAIL start-up test: the software start-up test {context['startup_broken']}")
         failed += 1
     if unmatched or listed_reported or listed_divergent:
         reasons = [f"{row} matches no site of the comparator or the delay line" for row in unmatched]
