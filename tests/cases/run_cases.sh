@@ -74,12 +74,17 @@ if [ "$case_set" = placed ]; then
 
   # fault sample on a comparator copy whose alarm is never set
   if tests/cases/fault_sample/never_alarm.tcl "$work/fault_sample" > /dev/null; then
-    expect fault_sample "fault campaign" upsets,stuck,alarm \
+    expect fault_sample "fault campaign" "upsets,stuck,alarm,latent,start-up test" \
       scripts/fault_campaign.py --sample --jobs "${JOBS:-4}" --out "$work/fault_sample/run" "$work/fault_sample/dfe_lockstep.sv"
   else
     echo "FAIL case fault_sample: the bad RTL copy could not be made"
     misses=$((misses + 1))
   fi
+
+  # fault campaign with a safe list that names a fault the BIST reports and a register that does not exist
+  expect fault_safe "fault campaign" "safe list" \
+    scripts/fault_campaign.py --only 'u_lockstep\.fault_q$|u_sched_main\.valid_q\[0\]$' --jobs "${JOBS:-4}" \
+    --safe tests/cases/fault_campaign/listed_hard.toml --out "$work/fault_safe"
 
   # sram timing with an exception on one macro's paths
   if [ -z "${TIMER:-}" ]; then
