@@ -94,6 +94,14 @@
     end
   end
 
+  // A stuck register holds its value from the start, so that a two-state start cannot
+  // give it one edge of another value before the first write below.
+  initial begin
+    #0.001;
+    if ((mode == "stuck" || mode == "bist" || mode == "startup") && !is_vector(site))
+      write_register(site, 0, stuck_value);
+  end
+
   // registers, 10 ps after each edge
   // A stuck register is written again after every edge. Nothing in the clk domain
   // samples it in those 10 ps, so it behaves as a stuck flop output.
