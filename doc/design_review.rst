@@ -287,3 +287,102 @@ only the requirements and the plan. Its findings and what became of them:
      - note
      - Scope and run time are in the integration notes and the run record.
      - ``make fault-campaign``.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as a block owner's hand-off: README, run records, sign-off
+configuration, constraints, floorplan script, layout pictures, integration and safety
+notes. Each case was first shown by the run named, on the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The release run's record check compared its figures with a ``runs/signoff.csv`` that was renewed while the run was held. The commit named as the release holds the older file, whose timed endpoints its own build misses by more than 2%.
+     - high
+     - The release is the commit that holds the record it was compared with, and its run is a new one from a clean clone. A sign-off run's inputs never change while it runs.
+     - Run 12 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of f3ee5c3), run record 010.
+   * - G2
+     - 310 comparator stuck faults were never run through the BIST, and 8 divergent stuck faults of the checker's delay line were not reported. Run through the BIST after a core reset, 116 of the comparator's and the delay line's 1,528 stuck faults are latent on the release RTL.
+     - high
+     - ECO 1 (plan, section ECO 1): self-test through the delay stages and ahead of the compare, parity of the delay line, one BIST fail register.
+     - ``make fault-campaign``, stuck phase over every comparator and delay-line site, on the release RTL and on the ECO's.
+   * - G3
+     - Thirteen mutant survivors over three draws got no better test.
+     - medium
+     - Tests that plant a divergence through the injection registers, or derivations that nothing can show a survivor.
+     - ``--only mutants`` on the default draw and seeds 1 and 2 (run record 010).
+   * - G4
+     - DRC judged 255 of the die's 451 windows, and 196 were never run.
+     - medium
+     - Further seeds on the layout that is handed off, until the union covers every window or the number reached is stated.
+     - The union of windows in the ECO's run record.
+   * - G5
+     - The README listed the size as open, although ``QUEUE_DEPTH`` is at its floor and the plan's estimate was corrected.
+     - low
+     - The specification gives the corrected estimate with its breakdown, and the README lists the size as corrected.
+     - ``make size-breakdown`` (specification, section Size).
+
+Review of the ECO 1 plan
+------------------------
+
+The plan of ECO 1 was reviewed before its RTL by a reader who had only the requirements
+and the plan. The reader rejected the first version, with E1, E2, E3 and E5 blocking.
+The specification's section ECO 1 holds the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Finding
+     - Severity
+     - Outcome
+     - Covered by
+   * - E1
+     - The undoing flip sits between ``delay_out_q`` and the checker's inputs, outside a parity that ends at ``delay_out_q``. Its output stuck at 1 on a bank-ready bit makes the checker believe the bank ready with no parity difference and no self-test fail, which is the released latent fault again. An INJECT_LOCK flip gate there behaves alike.
+     - high
+     - Fixed. The parity is taken at the checker's inputs, after every gate, the INJECT_LOCK flip is added to the carried parity, and every test cycle flips the first parity stage of all four groups, so a flag rises only if the data flip passed both stages and was undone.
+     - Campaign stuck phase on the ECO's RTL; ``make lockstep-selftest`` (a stuck checker bank-ready input must fail the BIST).
+   * - E2
+     - The static positions were injected after the compare and the mask. A window decode stuck at skip, or one static compare XOR stuck at 0, leaves every flag rising in the self-test, and a later fault in that entry of the checker copy passes unseen.
+     - high
+     - Fixed. The static positions are injected into the checker's operand ahead of the compare and the mask, which also makes a separate check of the window registers unneeded. The campaign's sites stay registers, so the compare gates are exercised but not faulted one by one, and the specification says so.
+     - Campaign stuck phase (window registers); ``mbist`` (every run includes the self-test).
+   * - E3
+     - One fail register keeps the terms it replaces. The self-test term stuck at 0 leaves the start-up test passing through the pattern-compare term, and every fault that only the self-test reveals goes latent behind it.
+     - high
+     - Not fixed in the RTL. No test inside the block can expect its own fail term to fire, and a software test can plant only a pattern difference. The merge moves three register faults that were latent to one that the start-up test finds. The terms are combinational nets, outside the campaign's register sites, and the specification lists their coverage as not measured.
+     - Campaign stuck phase (``pat_fail_q`` at 0 found by the start-up test).
+   * - E4
+     - The two walking registers were compared as static positions, which the injection raises anyway during the walk, and a bit stuck at its reset value equals its twin outside it. Four bits of the two registers drive nothing.
+     - medium
+     - Fixed. The compare is dropped. The first register has 30 bits and the second 32, and the check is timed by the second. The plan derives that a lost or doubled one in either leaves a flag low at a check or gives the checker a flip that is not undone.
+     - Campaign stuck phase on both registers.
+   * - E5
+     - The undoing gates drive the checker copy's inputs, and no register of ``dfe_lockstep`` has them in its fan-in. Cones traced through the hierarchy mark nearly every checker register as changed, and the new compare re-creates all 64 group cones, far beyond the plan's cell count.
+     - high
+     - Fixed. The outputs of ``dfe_lockstep`` towards the checker copy are end points of the cone comparison, so cones stop there, and the plan counts the re-created group cones (about 6,000 cells) beside the added logic.
+     - ECO run record: cells added, removed and re-created, checker registers untouched (``[frozen]`` placement).
+   * - E6
+     - Chains hold up to 361 flops, and the new flops cluster in ``u_lockstep``, so the nearest chain could take all of them and pass 400.
+     - medium
+     - Fixed. New flops go into chains by length, the 400 limit is checked on the ECO's layout, and released flops keep their chains.
+     - ``scripts/check_floorplan.tcl`` and ``make scan-shift`` on the ECO's layout.
+   * - E7
+     - The plan counted three safe faults where its classes hold seven, gave the wrong tail lengths for ``window_q``, and relied on a reset width and on a BIST verdict rule that it did not state.
+     - medium
+     - Fixed. The counts and tail lengths are corrected, the reset width is cited from the interface document, and an alarm that rises during a BIST run counts as a hard fault.
+     - Safe list of the ECO's campaign; interface document, BIST.
+   * - E8
+     - The placement ranges did not follow the floorplan, the utilization was the core's, and the flop count of the fail registers was off by one.
+     - low
+     - Fixed with the floorplan's regions and their fill.
+     - Specification, section ECO 1.

@@ -481,8 +481,9 @@ A lockstep alarm is classified as follows. Software reads the logs, resets the c
 (``rst_n``) together with its NoC port and back-end link, and then starts BIST. A
 soft fault leaves no trace and the run passes. A hard fault in a scheduler copy
 repeats in the pattern, and a hard fault in the comparator fails its self-test. Either
-sets bit 19. After such a run the copies can still differ, so ``fault_lockstep`` may
-rise again once the run ends. The start is refused while ``fault_lockstep`` is high,
+sets bit 19. An alarm that rises while the run is under way, from the start taking
+effect to ``bist_done``, also marks a hard fault. After such a run the copies can still
+differ, so ``fault_lockstep`` may rise again once the run ends. The start is refused while ``fault_lockstep`` is high,
 because the copies cannot realign without a core reset.
 
 Resets

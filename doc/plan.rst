@@ -1008,3 +1008,238 @@ the write buffer that no run of the frozen design could show. The changes are th
 whole-state lockstep comparison, the wider BIST pattern with the comparator's
 self-test, the write buffer's read capture and the gating of AR at a BIST start. The
 outline stayed frozen, and the locked limits now hold it as a goal on the die area.
+
+ECO 1: diagnostics for latent lockstep faults
+---------------------------------------------
+
+Release 1.0 leaves some stuck faults of the lockstep's own logic without a diagnostic.
+While the copies agree they change nothing, so traffic never shows them, but each one
+disables part of the comparison, and a second fault in a scheduler copy can then pass
+unseen. ``make fault-campaign`` runs every stuck fault of the comparator and of the
+checker's delay line through traffic and then through a BIST run after a core reset.
+A fault whose BIST run is clean is tried against the start-up test with the injection
+registers (integration notes, Start-up self-test), in which software arms one
+INJECT_LOCK flip of the checker's copy of a read and expects ``fault_lockstep``, then
+runs BIST with a persistent injection and expects result bit 19, then runs a clean BIST
+and expects 0. On the release RTL, 1,528 such faults on 764 sites give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Comparator
+     - Delay line
+   * - Reported hard by the BIST (result bit 19, or the start refused)
+     - 946
+     - 443
+   * - Found by the start-up test
+     - 10
+     - 3
+   * - Shown safe, with the derivation in ``tests/cases/fault_campaign/safe_faults.toml``
+     - 8
+     - 2
+   * - Latent
+     - 108
+     - 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latent faults
+     - Stuck at
+     - Faults
+     - Cause
+   * - ``entry_write_mid_q``, ``entry_write_late_q``, ``insert_mid_q``, ``insert_late_q``
+     - 1
+     - 36
+     - A write window held closed skips its entry or mask line. The self-test injects after the window mask.
+   * - ``test_position_q``
+     - 0 and 1
+     - 60
+     - A walking one that is lost or doubled still sets every group flag, or sets none and checks nothing.
+   * - ``delay_mid_q``, ``delay_out_q`` bits 7, 23, 24, 26 (bank-ready of banks 0, 16, 17, 19)
+     - 1
+     - 8
+     - The checker believes a bank ready that the pattern never holds busy at a moment that changes the schedule.
+   * - ``pat_fail_q``, ``test_fail_q``, ``env_fail_q``
+     - 0
+     - 3
+     - One of three fail flags held at pass. The start-up test's BIST run with a persistent injection sets another flag and passes.
+   * - ``compare_test_q``
+     - 0 and 1
+     - 2
+     - The edge register that times the end-count check. Held at 1 it turns the check off.
+   * - ``window_q`` bits 1 to 4
+     - 0
+     - 4
+     - The tail of the pattern window after the pattern ends is shortened.
+   * - ``armed_q``
+     - 1
+     - 3
+     - The alarm is armed from the first cycle after a core reset.
+
+Two faults leave the outputs unknown in four states, the checker's delayed reset stuck
+inactive in either stage. In two-state simulation from three random starts and from all
+zeros, ``delay_out_q[113]`` is reported hard from every start, and ``delay_mid_q[113]``
+is reported hard from the random starts and found by the start-up test from zeros.
+
+Changes
+~~~~~~~
+
+All changes are inside ``dfe_lockstep``. No port of the block, no register and no other
+unit changes.
+
+#. The self-test's walking one enters the main copy's dynamic state at the input of the
+   first delay stage, instead of the comparison after the second. Each test cycle flips
+   one bit position of every 30-bit group, so each of the 182 bits of both stages is
+   driven to the value opposite to the one it holds. A stage stuck at the held value
+   stops the flip and its group flag stays low, which fails the self-test. A stage
+   stuck at the other value differs in the cycles before and after its flip, which
+   fails the pattern compare.
+#. The static positions are injected into the checker's operand, ahead of the compare
+   and of the write-window mask, two cycles after the dynamic flip of the same position,
+   so that all 64 flags still rise together. No entry or mask line is written during
+   the self-test, so every window is open and each injection must pass its compare, its
+   mask and its group's OR. A window register stuck closed stops the injection of its
+   entry or line and fails the self-test.
+#. The delay line gets a parity check. Its 114 bits fall into four groups (bits 0 to
+   29, 30 to 59, 60 to 89 and 90 to 113), and each group's parity is taken at the
+   input, carried through two stages of its own and compared with the parity of the
+   checker's inputs, after every gate between the delay line and the checker. An
+   INJECT_LOCK flip of the checker's request is added to the carried parity of its
+   group, so a deliberate injection raises no parity flag. Each group's difference has a
+   registered flag beside the 64 group flags and sets the alarm like them. A stuck
+   delay-line bit or checker input is then seen as soon as its input takes the other
+   value, whether or not the checker's schedule changes. The pattern holds every bank
+   busy at some time, so the bank-ready bits are seen in the BIST.
+#. In the self-test the walking one also flips the delay line. Bit ``k`` is flipped at
+   the input of the first stage in the test cycle of position ``k`` mod 30 and flipped
+   back at the checker's input two cycles later, so the checker never sees it. In every
+   test cycle the first parity stage of all four groups is flipped too. The carried
+   parity then differs from the checker inputs' parity, and the flag rises, only if the
+   data flip passed both stages and was undone. A stage stuck at the held value stops
+   the flip, the checker input then carries the undoing flip, and the flag stays low,
+   which fails the self-test. This covers the bits that are constant in traffic, such
+   as the delayed reset and the injection flag.
+#. The walking one is held in two registers. The first (30 bits) drives the flips at
+   the first stages. The second (32 bits, two positions longer) drives the injection at
+   the static compare, the undoing flip at the checker's input and the timing of the
+   flag check. A one lost in the first register leaves the flips out while the checks go
+   on, so flags stay low. A one lost in the second ends the undoing while flips go on, so
+   the checker takes a flip and the copies differ outside a check. A doubled one in the
+   first makes flips that are never undone, and in the second undoes flips that were
+   never made, with the same result, or keeps the check on after the walk while only
+   the static flags rise. Outside the self-test neither register acts.
+#. One sticky BIST fail register takes the pattern compare, the self-test check and the
+   end counts, in place of three. The start-up test's BIST run with a persistent
+   injection then finds it stuck at pass.
+#. The end counts are checked in every cycle of the self-test, rather than at its first
+   edge, which removes the edge register. The counts do not change while the queue is
+   empty: no insert, grant, merge or full cycle comes after the pattern drains.
+
+The compared vector stays at 1,878 bits in 64 groups of 30. Eleven faults remain without
+a diagnostic and are shown safe, each with its derivation in the safe list:
+
+* ``armed_q`` stuck at 1 (three faults) starts the alarm at the first cycle after a
+  core reset. ``rst_n`` is held low for at least four ``clk`` cycles (interface
+  document, Clocks and resets), so both copies and the delay line are in their reset
+  state by then and the copies compare equal.
+* ``window_q`` bit ``k`` (1 to 4) stuck at 0 ends the pattern window ``k`` cycles after
+  the pattern instead of five. A difference from pattern work in the cycles cut off
+  then sets ``fault_lockstep`` instead of result bit 19. A BIST start is refused while
+  ``fault_lockstep`` is set, so the alarm is new, and an alarm that rises during a BIST
+  run counts as a hard fault (interface document, BIST).
+* The write-window line registers' bit 6 stuck at 0 (four faults). A window reads it only
+  with an insert of a write or an RMW completion, whose write-buffer line is below 33,
+  so the bit is 0 whenever it is read.
+
+The alarm path's own flags (``fault_q``, ``armed_q`` at 0, ``window_q`` at 1) keep the
+start-up test as their diagnostic, because no test inside the block can expect an
+alarm without raising one. The campaign's sites are registers. The combinational gates
+between them (the compare, the mask, the OR trees and the terms of the fail register)
+are exercised by the self-test but not faulted one by one, so their coverage is not
+measured.
+
+Timing of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Self-test flip of a dynamic or delay-line bit
+     - Stuck delay-line bit whose input takes the other value
+   * - e0
+     - flip enters the first stage, with the first parity stage
+     - first stage holds the wrong value
+   * - e1
+     - second stage
+     - second stage, the checker inputs' parity differs
+   * - e2
+     - injection of the same position at the static compare, flip undone at the checker's input
+     - parity flag
+   * - e3
+     - group and parity flags, checked
+     - ``fault_lockstep``
+
+A delay-line bit is seen at e3, within the alarm budget of six edges, and the
+latencies of the table in Lockstep do not change. The walk takes 32 of the self-test's
+40 cycles, with its last check at cycle 33, so BIST_CYCLES stays at 1,833 (limit 3,000).
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added logic
+     - Flops
+     - Gates, about
+   * - Flip at the first dynamic stage (182 bits)
+     -
+     - 190
+   * - Injection into the checker's operand of the static compare (1,696 bits)
+     -
+     - 1,700
+   * - Delay-line flip and undo (114 bits each)
+     -
+     - 240
+   * - Parity trees at input and output, two stages and flags (four groups)
+     - 12
+     - 250
+   * - Second walking register (32 bits)
+     - 32
+     - 40
+   * - Fail register terms and end counts
+     - -3
+     - 20
+   * - Total
+     - 41
+     - 2,440
+
+This is about 3% of the release's 82,590 cells. Because the compare of every group
+changes, the ECO also re-creates the 64 group flags' cones, about 6,000 cells, which
+take the place of the released ones. The added cells are placed beside the logic they
+join. The comparator's cells lie in the west end (x 0 to 25 um, 19% of the area
+filled), in the checker region (x 25 to 60 um, 41%) and in the separation channel (x 60
+to 78 um, 56%), and the delay line lies in the checker region. The new cells belong to
+neither scheduler copy, so the separation of 15 um between the copies is unchanged.
+
+The ECO
+~~~~~~~
+
+The change is made as a functional ECO on release 1.0's routed database, with the
+outline, pins, abstract and pin orders unchanged. The RTL and bench changes are a
+patch in ``eco/``, applied by make to a copy of the released files, which is
+synthesized with the release's script. The changed end points are the registers whose
+fan-in cone computes another function in the new netlist than in the released one, the
+new registers, and the outputs of ``dfe_lockstep`` towards the checker copy. Cones stop
+at registers, ports, macro pins and those outputs, so the checker copy's own logic is
+not copied. The ECO stage copies the changed cones into the routed database under new
+names, joins them to the released nets of the same signals, places the new cells with
+every released cell held, repairs the new logic, removes the cells left without a load,
+routes the touched nets again and fills. New flops are scan flops, clocked from the leaf
+net of a neighbouring lockstep register and stitched into chains that stay within 400
+flops. Released flops keep their place in their chains. The ECO's sign-off
+configuration holds the released ports, pins, pin order, outline and the place of every
+released cell that stays, and names each removed cell.
