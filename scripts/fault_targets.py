@@ -24,10 +24,9 @@ SCOPES = ("u_sched_main", "u_sched_check", "u_lockstep")
 # decoded per-entry control vectors of each scheduler copy
 COMB_VECTORS = ("win", "rmw_read", "leave", "ins_sel", "rmw_done")
 
-# registers of the comparator itself, which cannot make the copies diverge
-COMPARATOR = ("dynamic_mid_q", "dynamic_late_q", "entry_write_mid_q", "entry_write_late_q", "insert_mid_q",
-              "insert_late_q", "line_mid_q", "line_late_q", "group_q", "armed_q", "window_q", "fault_q",
-              "pat_fail_q", "test_position_q", "test_check_q", "test_fail_q", "env_fail_q", "compare_test_q")
+# registers of u_lockstep that are neither the comparator, the delay line nor the
+# pattern's stand-in: the insert select ahead of the copy split and the injection
+SINGLE = ("prefer_read_q", "fired_q", "flip_state_q")
 
 # the checker's input delay line, run through the BIST like the comparator
 DELAY_LINE = ("delay_mid_q", "delay_out_q")
@@ -36,7 +35,7 @@ DELAY_LINE = ("delay_mid_q", "delay_out_q")
 # feeds both copies alike through the delay line. Its faults can only disturb the
 # pattern, so they are judged by the BIST result alone.
 ENVIRONMENT = ("env_lfsr_q", "env_cycle_q", "owed_write_q", "owed_read_q", "merge_fifo_q", "merge_head_q",
-            "merge_tail_q", "merge_count_q", "merges_q", "full_cycles_q")
+            "merge_tail_q", "merge_count_q", "merges_q", "full_cycles_q", "schedule_q")
 
 # a register of two packed dimensions, whose single index selects a whole element
 PACKED_2D = re.compile(r"\blogic\s*\[[^]]+\]\s*\[[^]]+\]\s*(\w+)\s*;")
@@ -229,7 +228,7 @@ def collect(modules, source):
     # a register that elaboration removed as unused is no fault site, but a name that the
     # source no longer declares means the lists above are out of date
     names = {r["name"] for r in registers if r["instance"] == "u_lockstep"}
-    for name in COMPARATOR + ENVIRONMENT + DELAY_LINE:
+    for name in SINGLE + ENVIRONMENT + DELAY_LINE:
         if name in names:
             continue
         if not re.search(rf"\blogic\b[^;]*\b{name}\b", source):
@@ -237,7 +236,7 @@ def collect(modules, source):
         print(f"note: {name} of u_lockstep has no flop after elaboration")
     for register in registers:
         lockstep = register["instance"] == "u_lockstep"
-        register["comparator"] = lockstep and register["name"] in COMPARATOR
+        register["comparator"] = lockstep and register["name"] not in SINGLE + ENVIRONMENT + DELAY_LINE
         register["environment"] = lockstep and register["name"] in ENVIRONMENT
         register["delay_line"] = lockstep and register["name"] in DELAY_LINE
     return registers + combs
