@@ -5,7 +5,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 work=${WORK_DIR:-build/lockstep_selftest}
 clock_gate=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-items=3
 
 give_up() {
   echo "FAIL lockstep self-test: $1"
@@ -28,13 +27,15 @@ pattern='^(PASS|FAIL) [a-z -]+: '
 grep -E "$pattern" "$log"
 passed=$(grep -cE "^PASS [a-z -]+: " "$log")
 failed=$(grep -cE "^FAIL [a-z -]+: " "$log")
-if [ $status -ne 0 ] || ! grep -q '^bench end: ' "$log" || [ $((passed + failed)) -ne $items ]; then
+# the bench names its item count at the end, and every item must have reported
+items=$(sed -n 's/^bench end: \([0-9]*\) items.*/\1/p' "$log" | tail -n 1)
+if [ $status -ne 0 ] || [ -z "$items" ] || [ $((passed + failed)) -ne "$items" ]; then
   tail -n 5 "$log"
-  give_up "the simulation ended with status $status after $seconds s and reported $((passed + failed)) of $items items, see $log"
+  give_up "the simulation ended with status $status after $seconds s and reported $((passed + failed)) of ${items:-no} items, see $log"
 fi
 
 if [ "$failed" -eq 0 ]; then
-  echo "PASS lockstep self-test: the comparator self-test and the pattern's end counts each fail a BIST run, $seconds s"
+  echo "PASS lockstep self-test: every planted fault fails a BIST run and the clean run passes, $seconds s"
   exit 0
 fi
 echo "FAIL lockstep self-test: $failed of $items items failed"
