@@ -220,6 +220,8 @@ Where requests meet
      - B in AW order.
    * - Write addresses whose data waits for later reads
      - Allowed. Writes without data hold no queue entry, so the reads are accepted and complete.
+   * - A write and a read waiting together for a queue entry
+     - The one of the other kind than the last AXI request inserted goes first (the write, if none has been inserted since the core reset). A stream of reads therefore cannot hold back a waiting write, nor a stream of writes a waiting read.
    * - Commands to one bank
      - A bank is not granted again within ``holdoff`` cycles (CONFIG) of its last grant, and only while ``be_bank_ready`` for it is high. With ``bank_hint`` clear, ``be_bank_ready`` is ignored and the hold-off still applies.
    * - Write-buffer and read-buffer slots

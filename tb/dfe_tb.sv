@@ -935,6 +935,28 @@ module dfe_tb;
       release_queue();
       wait_idle($sformatf("read %0d cycles after the B of the last queue entry", delay));
     end
+    write_and_reads_in_turn(depth);
+  endtask
+
+  // a write and reads wait for a queue full of reads, and the write goes first since a read was inserted last
+  task automatic write_and_reads_in_turn(int depth);
+    int accepted;
+    int occupancy;
+    int write_index;
+    int read_index;
+    fill_queue(depth, accepted, occupancy);
+    if (accepted != depth || occupancy != depth)
+      mismatch("axi_ar", $sformatf("%0d reads in the held queue", depth), $sformatf("%0d accepted, occupancy %0d", accepted, occupancy));
+    write_index = traffic.write_line(8'd73, traffic.make_line(58, 5), traffic.random_line(), '1);
+    read_index = traffic.read_line(8'd74, traffic.make_line(58, 1));
+    for (int i = 2; i < 5; i++)
+      void'(traffic.read_line(8'd74, traffic.make_line(58, i)));
+    cycles(60);
+    release_queue();
+    wait_idle("a write and reads waiting for a full queue");
+    if (model.aw_log[write_index].t_final > model.ar_log[read_index].t_cmd)
+      mismatch("be_cmd", "the write that waited for a queue of reads ahead of the read that waited with it",
+               $sformatf("write at %0d, read at %0d", model.aw_log[write_index].t_final, model.ar_log[read_index].t_cmd));
   endtask
 
   // writes waiting for a read of their line
