@@ -505,6 +505,12 @@ Resets
 After ``rst_n`` rises, ``axi_awready`` and ``axi_arready`` rise within 10 cycles, and
 the first accesses complete normally.
 
+A write cut by ``hresetn`` has no effect if ``hresetn`` falls before the first ``clk``
+rising edge after the end of the first ``hclk`` cycle of its data phase. The transfer
+is passed to the core at the end of that cycle at the earliest, and the core samples
+it and ``hresetn`` at the same ``clk`` edges, so the reset is seen no later than the
+transfer and stops it. A write cut later can take effect or not.
+
 A transfer waiting when ``rst_n`` falls gets ERROR unless the core makes its
 register access before the reset reaches the register file. The reset gets there
 through a two-flop synchronizer, so an access can still be made at either of the two

@@ -2058,6 +2058,40 @@ module dfe_tb;
     $display("reset_fabric: %0d cut CONFIG writes taken, %0d not taken", taken, kept);
   endtask
 
+  // CONFIG writes cut by hresetn after their first data-phase cycle but ahead of the next clk edge
+  task automatic writes_cut_before_clk_edge();
+    int ticket;
+    int first;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    real first_cycle_end;
+    real clk_edge;
+    reg_read(REG_CONFIG, old_value);
+    for (int trial = 0; trial < 6; trial++) begin
+      set_hclk_phase(clk_period * (1 + trial % 3) / 4.0);
+      repeat (10) @(posedge hclk);
+      new_value = old_value ^ 32'h05;
+      ticket = u_ahb.push(1, REG_CONFIG, new_value, 3'd2);
+      while (u_ahb.address_time_of(ticket) < 0) begin
+        @(posedge hclk);
+        #0.001;
+      end
+      first_cycle_end = u_ahb.address_time_of(ticket) + hclk_period;
+      clk_edge = clk_period / 2 + clk_period * $ceil((first_cycle_end - clk_period / 2) / clk_period + 0.01);
+      #((first_cycle_end + clk_edge) / 2 - $realtime);
+      hresetn = 0;
+      repeat (3) @(posedge hclk);
+      first = u_ahb.push(0, REG_CONFIG, 32'h0, 3'd2);
+      fabric_reset_release();
+      while (!u_ahb.finished(first))
+        @(negedge hclk);
+      if (u_ahb.data_of(first) != old_value)
+        mismatch("CONFIG", $sformatf("0x%02h, since hresetn fell %0.3f ns after the first data-phase cycle of the write, before the next clk edge",
+                 old_value, (clk_edge - first_cycle_end) / 2), $sformatf("0x%08h", u_ahb.data_of(first)));
+    end
+    hclk_period = 2.49;
+  endtask
+
   task automatic test_reset_fabric();
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -2154,6 +2188,7 @@ module dfe_tb;
     reg_expect(REG_CONFIG, old_value);
     reg_expect(REG_STATUS, 32'h20, 32'h79);
     writes_cut_by_fabric_reset();
+    writes_cut_before_clk_edge();
     finish_run();
   endtask
 
