@@ -151,3 +151,4 @@ Records
 * `007_bench_findings.rst <007_bench_findings.rst>`_: AR after a BIST start, AHB transfers across a core reset, buffer occupancy, three mutant draws.
 * `008_lockstep_closure.rst <008_lockstep_closure.rst>`_: the whole-state lockstep, the fault campaign before and after, DRC on more windows, mutants on other draws.
 * `009_release.rst <009_release.rst>`_: release 1.0, the clean-clone sign-off with the release bars, and the record's renewal.
+* `010_mutant_survivors.rst <010_mutant_survivors.rst>`_: the thirteen mutant survivors of the final RTL, two new checks and why the rest change no port.

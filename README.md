@@ -114,9 +114,10 @@ Open, or measured only in part:
   touches it is an estimate. Its model follows the kit's models of the `fakeram7`
   family, written from its ports.
 * Mutants: every draw on the final RTL passes both bars (default draw 28 of 30 and 19 of 20,
-  seed 1 28 of 30 and 17 of 20, seed 2 26 of 30 and 19 of 20). No survivor got a new
-  test; run record 008 gives for each why no port shows it, and for two (seed 1's 16
-  and seed 2's 10) that was not worked out.
+  seed 1 29 of 30 and 17 of 20, seed 2 27 of 30 and 19 of 20). Two former survivors are
+  caught by checks added after the release, and the eleven left change no port, register
+  or alarm, as run record 010 derives for each
+  ([runs/010_mutant_survivors.rst](runs/010_mutant_survivors.rst)).
 * F6 is answered in the interface document, not the RTL: an AHB transfer waiting when
   `rst_n` falls can end OKAY within two `clk` and five `hclk` cycles, and its write is
   undone by the reset.
