@@ -220,6 +220,8 @@ Where requests meet
      - B in AW order.
    * - Write addresses whose data waits for later reads
      - Allowed. Writes without data hold no queue entry, so the reads are accepted and complete.
+   * - A write and a read waiting together for a queue entry
+     - The one of the other kind than the last AXI request inserted goes first (the write, if none has been inserted since the core reset). A stream of reads therefore cannot hold back a waiting write, nor a stream of writes a waiting read.
    * - Commands to one bank
      - A bank is not granted again within ``holdoff`` cycles (CONFIG) of its last grant, and only while ``be_bank_ready`` for it is high. With ``bank_hint`` clear, ``be_bank_ready`` is ignored and the hold-off still applies.
    * - Write-buffer and read-buffer slots
@@ -503,6 +505,12 @@ Resets
 
 After ``rst_n`` rises, ``axi_awready`` and ``axi_arready`` rise within 10 cycles, and
 the first accesses complete normally.
+
+A write cut by ``hresetn`` has no effect if ``hresetn`` falls before the first ``clk``
+rising edge after the end of the first ``hclk`` cycle of its data phase. The transfer
+is passed to the core at the end of that cycle at the earliest, and the core samples
+it and ``hresetn`` at the same ``clk`` edges, so the reset is seen no later than the
+transfer and stops it. A write cut later can take effect or not.
 
 A transfer waiting when ``rst_n`` falls gets ERROR unless the core makes its
 register access before the reset reaches the register file. The reset gets there
