@@ -308,7 +308,7 @@ notes. Each case was first shown by the run named, on the release.
      - The release run's record check compared its figures with a ``runs/signoff.csv`` that was renewed while the run was held. The commit named as the release holds the older file, whose timed endpoints its own build misses by more than 2%.
      - high
      - The release is the commit that holds the record it was compared with, and its run is a new one from a clean clone. A sign-off run's inputs never change while it runs.
-     - Run 12 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of f3ee5c3), run record 010.
+     - Run 12 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of f3ee5c3), run record 011.
    * - G2
      - 310 comparator stuck faults were never run through the BIST, and 8 divergent stuck faults of the checker's delay line were not reported. Run through the BIST after a core reset, 116 of the comparator's and the delay line's 1,528 stuck faults are latent on the release RTL.
      - high

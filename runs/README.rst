@@ -129,13 +129,23 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 13,955
      - 95,091
+   * - 12
+     - f3ee5c3
+     - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the commit that holds the record, the same routed DEF as run 10, SIGNOFF PASS with nothing open
+     - +102.3
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 13,955
+     - 95,091
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
 flow, with the chain limit raised in a private copy of the stitch script, and cannot
 be rebuilt from their commit alone.
 
-``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build). It is written by
+``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build), which run 12 met. It is written by
 ``signoff run signoff/dfe.toml --record``, and the sign-off's record check compares
 later runs with it.
 
@@ -152,3 +162,4 @@ Records
 * `008_lockstep_closure.rst <008_lockstep_closure.rst>`_: the whole-state lockstep, the fault campaign before and after, DRC on more windows, mutants on other draws.
 * `009_release.rst <009_release.rst>`_: release 1.0, the clean-clone sign-off with the release bars, and the record's renewal.
 * `010_mutant_survivors.rst <010_mutant_survivors.rst>`_: the thirteen mutant survivors of the final RTL, two new checks and why the rest change no port.
+* `011_release_rerun.rst <011_release_rerun.rst>`_: release 1.0 signed off again from a clean clone of the commit that holds its record (run 12).

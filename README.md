@@ -12,21 +12,18 @@ in a 407 x 102 um strip.
 
 ![Routed layout](doc/img/dfe_route.png)
 
-**Release 1.0, commit 36fdc37.** `make signoff` on a clean clone (built to GDS and the
-hand-off views at 73f99a0 and brought to 36fdc37, whose changes touch no flow input)
-passed the project's own checks and the views' checks, and ran the
-whole sign-off with the release bars (`make signoff SIGNOFF_FLAGS=--release`, that is
-`signoff run signoff/dfe.toml --release` on that build), which ended in SIGNOFF PASS
-with 31 checks passed and nothing open (run 11, 89 minutes). frozen, antenna and
-levels had nothing to judge. The record that the run compares its figures with was
-renewed by sign-off runs of its own on the same layout, the last of them while the
-release run waited ([runs/009_release.rst](runs/009_release.rst)). Later commits change
-documents and the record only.
+**Release 1.0, commit f3ee5c3, run 12.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of f3ee5c3, the commit that holds the record it compares with, rebuilt the
+layout to GDS and the hand-off views, passed the project's own checks and the views'
+checks, and ended in SIGNOFF PASS with 31 checks passed and nothing open (89.7 minutes,
+[runs/011_release_rerun.rst](runs/011_release_rerun.rst)). frozen, antenna and levels
+had nothing to judge. Run 11, which earlier stood for this release on commit 36fdc37,
+read a record that was renewed while it ran, so 36fdc37 does not pass as committed.
 
 ## Targets and results
 
-Figures are from run 11 (`make signoff SIGNOFF_FLAGS=--release` on the clean clone of
-commit 36fdc37, in the modes `func`, `mbist` and `shift`) and from the project's own
+Figures are from run 12 (`make signoff SIGNOFF_FLAGS=--release` on the clean clone of
+commit f3ee5c3, in the modes `func`, `mbist` and `shift`) and from the project's own
 checks in the same make run, unless the source says otherwise. The SRAM macro has a
 typical-only timing view, so every path that touches it is an estimate.
 
@@ -47,7 +44,7 @@ typical-only timing view, so every path that touches it is an estimate.
 | Throughput | at most 2.0 cycles per line | 1.481 | bench `workload`, sign-off `goals` |
 | MBIST | all 19 macros within 3,000 cycles | 1,847 cycles from the start write in the bench, 1,833 in BIST_CYCLES | bench `mbist`, sign-off `goals` |
 | Outline | 4:1 at 52% utilization, frozen | die 407.16 x 101.79 um (41,445 um2, 4.00:1), core 52.6% utilized | `scripts/check_floorplan.tcl`, sign-off `goals` |
-| Size | about 50,000 cells planned; the locked count is 100,000, which the size check allows 1.5 times | 82,590 after synthesis at `QUEUE_DEPTH` 16, 95,091 placed | sign-off `size`, `placement` |
+| Size | about 50,000 cells planned, corrected to 82,590 in the specification (section Size); the locked count is 100,000, which the size check allows 1.5 times | 82,590 after synthesis at `QUEUE_DEPTH` 16, 95,091 placed | sign-off `size`, `placement`, `make size-breakdown` |
 | Coverage | at least 90% of lines and branches | 99.5% of lines, 99.2% of branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 93% (28 of 30), control 95% (19 of 20); seeds 1 and 2 also pass both bars | sign-off `mutants` |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules on the 91 windows of the default draw (255 of 451 with seeds 1 to 4, run record 008); 66,571 markers in rules that stock blocks break too | sign-off `drc` |
@@ -59,10 +56,12 @@ typical-only timing view, so every path that touches it is an estimate.
 | Hand-off views | stand alone, match the block | plain SDC per mode read cleanly (1,462, 1,462 and 1,556 ports); SS and FF models within 2 ps or 1% of the flat block; pin orders and LEF equal to the committed ones | `make view-checks`, sign-off `rebuilt` |
 | Power | no limit | 135.9 mW at TT on the bench workload, 101.3 mW of it in the macros | sign-off `power` |
 
-The size is the one target that is far from the plan, which estimated about 50,000
-cells. At the smallest `QUEUE_DEPTH` (16) the design synthesizes to 82,590 cells,
-within the 1.5 times ceiling that the size check applies to the locked count (runs 1 to
-4 and 8 in [runs/](runs/README.rst)).
+The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
+every flop output (15,637 cells, because the kit's scan flop has an inverted output
+only) and came before the whole-state lockstep comparison. The specification's size
+section gives the corrected estimate by kind and unit, 82,590 cells at the smallest
+`QUEUE_DEPTH` (16), within the 1.5 times ceiling that the size check applies to the
+locked count.
 
 ## What is closed and what is open
 
@@ -98,7 +97,6 @@ Closed, with the figures above:
 
 Open, or measured only in part:
 
-* The size: 82,590 cells after synthesis against about 50,000 in the plan.
 * Eight stuck faults in the checker's input delay line are not reported by the BIST:
   six hold a checker bank-ready bit at 1 for banks that the pattern never holds busy at
   a moment that matters, and two hold the checker's delayed reset, which leaves the
