@@ -1107,23 +1107,29 @@ unit changes.
    input, carried through two stages of its own and compared with the parity of the
    checker's inputs, after every gate between the delay line and the checker. An
    INJECT_LOCK flip of the checker's request is added to the carried parity of its
-   group, so a deliberate injection raises no parity flag. Each group's difference has a
-   registered flag beside the 64 group flags and sets the alarm like them. A stuck
-   delay-line bit or checker input is then seen as soon as its input takes the other
-   value, whether or not the checker's schedule changes. The pattern holds every bank
-   busy at some time, so the bank-ready bits are seen in the BIST.
+   group, so a deliberate injection raises no parity flag, and the injection's own flag
+   is left out, so that an injection lost in the delay line raises no alarm and the
+   start-up test finds it. The request payload and the completion's buffer line count
+   only with their valid bit, because the units that drive them hold unknown values
+   from power-up until first written, and the checker reads them only when valid. Each
+   group's difference has a registered flag beside the 64 group flags and sets the
+   alarm like them. A stuck delay-line bit or checker input is then seen as soon as its
+   input takes the other value, whether or not the checker's schedule changes. The
+   pattern holds every bank busy at some time and drives every payload bit both ways,
+   so these bits are seen in the BIST.
 #. In the self-test the walking one also flips the delay line. Bit ``k`` is flipped at
    the input of the first stage in the test cycle of position ``k`` mod 30 and flipped
-   back at the checker's input two cycles later, so the checker never sees it. In every
-   test cycle the first parity stage of all four groups is flipped too. The carried
-   parity then differs from the checker inputs' parity, and the flag rises, only if the
-   data flip passed both stages and was undone. A stage stuck at the held value stops
-   the flip, the checker input then carries the undoing flip, and the flag stays low,
-   which fails the self-test. This covers the bits that are constant in traffic, such
-   as the delayed reset and the injection flag.
+   back at the input of the second stage one cycle later, so the checker never sees it
+   and no gate is added between the second stage and the checker. In every test cycle
+   the first parity stage of all four groups is flipped too. The carried parity then
+   differs from the checker inputs' parity, and the flag rises, only if the data flip
+   passed the first stage and was undone. A first stage stuck at the held value stops
+   the flip, the second stage then takes the undoing flip alone, and the flag stays low,
+   which fails the self-test. This covers the first stage of bits that are constant in
+   traffic, such as the delayed reset.
 #. The walking one is held in two registers. The first (30 bits) drives the flips at
-   the first stages. The second (32 bits, two positions longer) drives the injection at
-   the static compare, the undoing flip at the checker's input and the timing of the
+   the first stages. The second (32 bits, two positions longer) drives the undoing flip
+   ahead of the second stage, the injection at the static compare and the timing of the
    flag check. A one lost in the first register leaves the flips out while the checks go
    on, so flags stay low. A one lost in the second ends the undoing while flips go on, so
    the checker takes a flip and the copies differ outside a check. A doubled one in the
@@ -1153,6 +1159,12 @@ a diagnostic and are shown safe, each with its derivation in the safe list:
   with an insert of a write or an RMW completion, whose write-buffer line is below 33,
   so the bit is 0 whenever it is read.
 
+The second delay stage of a bit that is constant in traffic and in the pattern is
+not flipped by the self-test. Those bits are the delayed reset, which stuck inactive
+leaves the checker unreset and its state different from the main copy's after a core
+reset (decided in two-state simulation), the injection flag, which stuck at 0 loses
+the start-up test's injection, and the completion's buffer bit 6 (see the safe list).
+
 The alarm path's own flags (``fault_q``, ``armed_q`` at 0, ``window_q`` at 1) keep the
 start-up test as their diagnostic, because no test inside the block can expect an
 alarm without raising one. The campaign's sites are registers. The combinational gates
@@ -1173,10 +1185,10 @@ Timing of the checks
      - flip enters the first stage, with the first parity stage
      - first stage holds the wrong value
    * - e1
-     - second stage
-     - second stage, the checker inputs' parity differs
+     - the second dynamic stage takes the flip, the delay line's flip is undone as it enters the second stage
+     - second stage holds it, the checker inputs' parity differs
    * - e2
-     - injection of the same position at the static compare, flip undone at the checker's input
+     - injection of the same position at the static compare, parity of the checker's inputs compared
      - parity flag
    * - e3
      - group and parity flags, checked
@@ -1201,12 +1213,12 @@ Size and placement
    * - Injection into the checker's operand of the static compare (1,696 bits)
      -
      - 1,700
-   * - Delay-line flip and undo (114 bits each)
+   * - Delay-line flip and undo (114 bits each), parity qualifiers
      -
-     - 240
+     - 310
    * - Parity trees at input and output, two stages and flags (four groups)
      - 12
-     - 250
+     - 240
    * - Second walking register (32 bits)
      - 32
      - 40

@@ -1,31 +1,34 @@
 diff --git a/rtl/dfe_lockstep.sv b/rtl/dfe_lockstep.sv
-index d6a7e24..23b1a8b 100644
+index d6a7e24..ac8bc5d 100644
 --- a/rtl/dfe_lockstep.sv
 +++ b/rtl/dfe_lockstep.sv
-@@ -116,6 +116,9 @@ module dfe_lockstep #(
+@@ -116,6 +116,10 @@ module dfe_lockstep #(
    localparam int COMPARED = DYNAMIC_BITS + STATIC_BITS;
    localparam int GROUPS = 64;
    localparam int GROUP_BITS = (COMPARED + GROUPS - 1) / GROUPS;
 +  localparam int PAYLOAD_BASE = DELAYED - 3 - PAYLOAD;
 +  localparam int DONE_BUF_BASE = PAYLOAD_BASE - 8;
++  localparam int FLIP_BIT = DELAYED - 2;
 +  localparam int PARITY_GROUPS = (DELAYED + GROUP_BITS - 1) / GROUP_BITS;
  
    // pattern end counts, from the fixed pattern of dfe_mbist_ctrl; the schedule sum adds
    // the pattern cycle of every grant, so any change in when grants come changes it
-@@ -260,42 +263,134 @@ module dfe_lockstep #(
+@@ -260,42 +264,137 @@ module dfe_lockstep #(
  
    assign inj_fired = fired_q;
  
 +  // self-test walk
 +  // the first register flips the first delay stages; the second, two positions
-+  // longer, injects the static compare, undoes the flips at the checker's input
-+  // and times the check, so that a lost or doubled one in either shows
++  // longer, undoes the delay-line flips ahead of the second stage, injects the
++  // static compare and times the check, so that a lost or doubled one in either shows
 +  logic [GROUP_BITS-1:0]   test_position_q;
 +  logic [GROUP_BITS+1:0]   test_late_q;
 +  logic [GROUP_BITS-1:0]   test_early;
++  logic [GROUP_BITS-1:0]   test_next;
 +  logic [GROUP_BITS-1:0]   test_late;
 +
 +  assign test_early = test_position_q & {GROUP_BITS{compare_test}};
++  assign test_next = test_late_q[GROUP_BITS:1] & {GROUP_BITS{compare_test}};
 +  assign test_late = test_late_q[GROUP_BITS+1:2] & {GROUP_BITS{compare_test}};
 +
 +  always_ff @(posedge clk) begin
@@ -47,7 +50,6 @@ index d6a7e24..23b1a8b 100644
 +  logic [DELAYED-1:0] delay_undo;
    logic [DELAYED-1:0] delay_mid_q;
    logic [DELAYED-1:0] delay_out_q;
-+  logic [DELAYED-1:0] delay_checker;
 +  logic [DELAYED-1:0] checker_inputs;
    logic               flip_payload;
    logic [PAYLOAD-1:0] check_payload;
@@ -60,39 +62,39 @@ index d6a7e24..23b1a8b 100644
 +  always_comb begin
 +    for (int k = 0; k < DELAYED; k++) begin
 +      delay_flip[k] = test_early[k % GROUP_BITS];
-+      delay_undo[k] = test_late[k % GROUP_BITS];
++      delay_undo[k] = test_next[k % GROUP_BITS];
 +    end
 +  end
 +
    always_ff @(posedge clk) begin
 -    delay_mid_q <= delay_in;
+-    delay_out_q <= delay_mid_q;
 +    delay_mid_q <= delay_in ^ delay_flip;
-     delay_out_q <= delay_mid_q;
++    delay_out_q <= delay_mid_q ^ delay_undo;
    end
  
-+  assign delay_checker = delay_out_q ^ delay_undo;
-+
    assign {check_rst_n, flip_payload, check_ins_valid, check_payload,
            check_rmw_done_valid, check_rmw_done_buf, check_bank_ready, check_cmd_space,
--          check_wcredit_return, check_rcredit_return, check_cfg_holdoff, check_cfg_bank_hint} = delay_out_q;
-+          check_wcredit_return, check_rcredit_return, check_cfg_holdoff, check_cfg_bank_hint} = delay_checker;
-+
-+  assign payload_flip = {PAYLOAD{flip_payload}} & (64'd1 << inj_bit);
+           check_wcredit_return, check_rcredit_return, check_cfg_holdoff, check_cfg_bank_hint} = delay_out_q;
  
++  assign payload_flip = {PAYLOAD{flip_payload}} & (64'd1 << inj_bit);
++
    assign {check_ins_len, check_ins_illegal, check_ins_mask, check_ins_id, check_ins_buf,
 -          check_ins_line, check_ins_partial, check_ins_write} =
 -         check_payload ^ ({PAYLOAD{flip_payload}} & (64'd1 << inj_bit));
 +          check_ins_line, check_ins_partial, check_ins_write} = check_payload ^ payload_flip;
 +
-+  assign checker_inputs = delay_checker ^ (DELAYED'(payload_flip) << PAYLOAD_BASE);
++  assign checker_inputs = delay_out_q ^ (DELAYED'(payload_flip) << PAYLOAD_BASE);
 +
 +  // delay line parity
 +  // taken at the input and again at the checker's inputs, after every gate on the
 +  // way; an injected request flip is expected there, and every self-test cycle
-+  // flips the first parity stage, so a flag rises only for a flip that passed both
-+  // stages and was undone. the request payload and the completion's buffer line
++  // flips the first parity stage, so a flag rises only for a flip that passed the
++  // first stage and was undone. the request payload and the completion's buffer line
 +  // count only with their valid bit, because they hold unknown values from power-up
-+  // until first written and the checker reads them only then.
++  // until first written and the checker reads them only then. the injection's own
++  // flag stays out, so that a lost injection raises no alarm and the start-up test
++  // sees it.
 +  logic [DELAYED-1:0]       delay_qualified;
 +  logic [DELAYED-1:0]       checker_qualified;
 +  logic [PARITY_GROUPS-1:0] parity_in;
@@ -105,6 +107,8 @@ index d6a7e24..23b1a8b 100644
 +  always_comb begin
 +    delay_qualified = delay_in;
 +    checker_qualified = checker_inputs;
++    delay_qualified[FLIP_BIT] = 1'b0;
++    checker_qualified[FLIP_BIT] = 1'b0;
 +    for (int k = 0; k < PAYLOAD; k++) begin
 +      delay_qualified[PAYLOAD_BASE + k] = delay_in[PAYLOAD_BASE + k] && main_ins_valid;
 +      checker_qualified[PAYLOAD_BASE + k] = checker_inputs[PAYLOAD_BASE + k] && check_ins_valid;
@@ -152,7 +156,7 @@ index d6a7e24..23b1a8b 100644
      dynamic_late_q <= dynamic_mid_q;
    end
  
-@@ -358,10 +453,11 @@ module dfe_lockstep #(
+@@ -358,10 +457,11 @@ module dfe_lockstep #(
  
    // comparator
    // one registered flag per group of compared bits; the self-test walks a one
@@ -167,7 +171,7 @@ index d6a7e24..23b1a8b 100644
    logic                         test_check_q;
    logic [GROUPS-1:0]            group_q;
    logic [2:0]                   armed_q;
-@@ -369,16 +465,25 @@ module dfe_lockstep #(
+@@ -369,16 +469,25 @@ module dfe_lockstep #(
    logic                         pattern_start;
    logic                         in_test;
    logic                         mismatch;
@@ -199,7 +203,7 @@ index d6a7e24..23b1a8b 100644
  
    always_ff @(posedge clk) begin
      for (int g = 0; g < GROUPS; g++) begin
-@@ -386,45 +491,37 @@ module dfe_lockstep #(
+@@ -386,45 +495,37 @@ module dfe_lockstep #(
      end
    end
  

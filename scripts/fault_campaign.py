@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""usage: fault_campaign.py [--sample] [--only REGEX] [--jobs N] [--out DIR] [--seed N] [--design FILE] [--safe FILE] [RTL_FILE]...
+"""usage: fault_campaign.py [--sample] [--only REGEX] [--jobs N] [--out DIR] [--seed N] [--design FILE] [--safe FILE] [--tests DIR] [RTL_FILE]...
 
 Upsets and stuck faults in the lockstep scheduler, its checker's delay line and the
 comparator. FILE of --design is a design description shaped like design.json (the
 default), whose RTL and bench lists are used instead. Each RTL_FILE stands in for the
 design file of the same name. --safe gives the list of stuck faults shown safe by a
-written argument (tests/cases/fault_campaign/safe_faults.toml by default). Exit 0 pass,
+written argument (tests/cases/fault_campaign/safe_faults.toml by default), and --tests the
+folder of the fault monitor (tests by default). Exit 0 pass,
 1 a fault was missed, a divergent stuck fault was not reported, a fault of the
 comparator or the delay line is latent or the safe list is contradicted, 2 the
 campaign could not run. --only keeps the sites whose names match REGEX, to rerun a part.
@@ -78,7 +79,7 @@ def simulate(context, name, plusargs, start=None):
         name = f"{name}_{start.replace(':', '')}"
     log = os.path.join(context["out"], "logs", f"{name}.log")
     command = [os.path.join(ROOT, "tools", "sim.sh"), log, context["top"], "-c", CELLS] + context["sources"] + \
-        ["+incdir+" + os.path.join(ROOT, "tests")] + plusargs
+        ["+incdir+" + context["tests"]] + plusargs
     environment = dict(os.environ, SIM_THREADS="1", SIM_TIMEOUT=str(RUN_SECONDS))
     environment.pop("SIM_START", None)
     if start:
@@ -411,6 +412,7 @@ def main():
     parser.add_argument("--only")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
     parser.add_argument("--safe", default=SAFE_LIST)
+    parser.add_argument("--tests", default=os.path.join(ROOT, "tests"))
     parser.add_argument("stand_ins", nargs="*")
     args = parser.parse_args()
     out = os.path.abspath(args.out or os.path.join(ROOT, "build", "fault_sample" if args.sample else "fault_campaign"))
@@ -436,7 +438,10 @@ def main():
     for path in bench["files"]:
         if not os.path.isfile(os.path.join(ROOT, path)):
             give_up(f"no bench file {path}")
-    context = {"out": out, "top": bench["top"], "dut": design["top"], "startup_broken": "",
+    tests = os.path.abspath(args.tests)
+    if not os.path.isfile(os.path.join(tests, "fault_monitor.svh")):
+        give_up(f"no fault monitor in {args.tests}")
+    context = {"out": out, "top": bench["top"], "dut": design["top"], "startup_broken": "", "tests": tests,
                "sources": targets["files"] + bench["files"] + [os.path.join(out, "gen", "dfe_fault_inject.sv")]}
 
     # every row of the safe list must name faults of the comparator or the delay line
