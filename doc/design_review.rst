@@ -354,8 +354,8 @@ The specification's section ECO 1 holds the revised plan.
    * - E2
      - The static positions were injected after the compare and the mask. A window decode stuck at skip, or one static compare XOR stuck at 0, leaves every flag rising in the self-test, and a later fault in that entry of the checker copy passes unseen.
      - high
-     - Fixed. The static positions are injected into the checker's operand ahead of the compare and the mask, which also makes a separate check of the window registers unneeded. The campaign's sites stay registers, so the compare gates are exercised but not faulted one by one, and the specification says so.
-     - Campaign stuck phase (window registers); ``mbist`` (every run includes the self-test).
+     - Fixed for the window registers, not for the compare gates. The RTL first injected the static positions into the checker's operand ahead of the compare and the mask. The ECO then rebuilt all 64 group cones (6,992 cells), and incremental global routing on the released layout left 5,298 gcell edges over capacity around the main copy's region, so detailed routing did not converge (run record 012). The static positions keep the released injection at the comparison, and the self-test requires every write window open, so a window register stuck closed fails it. A stuck static compare or mask gate stays without a diagnostic. Those gates are combinational and outside the campaign's register sites, and the specification lists their coverage as not measured.
+     - Campaign stuck phase (window registers, all reported); ``mbist`` (every run includes the self-test).
    * - E3
      - One fail register keeps the terms it replaces. The self-test term stuck at 0 leaves the start-up test passing through the pattern-compare term, and every fault that only the self-test reveals goes latent behind it.
      - high
@@ -364,13 +364,13 @@ The specification's section ECO 1 holds the revised plan.
    * - E4
      - The two walking registers were compared as static positions, which the injection raises anyway during the walk, and a bit stuck at its reset value equals its twin outside it. Four bits of the two registers drive nothing.
      - medium
-     - Fixed. The compare is dropped. The first register has 30 bits and the second 32, and the check is timed by the second. The plan derives that a lost or doubled one in either leaves a flag low at a check or gives the checker a flip that is not undone.
-     - Campaign stuck phase on both registers.
+     - Fixed. The compare is dropped. The release's register (30 bits) keeps its injection and times the check of the early groups, and a second register (32 bits) walks on its own, undoes the delay-line flips and times the check of the late groups and the parity flags. The plan derives that a lost or doubled one in either leaves a flag low at a check or gives the checker a flip that is not undone.
+     - Campaign stuck phase on both registers (all reported).
    * - E5
      - The undoing gates drive the checker copy's inputs, and no register of ``dfe_lockstep`` has them in its fan-in. Cones traced through the hierarchy mark nearly every checker register as changed, and the new compare re-creates all 64 group cones, far beyond the plan's cell count.
      - high
-     - Fixed. The outputs of ``dfe_lockstep`` towards the checker copy are end points of the cone comparison, so cones stop there, and the plan counts the re-created group cones (about 6,000 cells) beside the added logic.
-     - ECO run record: cells added, removed and re-created, checker registers untouched (``[frozen]`` placement).
+     - Fixed. The undoing flip moves ahead of the second delay stage (see E1), so the checker's inputs and the fan-in of every checker register stay as released, and the cone comparison finds no changed register in either copy. The plan counts the re-created cones beside the added logic.
+     - ECO run record: cells added and removed, no changed register in ``u_sched_main`` or ``u_sched_check``.
    * - E6
      - Chains hold up to 361 flops, and the new flops cluster in ``u_lockstep``, so the nearest chain could take all of them and pass 400.
      - medium

@@ -1089,19 +1089,19 @@ Changes
 All changes are inside ``dfe_lockstep``. No port of the block, no register and no other
 unit changes.
 
-#. The self-test's walking one enters the main copy's dynamic state at the input of the
-   first delay stage, instead of the comparison after the second. Each test cycle flips
-   one bit position of every 30-bit group, so each of the 182 bits of both stages is
-   driven to the value opposite to the one it holds. A stage stuck at the held value
-   stops the flip and its group flag stays low, which fails the self-test. A stage
-   stuck at the other value differs in the cycles before and after its flip, which
-   fails the pattern compare.
-#. The static positions are injected into the checker's operand, ahead of the compare
-   and of the write-window mask, two cycles after the dynamic flip of the same position,
-   so that all 64 flags still rise together. No entry or mask line is written during
-   the self-test, so every window is open and each injection must pass its compare, its
-   mask and its group's OR. A window register stuck closed stops the injection of its
-   entry or line and fails the self-test.
+#. The self-test's walking one also flips the main copy's dynamic state at the input
+   of the first delay stage, in the groups that hold dynamic bits alone (bits 0 to 179,
+   groups 0 to 5), instead of at the comparison after the second. Each test cycle flips
+   one bit position of every such group, so each of their bits in both stages is driven
+   to the value opposite to the one it holds. A stage stuck at the held value stops the
+   flip and its group flag stays low, which fails the self-test. A stage stuck at the
+   other value differs in the cycles before and after its flip, which fails the pattern
+   compare. These six groups rise two cycles after the others and are checked then.
+   Group 6 holds the last two dynamic bits with static ones and keeps its injection at
+   the comparison, like the static groups.
+#. The static positions keep their injection at the comparison. During the self-test
+   every write window must also be open, because no entry or mask line is written
+   then, so a window register stuck closed fails the self-test.
 #. The delay line gets a parity check. Its 114 bits fall into four groups (bits 0 to
    29, 30 to 59, 60 to 89 and 90 to 113), and each group's parity is taken at the
    input, carried through two stages of its own and compared with the parity of the
@@ -1126,16 +1126,18 @@ unit changes.
    passed the first stage and was undone. A first stage stuck at the held value stops
    the flip, the second stage then takes the undoing flip alone, and the flag stays low,
    which fails the self-test. This covers the first stage of bits that are constant in
-   traffic, such as the delayed reset.
-#. The walking one is held in two registers. The first (30 bits) drives the flips at
-   the first stages. The second (32 bits, two positions longer) drives the undoing flip
-   ahead of the second stage, the injection at the static compare and the timing of the
-   flag check. A one lost in the first register leaves the flips out while the checks go
-   on, so flags stay low. A one lost in the second ends the undoing while flips go on, so
-   the checker takes a flip and the copies differ outside a check. A doubled one in the
-   first makes flips that are never undone, and in the second undoes flips that were
-   never made, with the same result, or keeps the check on after the walk while only
-   the static flags rise. Outside the self-test neither register acts.
+   traffic, such as the delayed reset. The parity flags are checked with the late
+   groups.
+#. The walking one is held in two registers. The release's register (30 bits) injects
+   at the comparison, flips the first stages and times the check of the early groups.
+   A second register (32 bits) walks on its own, undoes the delay-line flips ahead of
+   the second stage and times the check of the late groups and the parity flags. A one
+   lost in the first leaves the flips out while the late checks go on, so flags stay
+   low, and the second then undoes flips that were never made, so the checker takes a
+   flip. A one lost in the second ends the undoing while flips go on, so the checker
+   takes a flip and the copies differ outside a check. A doubled one in either makes
+   flips that are not undone or undoes flips that were not made, with the same result.
+   Outside the self-test neither register acts.
 #. One sticky BIST fail register takes the pattern compare, the self-test check and the
    end counts, in place of three. The start-up test's BIST run with a persistent
    injection then finds it stuck at pass.
@@ -1143,7 +1145,7 @@ unit changes.
    edge, which removes the edge register. The counts do not change while the queue is
    empty: no insert, grant, merge or full cycle comes after the pattern drains.
 
-The compared vector stays at 1,878 bits in 64 groups of 30. Eleven faults remain without
+The compared vector stays at 1,878 bits in 64 groups of 30. Fifteen faults remain without
 a diagnostic and are shown safe, each with its derivation in the safe list:
 
 * ``armed_q`` stuck at 1 (three faults) starts the alarm at the first cycle after a
@@ -1155,9 +1157,12 @@ a diagnostic and are shown safe, each with its derivation in the safe list:
   then sets ``fault_lockstep`` instead of result bit 19. A BIST start is refused while
   ``fault_lockstep`` is set, so the alarm is new, and an alarm that rises during a BIST
   run counts as a hard fault (interface document, BIST).
-* The write-window line registers' bit 6 stuck at 0 (four faults). A window reads it only
-  with an insert of a write or an RMW completion, whose write-buffer line is below 33,
-  so the bit is 0 whenever it is read.
+* The write-window line registers' bit 6 stuck at 0 (four faults), and both delay
+  stages of the completion's buffer bit 6 (two faults). A window or the checker reads
+  it only with an insert of a write or an RMW completion, whose write-buffer line is
+  below 33, so the bit is 0 whenever it is read.
+* Both stages of dynamic bit 180 (occupancy bit 5) stuck at 0 (two faults). The copy
+  holds at most 16 requests, so the bit is never 1.
 
 The second delay stage of a bit that is constant in traffic and in the pattern is
 not flipped by the self-test. Those bits are the delayed reset, which stuck inactive
@@ -1179,7 +1184,7 @@ Timing of the checks
    :header-rows: 1
 
    * - Edge
-     - Self-test flip of a dynamic or delay-line bit
+     - Self-test flip of a dynamic bit of groups 0 to 5 or of a delay-line bit
      - Stuck delay-line bit whose input takes the other value
    * - e0
      - flip enters the first stage, with the first parity stage
@@ -1188,11 +1193,14 @@ Timing of the checks
      - the second dynamic stage takes the flip, the delay line's flip is undone as it enters the second stage
      - second stage holds it, the checker inputs' parity differs
    * - e2
-     - injection of the same position at the static compare, parity of the checker's inputs compared
+     - the flip reaches the comparison, the checker inputs' parity is compared
      - parity flag
    * - e3
-     - group and parity flags, checked
+     - flags of groups 0 to 5 and parity flags, checked
      - ``fault_lockstep``
+
+The other groups take the injection at the comparison in the cycle of the position and
+are checked at the next edge, as in the release.
 
 A delay-line bit is seen at e3, within the alarm budget of six edges, and the
 latencies of the table in Lockstep do not change. The walk takes 32 of the self-test's
@@ -1207,35 +1215,33 @@ Size and placement
    * - Added logic
      - Flops
      - Gates, about
-   * - Flip at the first dynamic stage (182 bits)
+   * - Flip at the first dynamic stage (180 bits)
      -
      - 190
-   * - Injection into the checker's operand of the static compare (1,696 bits)
-     -
-     - 1,700
    * - Delay-line flip and undo (114 bits each), parity qualifiers
      -
      - 310
    * - Parity trees at input and output, two stages and flags (four groups)
      - 12
      - 240
-   * - Second walking register (32 bits)
-     - 32
+   * - Second walking register and the late check
+     - 33
      - 40
-   * - Fail register terms and end counts
+   * - Window check, fail register terms and end counts
      - -3
-     - 20
+     - 170
    * - Total
-     - 41
-     - 2,440
+     - 42
+     - 950
 
-This is about 3% of the release's 82,590 cells. Because the compare of every group
-changes, the ECO also re-creates the 64 group flags' cones, about 6,000 cells, which
-take the place of the released ones. The added cells are placed beside the logic they
-join. The comparator's cells lie in the west end (x 0 to 25 um, 19% of the area
-filled), in the checker region (x 25 to 60 um, 41%) and in the separation channel (x 60
-to 78 um, 56%), and the delay line lies in the checker region. The new cells belong to
-neither scheduler copy, so the separation of 15 um between the copies is unchanged.
+This is about 1% of the release's 82,590 cells. The ECO re-creates the fan-in cones of
+the changed registers (the first dynamic stages, both delay stages, the six late group
+flags, the fail register and result bit 19) from the new netlist, in place of the
+released ones. The added cells are placed beside the logic they join. The comparator's
+cells lie in the west end (x 0 to 25 um, 19% of the area filled), in the checker region
+(x 25 to 60 um, 41%) and in the separation channel (x 60 to 78 um, 56%), and the delay
+line lies in the checker region. The new cells belong to neither scheduler copy, so the
+separation of 15 um between the copies is unchanged.
 
 The ECO
 ~~~~~~~
