@@ -349,7 +349,7 @@ The specification's section ECO 1 holds the revised plan.
    * - E1
      - The undoing flip sits between ``delay_out_q`` and the checker's inputs, outside a parity that ends at ``delay_out_q``. Its output stuck at 1 on a bank-ready bit makes the checker believe the bank ready with no parity difference and no self-test fail, which is the released latent fault again. An INJECT_LOCK flip gate there behaves alike.
      - high
-     - Fixed. The undoing flip moves ahead of the second stage, so no gate is added between the delay line and the checker. The parity is taken at the checker's inputs, after the INJECT_LOCK flip, which is added to the carried parity, and every test cycle flips the first parity stage of all four groups, so a flag rises only if the data flip passed the first stage and was undone.
+     - Fixed. The undoing flip moves ahead of the second stage, so no gate is added between the delay line and the checker, and the parity is taken at the second stage, which drives the checker's inputs straight but for the release's INJECT_LOCK flip of one request bit. Every test cycle flips the first parity stage of all four groups, so a flag rises only if the data flip passed the first stage and was undone. The INJECT_LOCK gate stays outside the parity, as in the release. A first version took the parity after that gate and folded the injection into the carried parity, which put the injection's bit decode on a path that missed setup by 46 ps in the ECO's layout.
      - Campaign stuck phase on the ECO's RTL; ``make lockstep-selftest`` (a stuck checker bank-ready input must fail the BIST).
    * - E2
      - The static positions were injected after the compare and the mask. A window decode stuck at skip, or one static compare XOR stuck at 0, leaves every flag rising in the self-test, and a later fault in that entry of the checker copy passes unseen.

@@ -1105,11 +1105,9 @@ unit changes.
 #. The delay line gets a parity check. Its 114 bits fall into four groups (bits 0 to
    29, 30 to 59, 60 to 89 and 90 to 113), and each group's parity is taken at the
    input, carried through two stages of its own and compared with the parity of the
-   checker's inputs, after every gate between the delay line and the checker. An
-   INJECT_LOCK flip of the checker's request is added to the carried parity of its
-   group, so a deliberate injection raises no parity flag, and the injection's own flag
-   is left out, so that an injection lost in the delay line raises no alarm and the
-   start-up test finds it. The request payload and the completion's buffer line count
+   second stage, which drives the checker's inputs with no gate between but the
+   INJECT_LOCK flip of one request bit. The injection's own flag is left out, so that an
+   injection lost in the delay line raises no alarm and the start-up test finds it. The request payload and the completion's buffer line count
    only with their valid bit, because the units that drive them hold unknown values
    from power-up until first written, and the checker reads them only when valid. Each
    group's difference has a registered flag beside the 64 group flags and sets the
