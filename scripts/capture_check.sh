@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# scripts/capture_check.sh [RTL_FILE]...
+# [DESIGN=design.json] scripts/capture_check.sh [RTL_FILE]...
 # each RTL_FILE stands in for the design file of the same name
 # exit 0 pass, 1 a write-buffer consumer found another read's data, 2 the check could not run
 set -uo pipefail
@@ -13,9 +13,9 @@ give_up() {
   exit 2
 }
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-[ ${#sources[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || give_up "no RTL or bench files in design.json"
+mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["files"]))')
+mapfile -t bench < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["bench"]["files"]))')
+[ ${#sources[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || give_up "no RTL or bench files in ${DESIGN:-design.json}"
 for replacement in "$@"; do
   found=0
   for index in "${!sources[@]}"; do

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# scripts/lockstep_selftest.sh
+# [DESIGN=design.json] scripts/lockstep_selftest.sh
 # exit 0 pass, 1 a BIST run did not report the planted fault, 2 the check could not run
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -12,8 +12,8 @@ give_up() {
   exit 2
 }
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ ${#sources[@]} -gt 0 ] || give_up "no RTL files in design.json"
+mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["files"]))')
+[ ${#sources[@]} -gt 0 ] || give_up "no RTL files in ${DESIGN:-design.json}"
 for input in "${sources[@]}" tb/fakeram7_128x64.sv tests/lockstep_selftest_tb.sv "$clock_gate"; do
   [ -f "$input" ] || give_up "no file $input"
 done

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# scripts/reset_x.sh [RTL_FILE]...
+# [DESIGN=design.json] scripts/reset_x.sh [RTL_FILE]...
 # each RTL_FILE stands in for the design file of the same name
 # exit 0 pass, 1 an output is unknown, 2 the check could not run
 set -uo pipefail
@@ -13,8 +13,8 @@ give_up() {
   exit 2
 }
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ ${#sources[@]} -gt 0 ] || give_up "no RTL files in design.json"
+mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["files"]))')
+[ ${#sources[@]} -gt 0 ] || give_up "no RTL files in ${DESIGN:-design.json}"
 for replacement in "$@"; do
   found=0
   for index in "${!sources[@]}"; do
