@@ -4,8 +4,9 @@ foreach chain {1 2} {
   set head {}
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
 
-  # the scan input may reach its first flop through a port buffer
-  for {set step 0} {$step < 3 && $head eq {}} {incr step} {
+  # the scan input reaches its first flop through a port buffer, and on a routed layout
+  # through hold buffers as well
+  for {set step 0} {$step < 16 && $head eq {} && $net ne {}} {incr step} {
     set next {}
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
