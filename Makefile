@@ -13,7 +13,24 @@ VIEWS := $(BUILD)/views
 ROUTE_THREADS ?= 8
 STAMPS := $(BUILD)/stamps
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The ECO lives in a folder of its own. Pointing PD, SYNTH, VIEWS, STAMPS and DESIGN at it (as
+# ECO_VARS does) lets the release's rules for views, checks and pictures read the ECO's layout.
+ECO_DIR := $(BUILD)/eco1
+ECO_PD := $(ECO_DIR)/pd
+ECO_VARS = DESIGN=eco/design.json SYNTH=$(ECO_DIR)/synth PD=$(ECO_PD) VIEWS=$(ECO_DIR)/views \
+  STAMPS=$(ECO_DIR)/stamps EQ=$(ECO_DIR)/equivalence
+
+# An ECO has only its final stage, so the checks and the equivalence proof read that one, and
+# its routed netlist is proved against its own synthesized netlist.
+CHECKED := $(PD)/4_place
+EQ_GOLDEN :=
+ifeq ($(PD),$(ECO_PD))
+CHECKED := $(PD)/6_final
+EQ_GOLDEN = $(NETLIST)
+endif
+
+DESIGN := design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC := constraints/dfe_func.sdc
 SHIFT_SDC := constraints/dfe_shift.sdc
 PYTHON_EXE ?= python3
@@ -57,16 +74,16 @@ early: $(PD)/4_place.odb
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --early $(PD)/4_place.def
 
 # the floorplan and scan check, then its bad cases, each of which must make its own check fail
-check: $(PD)/4_place.odb
-	@DEF_IN=$(PD)/4_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+check: $(CHECKED).odb
+	@DEF_IN=$(CHECKED).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(PD)/check.log 2>&1 || { cat $(PD)/check.log; exit 1; }
 	@cat $(PD)/check.log
-	@CASES=tests/cases DEF_IN=$(PD)/4_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	@CASES=tests/cases DEF_IN=$(CHECKED).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(PD)/check_cases.log 2>&1 || { cat $(PD)/check_cases.log; exit 1; }
 	@cat $(PD)/check_cases.log
 
-picture: $(PD)/4_place.odb
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(PD)/4_place.def IMAGE_OUT=$(BUILD)/$(TOP)_place.png \
+picture: $(CHECKED).odb
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(CHECKED).def IMAGE_OUT=$(BUILD)/$(TOP)_place.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PD)/picture.log 2>&1
 
 model:
@@ -75,20 +92,20 @@ model:
 # the project's own checks: scan shift through every chain, control outputs known
 # after reset in four states, each write-buffer capture bank holding its own read for
 # every consumer, no exception on a functional SRAM path
-SHIFT_NETLIST ?= $(PD)/4_place.v
-SRAM_DEF ?= $(PD)/4_place.def
+SHIFT_NETLIST ?= $(CHECKED).v
+SRAM_DEF ?= $(CHECKED).def
 
-scan-shift: $(PD)/4_place.odb
+scan-shift: $(CHECKED).odb
 	@scripts/scan_shift.sh $(SHIFT_NETLIST)
 
 reset-x:
-	@scripts/reset_x.sh
+	@DESIGN=$(DESIGN) scripts/reset_x.sh
 
 capture-check:
-	@scripts/capture_check.sh
+	@DESIGN=$(DESIGN) scripts/capture_check.sh
 
 lockstep-selftest:
-	@scripts/lockstep_selftest.sh
+	@DESIGN=$(DESIGN) scripts/lockstep_selftest.sh
 
 own-checks: scan-shift reset-x capture-check lockstep-selftest sram-timing
 
@@ -103,7 +120,7 @@ fault-sample:
 	@scripts/fault_campaign.py --sample --jobs $(JOBS)
 
 # each bad case must fail its check on the expected items alone
-own-cases: $(PD)/4_place.odb
+own-cases: $(CHECKED).odb
 	@TIMER="$(TIMER)" SHIFT_NETLIST=$(SHIFT_NETLIST) SRAM_DEF=$(SRAM_DEF) JOBS=$(JOBS) tests/cases/run_cases.sh
 
 # the hand-off views against the routed block, the SDC in a plain timing session, and their bad cases
@@ -240,5 +257,77 @@ $(STAMPS)/route: $(PD)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(
 
 $(STAMPS)/final: $(PD)/6_route.odb flow/final.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
 	$(call stamp,$(PD)/6_route.odb flow/final.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
+
+# functional ECO on release 1.0
+# The patch applies to copies of the released files that it touches, the copies are
+# synthesized alone, and flow/eco1.tcl changes the release's routed database. No stage of
+# the release runs on the ECO.
+ECO_PATCH := eco/dfe_eco1.patch
+ECO_REGISTERS := eco/dfe_eco1.registers
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_SRC := $(ECO_DIR)/src
+ECO_TOUCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH) 2>/dev/null)
+ECO_COPIES := $(filter $(ECO_SRC)/%,$(shell python3 -c 'import json; design = json.load(open("eco/design.json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
+RELEASE_SYNTH := $(BUILD)/synth
+RELEASE_PD := $(BUILD)/pd
+
+.PHONY: eco-source eco-synth eco-cones eco eco-equivalence eco-faults eco-removed
+
+eco-source: $(ECO_SRC)/patched
+
+eco-synth:
+	@$(MAKE) --no-print-directory synth $(ECO_VARS)
+
+eco-cones:
+	@$(MAKE) --no-print-directory $(ECO_DIR)/cones.tcl $(ECO_VARS)
+
+eco: final
+	@$(MAKE) --no-print-directory gds $(ECO_VARS)
+
+eco-equivalence: eco
+	@$(MAKE) --no-print-directory equivalence $(ECO_VARS)
+
+# deliberate bugs in files that the patch touches, carried over to the patched copies
+eco-faults: $(ECO_SRC)/patched
+	@scripts/eco_faults.sh $(ECO_PATCH) $(ECO_SRC) eco/faults tests/faults/*.patch
+
+# the frozen check's exceptions, taken again from a new ECO layout
+eco-removed: eco
+	@cp $(ECO_PD)/reports/eco_removed.toml eco/dfe_eco1.removed.toml
+	@git status --short eco
+
+$(ECO_STAMPS)/source: $(ECO_PATCH) $(ECO_TOUCHED) eco/design.json design.json scripts/check_eco_design.py FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_TOUCHED) eco/design.json design.json scripts/check_eco_design.py)
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/source
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@for file in $(ECO_TOUCHED); do \
+	  if [ -f $$file ]; then mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file; fi; \
+	done
+	@patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) \
+	  || { echo "$(ECO_PATCH) does not apply to the released files"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_eco_design.py $(ECO_PATCH) design.json eco/design.json $(ECO_SRC)
+	@touch $@
+
+ifneq ($(ECO_COPIES),)
+$(ECO_COPIES): $(ECO_SRC)/patched ;
+endif
+
+# registers whose fan-in cone differs between the released and the new netlist, and the
+# cells that rebuild those cones in the routed database
+$(ECO_STAMPS)/cones: $(ECO_DIR)/synth/$(TOP).v scripts/eco_cones.py $(ECO_REGISTERS) FORCE
+	$(call stamp,$(ECO_DIR)/synth/$(TOP).v $(RELEASE_SYNTH)/$(TOP).v $(RELEASE_PD)/6_final.v scripts/eco_cones.py $(ECO_REGISTERS))
+
+$(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones
+	@echo "cones: $(ECO_DIR)/cones.log"
+	@$(PYTHON_EXE) scripts/eco_cones.py --released $(RELEASE_SYNTH)/$(TOP).v --new $(ECO_DIR)/synth/$(TOP).v \
+	  --layout $(RELEASE_PD)/6_final.v --lefs "$(LEFS)" --libs "$(SLOW_LIBS)" --registers $(ECO_REGISTERS) \
+	  --report $(ECO_DIR)/cones.txt --out $@ > $(ECO_DIR)/cones.log 2>&1 || { tail -n 20 $(ECO_DIR)/cones.log; exit 1; }
+	@tail -n 4 $(ECO_DIR)/cones.log
+
+$(ECO_STAMPS)/eco: $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+	$(call stamp,$(RELEASE_PD)/6_final.odb $(RELEASE_PD)/6_final.spef $(RELEASE_PD)/reports/scan_chains.rpt \
+	  $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
 
 include tools/tools.mk
