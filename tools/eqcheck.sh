@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# tools/eqcheck.sh TOP NETLIST STAGES WORK THREADS "LIBS" "RTL"
+# tools/eqcheck.sh TOP NETLIST STAGES WORK THREADS "LIBS" "RTL" [GOLDEN]
+# with GOLDEN, a netlist of the same design stands in for the RTL, and registers pair by name
 set -euo pipefail
 top=$1
 netlist=$2
@@ -7,6 +8,7 @@ stages=$3
 threads=$5
 libs=$6
 rtl=$7
+golden=${8:-}
 here=$(cd "$(dirname "$0")" && pwd)
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -20,16 +22,24 @@ lib_args=()
 for lib in $libs; do
   lib_args+=(--lib "$(realpath "$lib")")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
-  -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl > "$work/ref.log" 2>&1
+if [ -n "$golden" ]; then
+  python3 "$here/drop_ports.py" "$top" scan_out < "$golden" > "$work/in/ref.v"
+  job="$here/eqcheck_netlists.yaml"
+else
+  gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+    -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl > "$work/ref.log" 2>&1
+  job="$here/eqcheck.yaml"
+fi
 
 # the netlist keeps its scan chains, with scan_en held low and scan_out made an inner net
 python3 "$here/drop_ports.py" "$top" scan_out < "$netlist" > "$work/in/netlist.v"
-cp -r "$(realpath "$stages")" "$work/in/stages"
+if [ -z "$golden" ]; then
+  cp -r "$(realpath "$stages")" "$work/in/stages"
+fi
 
 quoted=$(for lib in $libs; do printf "'%s', " "$(realpath "$lib")"; done)
 sed -e "s|@TOP@|$top|g" -e "s|@THREADS@|$threads|" -e "s|@LIBS@|${quoted%, }|" \
-  "$here/eqcheck.yaml" > "$work/job.yaml"
+  "$job" > "$work/job.yaml"
 
 # only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused input
 cd "$work"

@@ -43,9 +43,19 @@ $(PD)/6_route.odb: $(STAMPS)/route
 	@echo "routing: $(PD)/6_route.log"
 	@$(call layout,THREADS=$(ROUTE_THREADS) ODB_IN=$(PD)/5_cts.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_route.def VERILOG_OUT=$(PD)/6_route.v GRT_ODB_OUT=$(PD)/6_global.odb,flow/route.tcl,$(PD)/6_route.log)
 
+ifneq ($(PD),$(ECO_PD))
 $(PD)/6_final.odb: $(STAMPS)/final
 	@echo "final: $(PD)/6_final.log"
 	@$(call layout,ODB_IN=$(PD)/6_route.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_final.def VERILOG_OUT=$(PD)/6_final.v SPEF_OUT=$(PD)/6_final.spef,flow/final.tcl,$(PD)/6_final.log)
+endif
+
+# the ECO on the release's routed database, with the router's thread count for the whole session
+$(ECO_PD)/6_final.odb: $(ECO_STAMPS)/eco
+	@mkdir -p $(ECO_PD)/reports
+	@echo "eco: $(ECO_PD)/6_final.log"
+	@$(call layout,REPORT_DIR=$(ECO_PD)/reports ROUTE_THREADS=$(ROUTE_THREADS) ODB_IN=$(RELEASE_PD)/6_final.odb \
+	  SPEF_IN=$(RELEASE_PD)/6_final.spef CHAINS_IN=$(RELEASE_PD)/reports/scan_chains.rpt CONES=$(ECO_DIR)/cones.tcl \
+	  ODB_OUT=$@ DEF_OUT=$(ECO_PD)/6_final.def VERILOG_OUT=$(ECO_PD)/6_final.v SPEF_OUT=$(ECO_PD)/6_final.spef,flow/eco1.tcl,$(ECO_PD)/6_final.log)
 
 # timing views, one corner a session, so that the fast view keeps fast delays
 # laypnr starts the abstract with a "# generated-by:" line that names itself, so that line
@@ -86,13 +96,14 @@ $(PD)/gate.log: $(STAMPS)/gate
 	@mv $@.part $@
 	@grep '^gate' $@
 
-# equivalence of the placed, scan-stitched netlist with the RTL
-$(STAMPS)/equivalence: $(PD)/4_place.odb $(NETLIST) $(RTL) tools/eqcheck.sh tools/eqcheck.yaml tools/drop_ports.py FORCE
-	$(call stamp,$(PD)/4_place.v $(NETLIST) $(RTL) tools/eqcheck.sh tools/eqcheck.yaml tools/drop_ports.py,$(TOP))
+# equivalence of the placed, scan-stitched netlist with the RTL, and of an ECO's routed netlist
+# with the synthesized netlist of its patched RTL
+$(STAMPS)/equivalence: $(CHECKED).odb $(NETLIST) $(RTL) tools/eqcheck.sh tools/eqcheck.yaml tools/eqcheck_netlists.yaml tools/drop_ports.py FORCE
+	$(call stamp,$(CHECKED).v $(NETLIST) $(RTL) tools/eqcheck.sh tools/eqcheck.yaml tools/eqcheck_netlists.yaml tools/drop_ports.py,$(TOP) $(EQ_GOLDEN))
 
 $(EQ)/passed: $(STAMPS)/equivalence
 	@echo "equivalence: $(EQ)/eqcheck.log"
-	@tools/eqcheck.sh $(TOP) $(PD)/4_place.v $(SYNTH)/stages $(EQ) $(THREADS) "$(SLOW_LIBS)" "$(RTL)"
+	@tools/eqcheck.sh $(TOP) $(CHECKED).v $(SYNTH)/stages $(EQ) $(THREADS) "$(SLOW_LIBS)" "$(RTL)" $(EQ_GOLDEN)
 	@touch $@
 
 # testbench runs in the simulator
@@ -102,7 +113,7 @@ bench:
 # the P&R tool's timer runs the SRAM exception check
 TIMER = laypnr -exit -no_splash -threads $(THREADS)
 
-sram-timing: $(PD)/4_place.odb
+sram-timing: $(CHECKED).odb
 	@mkdir -p $(BUILD)/sram_timing
 	@DEF_IN=$(SRAM_DEF) timeout 600 $(TIMER) scripts/check_sram_timing.tcl > $(BUILD)/sram_timing/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|exception)' $(BUILD)/sram_timing/check.log; \
