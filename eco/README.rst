@@ -1,0 +1,120 @@
+Functional ECO on release 1.0
+=============================
+
+A functional ECO changes the routed database of release 1.0 (``build/pd/6_final.odb``) to
+match a change of the RTL, without running any stage of the released flow again. The RTL and
+the scripts of the release stay as they are, so that make rebuilds the released database, and
+the change lives in this folder as a patch that make applies to copies of the released files.
+The copies are synthesized with the unchanged synthesis script, and ``flow/eco1.tcl`` brings
+the fan-in cones of the changed registers into the routed database.
+
+Files
+-----
+
+============================== ==============================================================
+File                           Content
+============================== ==============================================================
+``eco/dfe_eco1.patch``         The change of the RTL and tests, for ``patch -p1`` from the
+                               project's root
+``eco/dfe_eco1.registers``     The registers whose next state the change alters, one a line,
+                               as the RTL names them (``u_lockstep.group_q[0]``)
+``eco/design.json``            The design description of the ECO: the patched copies under
+                               ``build/eco1/src``, every other file where it lies
+``eco/dfe_eco1.removed.toml``  The released cells that the ECO removes, the exceptions of the
+                               frozen check, copied from the ECO's build by ``make eco-removed``
+``eco/faults/``                The deliberate bugs of ``tests/faults`` on files that the patch
+                               touches, carried over to the patched copies by ``make eco-faults``
+``signoff/dfe_eco1.toml``      The sign-off configuration of the ECO
+============================== ==============================================================
+
+Targets
+-------
+
+Every product goes under ``build/eco1``. Each stage has a stamp of its inputs' content, as the
+stages of the release have, so a second call with nothing changed does nothing.
+
+====================== =====================================================================
+Target                 Result
+====================== =====================================================================
+``eco-source``         ``build/eco1/src``: copies of the released files that the patch touches,
+                       patched. It fails if the patch does not apply without fuzz, or if
+                       ``eco/design.json`` does not name exactly the patched copies.
+``eco-synth``          ``build/eco1/synth/dfe.v`` and its stages, by ``tools/synth.tcl``
+``eco-cones``          ``build/eco1/cones.tcl``, the cells that rebuild the listed registers'
+                       cones, and ``build/eco1/cones.txt``, the comparison of every cone
+``eco``                ``build/eco1/pd/6_final.{odb,def,v,spef,gds}`` and the reports of the
+                       ECO in ``build/eco1/pd/reports``
+``eco-equivalence``    The ECO's routed netlist proved equal to ``build/eco1/synth/dfe.v``
+``eco-faults``         ``eco/faults/*.patch``
+``eco-removed``        ``eco/dfe_eco1.removed.toml``
+====================== =====================================================================
+
+The rules of the release for views, pictures and the project's own checks serve the ECO when
+make is pointed at its folder, as ``ECO_VARS`` in the Makefile does::
+
+    make views check own-checks DESIGN=eco/design.json SYNTH=build/eco1/synth PD=build/eco1/pd \
+      VIEWS=build/eco1/views STAMPS=build/eco1/stamps EQ=build/eco1/equivalence
+
+With ``PD`` at ``build/eco1/pd`` the final database is the ECO's, and the checks read it in place
+of the placed database that the release's checks read.
+
+Changed registers
+-----------------
+
+Synthesis draws the cells of the whole design anew on any change of the RTL, so most cones of
+the new netlist differ in structure from the released ones while computing the same function.
+``scripts/eco_cones.py`` compares the fan-in cone of every register, macro input and output port
+of the two netlists, through combinational cells up to registers, ports, macro pins and ties,
+with gate and net names, sizes and threshold voltages abstracted away. Cones that differ in
+structure are then simulated with 18,432 random patterns at several densities of ones, with
+the same values at equally named leaves.
+
+The list in ``eco/dfe_eco1.registers`` must hold every register that is new, removed or
+simulates otherwise, and no register whose cone is unchanged in structure. Registers that
+differ in structure alone stay as released, and the equivalence proof of the ECO's netlist
+holds them. Cones of macro inputs and output ports are not rebuilt, so a change that reaches
+one stops at ``eco-cones``.
+
+The ECO stage
+-------------
+
+``flow/eco1.tcl`` runs in the router on the release's routed database. It removes the fill,
+builds the listed registers' cones from the new netlist under names that begin with ``eco1``,
+and joins their leaves to the released nets that carry the same signal: a register's output
+at the register, an input port's net behind its port buffer, a macro's pin. A released net
+whose structure in the routed netlist equals a cone's inner net is used in its place. The
+signatures come from the routed netlist, because the release's repairs rebuffered nets with
+inverters, so a net of the synthesized netlist may hold the complement in the layout.
+
+Changed registers keep their released flop, with its name and place, and take the new cone
+on their D pin. The gates that no longer drive anything are swept. New cells are put at the
+mean place of their connections and legalized with every released cell LOCKED, and the new
+logic is repaired for slew, capacitance, setup and hold with the released cells and the nets
+that the ECO left alone marked dont_touch. The wires of every net whose pins changed are
+destroyed, the incremental global route and the fill follow, and the detailed route wires
+the touched nets. Parasitics and timing are reported as in the final stage of the release.
+
+``build/eco1/pd/reports/eco.rpt`` gives the cells added, removed, resized and moved, the nets
+rerouted, the router's markers and the worst setup and hold slack per corner, before and after.
+``eco_place.rpt`` lists the new cells that the legalizer put more than 10 um from their
+connections.
+
+New and removed registers
+-------------------------
+
+A new register is the scan twin of its synthesized flop. It takes the clock leaf net and the
+scan enable of the nearest released register whose clock tree starts at the same port or
+clock gate, and it goes into that register's chain just ahead of it, so that no chain ends on
+it. A register of a scheduler copy joins that copy's region. A removed register's chain is
+joined across it. The ECO walks every chain before and after, holds the lengths to those of
+the release's stitch report, and writes ``reports/scan_chains.rpt``, which the scan shift
+check reads. A chain may hold at most 400 flops.
+
+Sign-off
+--------
+
+``signoff/dfe_eco1.toml`` includes the locked limits unchanged and has the modes, macros,
+inserted scan, crossings, allowances and rebuilt views of ``signoff/dfe.toml``. Its frozen check
+starts from the release's routed DEF and keeps the ports, pins, pin order, outline and
+placement, with the removed cells as exceptions. The views must be rebuilt equal to the
+committed ones from the ECO's layout.

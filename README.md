@@ -134,6 +134,7 @@ Open, or measured only in part:
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration, safety and the hand-off views |
 | [runs/](runs/README.rst) | Run table and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and steps |
+| [eco/README.rst](eco/README.rst) | Functional ECO on the routed database of release 1.0: patch, targets, changed registers, the ECO stage, sign-off |
 
 ## Build
 
@@ -155,7 +156,9 @@ runs the project's own checks on the routed netlist and runs the whole sign-off
 (`SIGNOFF_FLAGS=--release` for the release bars). `make views` builds the hand-off
 views alone (GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC per mode, north
 and south pin orders, under `build/views`), and `make committed-views` copies the pin
-orders and the abstract into `views/`. `make fault-campaign` runs the whole campaign
+orders and the abstract into `views/`. `make eco` changes the routed database of release 1.0 by the patch in `eco/`, and
+`signoff/dfe_eco1.toml` signs the result off ([eco/README.rst](eco/README.rst)).
+`make fault-campaign` runs the whole campaign
 (about 30 minutes on six jobs), `make model` the Murphi models and `make bench` the
 testbench in the simulator, all outside CI.
 
