@@ -434,8 +434,10 @@ while {$joined > 0} {
 }
 
 # each pass places the cells that have a placed neighbour, at the mean of their neighbours;
-# nets of more than 24 pins say little about where a cell belongs
+# nets of more than 24 pins say little about where a cell belongs, so they count only for
+# cells, such as a walking register, that are joined to placed cells by wide nets alone
 set unplaced $new_insts
+set net_limit 24
 while {[llength $unplaced] > 0} {
   set waiting {}
   foreach inst $unplaced {
@@ -444,7 +446,7 @@ while {[llength $unplaced] > 0} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $net_limit} {
         continue
       }
       foreach other [$net getITerms] {
@@ -465,8 +467,13 @@ while {[llength $unplaced] > 0} {
     $inst setPlacementStatus PLACED
   }
   if {[llength $waiting] == [llength $unplaced]} {
+    if {$net_limit < 100000} {
+      set net_limit 100000
+      continue
+    }
     error "[llength $waiting] new cells have no placed neighbour, first [[lindex $waiting 0] getName]"
   }
+  set net_limit 24
   set unplaced $waiting
 }
 
@@ -581,6 +588,11 @@ proc legalize {report} {
   }
   close $channel
 }
+# The cones of a large change place poorly at their neighbours' mean alone: they pile up
+# where many meet, and routing overflows there. The placer spreads them from those
+# starting points by density and wire length, around the held cells.
+global_placement -incremental -density $place_density \
+  -pad_left 1 -pad_right 1
 legalize $report_dir/eco_place.rpt
 step "new cells placed"
 
