@@ -602,7 +602,10 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+# Setup is repaired up to the release's worst slack, so that new loads on released nets, whose
+# drivers stay as they are, get buffers rather than slow a released path.
+set release_worst [expr {max(10.0, [lindex $slack_before 1])}]
+repair_timing -setup -setup_margin $release_worst -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin 15 -skip_cell_moves
 legalize $report_dir/eco_repair_place.rpt
 foreach {inst status} $held {
@@ -709,7 +712,8 @@ write_verilog -remove_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*} $::env(VER
 
 # cells of the release that the ECO removed, each with its reason, as the frozen check's exceptions
 set report [open $report_dir/eco_removed.toml w]
-puts $report "# written by flow/eco1.tcl (make eco), the released cells that the ECO removes"
+puts $report "# written by flow/eco1.tcl (make eco) and copied here by make eco-removed, the released cells"
+puts $report "# that the ECO removes"
 puts $report "\[frozen\]"
 puts $report "except = \["
 foreach name $removed {
