@@ -11,6 +11,7 @@ import hashlib
 import re
 import sys
 import threading
+import traceback
 from collections import Counter, defaultdict
 
 PREFIX = "eco1"
@@ -492,6 +493,9 @@ def run(status):
         if stop.code not in (None, 0):
             print(stop.code if isinstance(stop.code, str) else "stopped", file=sys.stderr)
             status.append(1)
+    except BaseException:
+        traceback.print_exc()
+        status.append(1)
 
 
 if __name__ == "__main__":
