@@ -1,11 +1,13 @@
 diff --git a/rtl/dfe_lockstep.sv b/rtl/dfe_lockstep.sv
-index d6a7e24..ac8bc5d 100644
+index d6a7e24..db2691a 100644
 --- a/rtl/dfe_lockstep.sv
 +++ b/rtl/dfe_lockstep.sv
-@@ -116,6 +116,10 @@ module dfe_lockstep #(
+@@ -116,6 +116,12 @@ module dfe_lockstep #(
    localparam int COMPARED = DYNAMIC_BITS + STATIC_BITS;
    localparam int GROUPS = 64;
    localparam int GROUP_BITS = (COMPARED + GROUPS - 1) / GROUPS;
++  localparam int LATE_GROUPS = DYNAMIC_BITS / GROUP_BITS;
++  localparam int FLIPPED = LATE_GROUPS * GROUP_BITS;
 +  localparam int PAYLOAD_BASE = DELAYED - 3 - PAYLOAD;
 +  localparam int DONE_BUF_BASE = PAYLOAD_BASE - 8;
 +  localparam int FLIP_BIT = DELAYED - 2;
@@ -13,23 +15,25 @@ index d6a7e24..ac8bc5d 100644
  
    // pattern end counts, from the fixed pattern of dfe_mbist_ctrl; the schedule sum adds
    // the pattern cycle of every grant, so any change in when grants come changes it
-@@ -260,42 +264,137 @@ module dfe_lockstep #(
+@@ -260,42 +266,140 @@ module dfe_lockstep #(
  
    assign inj_fired = fired_q;
  
 +  // self-test walk
-+  // the first register flips the first delay stages; the second, two positions
-+  // longer, undoes the delay-line flips ahead of the second stage, injects the
-+  // static compare and times the check, so that a lost or doubled one in either shows
-+  logic [GROUP_BITS-1:0]   test_position_q;
-+  logic [GROUP_BITS+1:0]   test_late_q;
-+  logic [GROUP_BITS-1:0]   test_early;
-+  logic [GROUP_BITS-1:0]   test_next;
-+  logic [GROUP_BITS-1:0]   test_late;
++  // the first register injects each position at the compare, as it always did, and
++  // flips the same position at the first delay stages, which reaches the compare two
++  // cycles later. the second walks on its own, undoes the delay-line flips ahead of
++  // the second stage and times the check of what the flips reach, so that a lost or
++  // doubled one in either register shows.
++  logic [GROUP_BITS-1:0] test_position_q;
++  logic [GROUP_BITS+1:0] test_late_q;
++  logic                  test_inject;
++  logic [GROUP_BITS-1:0] test_early;
++  logic [GROUP_BITS-1:0] test_undo;
 +
-+  assign test_early = test_position_q & {GROUP_BITS{compare_test}};
-+  assign test_next = test_late_q[GROUP_BITS:1] & {GROUP_BITS{compare_test}};
-+  assign test_late = test_late_q[GROUP_BITS+1:2] & {GROUP_BITS{compare_test}};
++  assign test_inject = compare_test && test_position_q != '0;
++  assign test_early = test_position_q & {GROUP_BITS{test_inject}};
++  assign test_undo = test_late_q[GROUP_BITS:1] & {GROUP_BITS{compare_test}};
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || !compare_test) begin
@@ -62,7 +66,7 @@ index d6a7e24..ac8bc5d 100644
 +  always_comb begin
 +    for (int k = 0; k < DELAYED; k++) begin
 +      delay_flip[k] = test_early[k % GROUP_BITS];
-+      delay_undo[k] = test_next[k % GROUP_BITS];
++      delay_undo[k] = test_undo[k % GROUP_BITS];
 +    end
 +  end
 +
@@ -137,6 +141,7 @@ index d6a7e24..ac8bc5d 100644
 +  end
  
    // dynamic state, two cycles late
++  // the self-test flips all but the last group's bits ahead of the first stage
    logic [DYNAMIC_BITS-1:0] dynamic_mid_q;
    logic [DYNAMIC_BITS-1:0] dynamic_late_q;
 +  logic [DYNAMIC_BITS-1:0] dynamic_flip;
@@ -146,7 +151,7 @@ index d6a7e24..ac8bc5d 100644
  
 +  always_comb begin
 +    for (int i = 0; i < DYNAMIC_BITS; i++) begin
-+      dynamic_flip[i] = test_early[i % GROUP_BITS];
++      dynamic_flip[i] = i < FLIPPED && test_early[i % GROUP_BITS];
 +    end
 +  end
 +
@@ -156,26 +161,26 @@ index d6a7e24..ac8bc5d 100644
      dynamic_late_q <= dynamic_mid_q;
    end
  
-@@ -358,10 +457,11 @@ module dfe_lockstep #(
+@@ -358,27 +462,34 @@ module dfe_lockstep #(
  
    // comparator
    // one registered flag per group of compared bits; the self-test walks a one
 -  // through every bit position of every group at once
-+  // through every bit position of every group at once, into the dynamic state
-+  // ahead of its delay and into the checker's operand of the static compare
-+  logic [STATIC_BITS-1:0]       static_test;
-+  logic [GROUPS*GROUP_BITS-1:0] spare_test;
++  // through every bit position of every group at once. the groups whose bits it
++  // flipped ahead of the delay rise two cycles after the others.
++  logic [GROUPS*GROUP_BITS-1:0] injection;
    logic [GROUPS*GROUP_BITS-1:0] difference;
 -  logic [GROUP_BITS-1:0]        test_position_q;
 -  logic                         test_inject;
    logic                         test_check_q;
++  logic                         test_late_check_q;
    logic [GROUPS-1:0]            group_q;
    logic [2:0]                   armed_q;
-@@ -369,16 +469,25 @@ module dfe_lockstep #(
+   logic [WINDOW-1:0]            window_q;
    logic                         pattern_start;
    logic                         in_test;
    logic                         mismatch;
-+  logic                         flags_raised;
++  logic                         windows_open;
 +  logic                         pattern_miss;
 +  logic                         test_miss;
 +  logic                         count_miss;
@@ -186,24 +191,20 @@ index d6a7e24..ac8bc5d 100644
 -  logic                         compare_test_q;
  
 -  assign test_inject = compare_test && test_position_q != '0;
--  assign difference = (GROUPS*GROUP_BITS)'({(main_static_state ^ check_static_state) & static_open,
 +  always_comb begin
-+    for (int s = 0; s < STATIC_BITS; s++) begin
-+      static_test[s] = test_late[(DYNAMIC_BITS + s) % GROUP_BITS];
-+    end
 +    for (int i = 0; i < GROUPS * GROUP_BITS; i++) begin
-+      spare_test[i] = i >= COMPARED && test_late[i % GROUP_BITS];
++      injection[i] = i >= FLIPPED && test_early[i % GROUP_BITS];
 +    end
 +  end
 +
-+  assign difference = (GROUPS*GROUP_BITS)'({(main_static_state ^ (check_static_state ^ static_test)) & static_open,
+   assign difference = (GROUPS*GROUP_BITS)'({(main_static_state ^ check_static_state) & static_open,
                                              dynamic_late_q ^ check_dynamic_state})
 -                      ^ ({GROUPS{test_position_q & {GROUP_BITS{test_inject}}}});
-+                      ^ spare_test;
++                      ^ injection;
  
    always_ff @(posedge clk) begin
      for (int g = 0; g < GROUPS; g++) begin
-@@ -386,45 +495,37 @@ module dfe_lockstep #(
+@@ -386,45 +497,42 @@ module dfe_lockstep #(
      end
    end
  
@@ -221,12 +222,15 @@ index d6a7e24..ac8bc5d 100644
    assign in_test = |window_q;
 -  assign mismatch = |group_q;
 +  assign mismatch = |group_q || |parity_group_q;
-+  assign flags_raised = &group_q && &parity_group_q;
++  assign windows_open = &entry_open && &line_open;
 +
 +  // one fail register, so that the start-up test's failing BIST run finds it stuck
-+  // at pass; the end counts do not move once the pattern has drained
-+  assign pattern_miss = mismatch && in_test && !test_check_q;
-+  assign test_miss = test_check_q && !flags_raised;
++  // at pass. no entry or mask line is written in the self-test, so a closed window
++  // there is a stuck one, and the end counts do not move once the pattern has drained.
++  assign pattern_miss = mismatch && in_test && !test_check_q && !test_late_check_q;
++  assign test_miss = test_check_q && !(&group_q[GROUPS-1:LATE_GROUPS]) ||
++                     test_late_check_q && !(&group_q[LATE_GROUPS-1:0] && &parity_group_q) ||
++                     compare_test && !windows_open;
 +  assign count_miss = compare_test && (merges_q != PATTERN_MERGES || full_cycles_q != PATTERN_FULL_CYCLES ||
 +                                       schedule_q != PATTERN_SCHEDULE);
  
@@ -236,6 +240,7 @@ index d6a7e24..ac8bc5d 100644
        window_q <= '0;
        test_check_q <= 1'b0;
 -      compare_test_q <= 1'b0;
++      test_late_check_q <= 1'b0;
        fault_q <= 1'b0;
        pat_fail_q <= 1'b0;
 -      test_fail_q <= 1'b0;
@@ -243,9 +248,9 @@ index d6a7e24..ac8bc5d 100644
      end else begin
        armed_q <= {armed_q[1:0], 1'b1};
        window_q <= {window_q[WINDOW-2:0], pat_active || compare_test};
--      test_check_q <= test_inject;
+       test_check_q <= test_inject;
 -      compare_test_q <= compare_test;
-+      test_check_q <= |test_late;
++      test_late_check_q <= compare_test && test_late_q[GROUP_BITS+1:2] != '0;
        fault_q <= fault_q || mismatch && armed_q[2] && !in_test;
 -      pat_fail_q <= (pat_fail_q || mismatch && in_test && !test_check_q) && !pattern_start;
 -      test_fail_q <= (test_fail_q || test_check_q && !(&group_q && mismatch)) && !pattern_start;
@@ -304,10 +309,10 @@ index 7ad3853..965bcca 100644
  
      // the copies are compared once the main copy has left reset two edges ago
 diff --git a/tests/cases/fault_campaign/safe_faults.toml b/tests/cases/fault_campaign/safe_faults.toml
-index ccf283b..ec169f8 100644
+index ccf283b..8cb635b 100644
 --- a/tests/cases/fault_campaign/safe_faults.toml
 +++ b/tests/cases/fault_campaign/safe_faults.toml
-@@ -1,30 +1,6 @@
+@@ -1,19 +1,6 @@
  # stuck faults of the comparator and the delay line that no run can show, one [[fault]]
  # table each with sites (a regular expression of whole site names), value and reason
  
@@ -324,21 +329,10 @@ index ccf283b..ec169f8 100644
 -fails at a QUEUE_DEPTH above 16.
 -"""
 -
--[[fault]]
--sites = 'u_lockstep\.dynamic_(mid|late)_q\[180\]'
--value = 0
--reason = """
--Bit 180 of the dynamic state is occupancy[5] (ins_ready is bit 174, occupancy 175 to
--180, empty 181). occupancy counts the set bits of valid_q, at most DEPTH, so at
--QUEUE_DEPTH 16 it never reaches 32 and bit 5 is never 1. The INJECT_LOCK state flip
--does not reach it. Both delay stages always hold 0 there, and holding them at 0
--changes nothing. The argument fails at a QUEUE_DEPTH of 32 or more.
--"""
--
  [[fault]]
- sites = 'u_lockstep\.delay_(mid|out)_q\[45\]'
+ sites = 'u_lockstep\.dynamic_(mid|late)_q\[180\]'
  value = 0
-@@ -63,3 +39,34 @@ delay line, and write_line (0 to 32) in the pattern. Reads carry read-buffer lin
+@@ -63,3 +50,34 @@ delay line, and write_line (0 to 32) in the pattern. Reads carry read-buffer lin
  to 127 in the pattern and set the bit, but they leave it unread. Holding it at 0
  therefore changes nothing.
  """
@@ -374,7 +368,7 @@ index ccf283b..ec169f8 100644
 +from BIST_RESULT to fault_lockstep and never hides one.
 +"""
 diff --git a/tests/lockstep_selftest_tb.sv b/tests/lockstep_selftest_tb.sv
-index 0b24c42..00b953f 100644
+index 0b24c42..82dfd64 100644
 --- a/tests/lockstep_selftest_tb.sv
 +++ b/tests/lockstep_selftest_tb.sv
 @@ -167,7 +167,29 @@ module lockstep_selftest_tb;
@@ -393,15 +387,15 @@ index 0b24c42..00b953f 100644
 +      $display("FAIL delay-line parity: the checker's bank 16 ready stuck at 1 gives BIST_RESULT %h, expected %h", result, PATTERN_FAIL);
 +    end
 +
-+    // occupancy bit 5 is 0 in every cycle, so only the self-test's flip can show it
-+    force dut.u_lockstep.dynamic_late_q[180] = 1'b0;
++    // the grant's entry bit 4 is 0 in every cycle, so only the self-test's flip can show it
++    force dut.u_lockstep.dynamic_late_q[82] = 1'b0;
 +    bist_run(result);
-+    release dut.u_lockstep.dynamic_late_q[180];
++    release dut.u_lockstep.dynamic_late_q[82];
 +    if (result === PATTERN_FAIL)
-+      $display("PASS dynamic stage: occupancy bit 5 of the second stage stuck at 0 gives BIST_RESULT %h", result);
++      $display("PASS dynamic stage: grant entry bit 4 of the second stage stuck at 0 gives BIST_RESULT %h", result);
 +    else begin
 +      failed++;
-+      $display("FAIL dynamic stage: occupancy bit 5 of the second stage stuck at 0 gives BIST_RESULT %h, expected %h", result, PATTERN_FAIL);
++      $display("FAIL dynamic stage: grant entry bit 4 of the second stage stuck at 0 gives BIST_RESULT %h, expected %h", result, PATTERN_FAIL);
 +    end
 +
 +    $display("bench end: 5 items, %0d failed", failed);
