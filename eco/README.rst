@@ -90,7 +90,9 @@ Changed registers keep their released flop, with its name and place, and take th
 on their D pin. The gates that no longer drive anything are swept. New cells are put at the
 mean place of their connections and legalized with every released cell LOCKED, and the new
 logic is repaired for slew, capacitance, setup and hold with the released cells and the nets
-that the ECO left alone marked dont_touch. The wires of every net whose pins changed are
+that the ECO left alone marked dont_touch. Setup is repaired up to the release's worst slack,
+because a released driver that gains new loads cannot be resized, so the new branch must be
+buffered instead. The wires of every net whose pins changed are
 destroyed, the incremental global route and the fill follow, and the detailed route wires
 the touched nets. Parasitics and timing are reported as in the final stage of the release.
 
