@@ -82,10 +82,10 @@ $(VIEWS)/$(TOP)_%.sdc: $(PD)/6_final.odb scripts/handoff_sdc.tcl constraints/$(T
 	@$(call layout,MODE=$* ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef SDC_OUT=$@,scripts/handoff_sdc.tcl,$(VIEWS)/handoff_$*.log)
 
 # port figures of the flat routed block, one corner a session, to hold the timing models to
-$(BUILD)/views_check/flat_%.txt: $(PD)/6_final.odb scripts/port_figures.tcl $(VIEWS)/$(TOP)_func.sdc
-	@mkdir -p $(BUILD)/views_check
-	@echo "port figures: $(BUILD)/views_check/flat_$*.log"
-	@$(call layout,VIEW_CORNER=$* ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef SDC=$(VIEWS)/$(TOP)_func.sdc WORK_DIR=$(BUILD)/views_check FIGURES_OUT=$@,scripts/port_figures.tcl,$(BUILD)/views_check/flat_$*.log)
+$(VIEWS_CHECK)/flat_%.txt: $(PD)/6_final.odb scripts/port_figures.tcl $(VIEWS)/$(TOP)_func.sdc
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "port figures: $(VIEWS_CHECK)/flat_$*.log"
+	@$(call layout,VIEW_CORNER=$* ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef SDC=$(VIEWS)/$(TOP)_func.sdc WORK_DIR=$(VIEWS_CHECK) FIGURES_OUT=$@,scripts/port_figures.tcl,$(VIEWS_CHECK)/flat_$*.log)
 
 # the gate that the placed design must pass in every landing
 # STA-0363 to STA-0368 are names that match nothing, STA-0471 an exception left empty
