@@ -18,7 +18,10 @@ STAMPS := $(BUILD)/stamps
 ECO_DIR := $(BUILD)/eco1
 ECO_PD := $(ECO_DIR)/pd
 ECO_VARS = DESIGN=eco/design.json SYNTH=$(ECO_DIR)/synth PD=$(ECO_PD) VIEWS=$(ECO_DIR)/views \
-  STAMPS=$(ECO_DIR)/stamps EQ=$(ECO_DIR)/equivalence
+  STAMPS=$(ECO_DIR)/stamps EQ=$(ECO_DIR)/equivalence SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv \
+  VIEWS_CHECK=$(ECO_DIR)/views_check HANDOFF_CHECK=$(ECO_DIR)/handoff_sdc
+VIEWS_CHECK := $(BUILD)/views_check
+HANDOFF_CHECK := $(BUILD)/handoff_sdc
 
 # An ECO has only its final stage, so the checks and the equivalence proof read that one, and
 # its routed netlist is proved against its own synthesized netlist.
@@ -58,7 +61,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
 .PHONY: scan-shift reset-x capture-check lockstep-selftest sram-timing own-checks own-cases route final gds views
 .PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views
-.PHONY: fault-campaign fault-sample size-breakdown
+.PHONY: fault-campaign fault-sample size-breakdown release-signoff eco-signoff ci-eco eco-fault-campaign eco-fault-sample
 
 synth: $(NETLIST)
 
@@ -108,8 +111,10 @@ reset-x:
 capture-check:
 	@DESIGN=$(DESIGN) scripts/capture_check.sh
 
+SELFTEST_BENCH ?= tests/lockstep_selftest_tb.sv
+
 lockstep-selftest:
-	@DESIGN=$(DESIGN) scripts/lockstep_selftest.sh
+	@DESIGN=$(DESIGN) SELFTEST_BENCH=$(SELFTEST_BENCH) scripts/lockstep_selftest.sh
 
 own-checks: scan-shift reset-x capture-check lockstep-selftest sram-timing
 
@@ -123,6 +128,16 @@ fault-campaign:
 fault-sample:
 	@scripts/fault_campaign.py --sample --jobs $(JOBS)
 
+# the campaign on the ECO's patched RTL, with its monitor and safe list
+ECO_CAMPAIGN = --design eco/design.json --tests $(ECO_DIR)/src/tests \
+  --safe $(ECO_DIR)/src/tests/cases/fault_campaign/safe_faults.toml
+
+eco-fault-campaign: $(ECO_DIR)/src/patched
+	@scripts/fault_campaign.py $(ECO_CAMPAIGN) --jobs $(JOBS) --out $(BUILD)/eco_fault_campaign
+
+eco-fault-sample: $(ECO_DIR)/src/patched
+	@scripts/fault_campaign.py $(ECO_CAMPAIGN) --sample --jobs $(JOBS) --out $(BUILD)/eco_fault_sample
+
 # each bad case must fail its check on the expected items alone
 own-cases: $(CHECKED).odb
 	@TIMER="$(TIMER)" SHIFT_NETLIST=$(SHIFT_NETLIST) SRAM_DEF=$(SRAM_DEF) JOBS=$(JOBS) tests/cases/run_cases.sh
@@ -133,13 +148,30 @@ view-checks: views
 	@tests/cases/run_cases.sh views
 
 # the whole flow to GDS, the sign-off command and the project's own checks on the routed design
-signoff: views
+# release 1.0, then ECO 1 on its routed database, each to GDS and its hand-off views, with
+# the project's own checks and its sign-off
+signoff: release-signoff eco-signoff
+
+release-signoff: views
 	$(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(PD)/6_final.v SRAM_DEF=$(PD)/6_final.def
 	$(MAKE) --no-print-directory view-checks
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) $(SIGNOFF_FLAGS)
 
+# the views' bad cases ran with the release's views; the checks are the same scripts
+eco-signoff: eco
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+	$(MAKE) --no-print-directory own-checks $(ECO_VARS)
+	$(MAKE) --no-print-directory views-check handoff-sdc-check $(ECO_VARS)
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+
 ci-signoff:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --only lock,design,bench,coverage,mutants
+
+# the ECO's lock, design and bench checks, which need only its patched sources
+ECO_SIGNOFF := signoff/$(TOP)_eco1.toml
+
+ci-eco: $(ECO_DIR)/src/patched
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco1_ci
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -183,10 +215,10 @@ committed-views: $(VIEWS)/$(TOP)_north_pins.txt $(VIEWS)/$(TOP)_SS.lib
 
 # each hand-off SDC alone in the timer, on the final netlist at the slow corner
 handoff-sdc-check:
-	@mkdir -p $(BUILD)/handoff_sdc
+	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; for sdc in $(HANDOFF_SDC); do \
-	  log=$(BUILD)/handoff_sdc/$$(basename $$sdc .sdc).log; \
-	  WORK_DIR=$(BUILD)/handoff_sdc NETLIST=$(VIEWS)/6_final.v TOP=$(TOP) SDC=$$sdc \
+	  log=$(HANDOFF_CHECK)/$$(basename $$sdc .sdc).log; \
+	  WORK_DIR=$(HANDOFF_CHECK) NETLIST=$(VIEWS)/6_final.v TOP=$(TOP) SDC=$$sdc \
 	    timeout 600 sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $$log | tail -n 20; \
 	  grep -qE '^(PASS|FAIL) handoff sdc: ' $$log || { echo "FAIL handoff sdc: $$sdc stopped, see $$log"; status=1; }; \
@@ -215,10 +247,10 @@ clock-arrival: $(PD)/6_final.odb
 	done
 
 # each timing model against the flat routed block at its corner
-views-check: $(BUILD)/views_check/flat_slow.txt $(BUILD)/views_check/flat_fast.txt
+views-check: $(VIEWS_CHECK)/flat_slow.txt $(VIEWS_CHECK)/flat_fast.txt
 	@status=0; \
-	$(PYTHON_EXE) scripts/check_views.py slow $(VIEWS)/$(TOP)_SS.lib $(BUILD)/views_check/flat_slow.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
-	$(PYTHON_EXE) scripts/check_views.py fast $(VIEWS)/$(TOP)_FF.lib $(BUILD)/views_check/flat_fast.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py slow $(VIEWS)/$(TOP)_SS.lib $(VIEWS_CHECK)/flat_slow.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py fast $(VIEWS)/$(TOP)_FF.lib $(VIEWS_CHECK)/flat_fast.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
 	exit $$status
 
 route-picture: $(PD)/6_final.odb

@@ -1,5 +1,5 @@
 diff --git a/rtl/dfe_lockstep.sv b/rtl/dfe_lockstep.sv
-index d6a7e24..db2691a 100644
+index d6a7e24..4582b64 100644
 --- a/rtl/dfe_lockstep.sv
 +++ b/rtl/dfe_lockstep.sv
 @@ -116,6 +116,12 @@ module dfe_lockstep #(
@@ -15,7 +15,7 @@ index d6a7e24..db2691a 100644
  
    // pattern end counts, from the fixed pattern of dfe_mbist_ctrl; the schedule sum adds
    // the pattern cycle of every grant, so any change in when grants come changes it
-@@ -260,42 +266,140 @@ module dfe_lockstep #(
+@@ -260,42 +266,130 @@ module dfe_lockstep #(
  
    assign inj_fired = fired_q;
  
@@ -54,7 +54,6 @@ index d6a7e24..db2691a 100644
 +  logic [DELAYED-1:0] delay_undo;
    logic [DELAYED-1:0] delay_mid_q;
    logic [DELAYED-1:0] delay_out_q;
-+  logic [DELAYED-1:0] checker_inputs;
    logic               flip_payload;
    logic [PAYLOAD-1:0] check_payload;
 +  logic [PAYLOAD-1:0] payload_flip;
@@ -88,56 +87,47 @@ index d6a7e24..db2691a 100644
 -         check_payload ^ ({PAYLOAD{flip_payload}} & (64'd1 << inj_bit));
 +          check_ins_line, check_ins_partial, check_ins_write} = check_payload ^ payload_flip;
 +
-+  assign checker_inputs = delay_out_q ^ (DELAYED'(payload_flip) << PAYLOAD_BASE);
-+
 +  // delay line parity
-+  // taken at the input and again at the checker's inputs, after every gate on the
-+  // way; an injected request flip is expected there, and every self-test cycle
-+  // flips the first parity stage, so a flag rises only for a flip that passed the
-+  // first stage and was undone. the request payload and the completion's buffer line
-+  // count only with their valid bit, because they hold unknown values from power-up
-+  // until first written and the checker reads them only then. the injection's own
-+  // flag stays out, so that a lost injection raises no alarm and the start-up test
-+  // sees it.
++  // taken at the input and again at the second stage, which drives the checker
++  // straight but for the injection's request flip; every self-test cycle flips the
++  // first parity stage, so a flag rises only for a flip that passed the first stage
++  // and was undone. the request payload and the completion's buffer line count only
++  // with their valid bit, because they hold unknown values from power-up until first
++  // written and the checker reads them only then. the injection's own flag stays
++  // out, so that a lost injection raises no alarm and the start-up test sees it.
 +  logic [DELAYED-1:0]       delay_qualified;
 +  logic [DELAYED-1:0]       checker_qualified;
 +  logic [PARITY_GROUPS-1:0] parity_in;
 +  logic [PARITY_GROUPS-1:0] parity_mid_q;
 +  logic [PARITY_GROUPS-1:0] parity_out_q;
-+  logic [PARITY_GROUPS-1:0] parity_injected;
 +  logic [PARITY_GROUPS-1:0] parity_checker;
 +  logic [PARITY_GROUPS-1:0] parity_group_q;
 +
 +  always_comb begin
 +    delay_qualified = delay_in;
-+    checker_qualified = checker_inputs;
++    checker_qualified = delay_out_q;
 +    delay_qualified[FLIP_BIT] = 1'b0;
 +    checker_qualified[FLIP_BIT] = 1'b0;
 +    for (int k = 0; k < PAYLOAD; k++) begin
 +      delay_qualified[PAYLOAD_BASE + k] = delay_in[PAYLOAD_BASE + k] && main_ins_valid;
-+      checker_qualified[PAYLOAD_BASE + k] = checker_inputs[PAYLOAD_BASE + k] && check_ins_valid;
++      checker_qualified[PAYLOAD_BASE + k] = delay_out_q[PAYLOAD_BASE + k] && check_ins_valid;
 +    end
 +    for (int k = 0; k < 7; k++) begin
 +      delay_qualified[DONE_BUF_BASE + k] = delay_in[DONE_BUF_BASE + k] && main_rmw_done_valid;
-+      checker_qualified[DONE_BUF_BASE + k] = checker_inputs[DONE_BUF_BASE + k] && check_rmw_done_valid;
++      checker_qualified[DONE_BUF_BASE + k] = delay_out_q[DONE_BUF_BASE + k] && check_rmw_done_valid;
 +    end
 +    parity_in = '0;
 +    parity_checker = '0;
-+    parity_injected = '0;
 +    for (int k = 0; k < DELAYED; k++) begin
 +      parity_in[k / GROUP_BITS] = parity_in[k / GROUP_BITS] ^ delay_qualified[k];
 +      parity_checker[k / GROUP_BITS] = parity_checker[k / GROUP_BITS] ^ checker_qualified[k];
-+    end
-+    for (int k = 0; k < PAYLOAD; k++) begin
-+      parity_injected[(PAYLOAD_BASE + k) / GROUP_BITS] = parity_injected[(PAYLOAD_BASE + k) / GROUP_BITS] ^
-+                                                        (payload_flip[k] && check_ins_valid);
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    parity_mid_q <= parity_in ^ {PARITY_GROUPS{|test_early}};
 +    parity_out_q <= parity_mid_q;
-+    parity_group_q <= parity_checker ^ parity_out_q ^ parity_injected;
++    parity_group_q <= parity_checker ^ parity_out_q;
 +  end
  
    // dynamic state, two cycles late
@@ -161,7 +151,7 @@ index d6a7e24..db2691a 100644
      dynamic_late_q <= dynamic_mid_q;
    end
  
-@@ -358,27 +462,34 @@ module dfe_lockstep #(
+@@ -358,27 +452,34 @@ module dfe_lockstep #(
  
    // comparator
    // one registered flag per group of compared bits; the self-test walks a one
@@ -204,7 +194,7 @@ index d6a7e24..db2691a 100644
  
    always_ff @(posedge clk) begin
      for (int g = 0; g < GROUPS; g++) begin
-@@ -386,45 +497,42 @@ module dfe_lockstep #(
+@@ -386,45 +487,42 @@ module dfe_lockstep #(
      end
    end
  

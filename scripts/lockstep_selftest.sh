@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# [DESIGN=design.json] scripts/lockstep_selftest.sh
+# [DESIGN=design.json] [SELFTEST_BENCH=tests/lockstep_selftest_tb.sv] scripts/lockstep_selftest.sh
 # exit 0 pass, 1 a BIST run did not report the planted fault, 2 the check could not run
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -13,13 +13,14 @@ give_up() {
 
 mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["files"]))')
 [ ${#sources[@]} -gt 0 ] || give_up "no RTL files in ${DESIGN:-design.json}"
-for input in "${sources[@]}" tb/fakeram7_128x64.sv tests/lockstep_selftest_tb.sv "$clock_gate"; do
+bench=${SELFTEST_BENCH:-tests/lockstep_selftest_tb.sv}
+for input in "${sources[@]}" tb/fakeram7_128x64.sv "$bench" "$clock_gate"; do
   [ -f "$input" ] || give_up "no file $input"
 done
 
 log=$work/simulation.log
 start=$(date +%s)
-tools/sim.sh "$log" lockstep_selftest_tb -c "$clock_gate" "${sources[@]}" tb/fakeram7_128x64.sv tests/lockstep_selftest_tb.sv
+tools/sim.sh "$log" lockstep_selftest_tb -c "$clock_gate" "${sources[@]}" tb/fakeram7_128x64.sv "$bench"
 status=$?
 seconds=$(( $(date +%s) - start ))
 

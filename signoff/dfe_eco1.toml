@@ -150,13 +150,23 @@ fails = "bench:run/test=ecc"
 patch = "tests/faults/mbist_compare.patch"
 fails = "bench:run/test=mbist"
 
-# no port reaches these two, so the four-state lockstep self-test plants what they must catch
+# no port reaches these, so the four-state lockstep self-test plants what they must catch
 [[fault]]
-patch = "eco/faults/comparator_self_test.patch"
-command = "make lockstep-selftest DESIGN=eco/design.json"
+patch = "eco/faults/eco1_self_test.patch"
+command = "make lockstep-selftest DESIGN=eco/design.json SELFTEST_BENCH=build/eco1/src/tests/lockstep_selftest_tb.sv"
 says = "FAIL comparator self-test"
 
 [[fault]]
-patch = "eco/faults/pattern_end_count.patch"
-command = "make lockstep-selftest DESIGN=eco/design.json"
+patch = "eco/faults/eco1_end_count.patch"
+command = "make lockstep-selftest DESIGN=eco/design.json SELFTEST_BENCH=build/eco1/src/tests/lockstep_selftest_tb.sv"
 says = "FAIL pattern end count"
+
+[[fault]]
+patch = "eco/faults/eco1_delay_parity.patch"
+command = "make lockstep-selftest DESIGN=eco/design.json SELFTEST_BENCH=build/eco1/src/tests/lockstep_selftest_tb.sv"
+says = "FAIL delay-line parity"
+
+[[fault]]
+patch = "eco/faults/eco1_dynamic_flip.patch"
+command = "make lockstep-selftest DESIGN=eco/design.json SELFTEST_BENCH=build/eco1/src/tests/lockstep_selftest_tb.sv"
+says = "FAIL dynamic stage"
