@@ -13,7 +13,27 @@ VIEWS := $(BUILD)/views
 ROUTE_THREADS ?= 8
 STAMPS := $(BUILD)/stamps
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The ECO lives in a folder of its own. Pointing PD, SYNTH, VIEWS, STAMPS and DESIGN at it (as
+# ECO_VARS does) lets the release's rules for views, checks and pictures read the ECO's layout.
+ECO_DIR := $(BUILD)/eco1
+ECO_PD := $(ECO_DIR)/pd
+ECO_VARS = DESIGN=eco/design.json SYNTH=$(ECO_DIR)/synth PD=$(ECO_PD) VIEWS=$(ECO_DIR)/views \
+  STAMPS=$(ECO_DIR)/stamps EQ=$(ECO_DIR)/equivalence SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv \
+  VIEWS_CHECK=$(ECO_DIR)/views_check HANDOFF_CHECK=$(ECO_DIR)/handoff_sdc
+VIEWS_CHECK := $(BUILD)/views_check
+HANDOFF_CHECK := $(BUILD)/handoff_sdc
+
+# An ECO has only its final stage, so the checks and the equivalence proof read that one, and
+# its routed netlist is proved against its own synthesized netlist.
+CHECKED := $(PD)/4_place
+EQ_GOLDEN :=
+ifeq ($(PD),$(ECO_PD))
+CHECKED := $(PD)/6_final
+EQ_GOLDEN = $(NETLIST)
+endif
+
+DESIGN := design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC := constraints/dfe_func.sdc
 SHIFT_SDC := constraints/dfe_shift.sdc
 PYTHON_EXE ?= python3
@@ -41,7 +61,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
 .PHONY: scan-shift reset-x capture-check lockstep-selftest sram-timing own-checks own-cases route final gds views
 .PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views
-.PHONY: fault-campaign fault-sample size-breakdown
+.PHONY: fault-campaign fault-sample size-breakdown release-signoff eco-signoff ci-eco eco-fault-campaign eco-fault-sample
 
 synth: $(NETLIST)
 
@@ -57,16 +77,16 @@ early: $(PD)/4_place.odb
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --early $(PD)/4_place.def
 
 # the floorplan and scan check, then its bad cases, each of which must make its own check fail
-check: $(PD)/4_place.odb
-	@DEF_IN=$(PD)/4_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+check: $(CHECKED).odb
+	@DEF_IN=$(CHECKED).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(PD)/check.log 2>&1 || { cat $(PD)/check.log; exit 1; }
 	@cat $(PD)/check.log
-	@CASES=tests/cases DEF_IN=$(PD)/4_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	@CASES=tests/cases DEF_IN=$(CHECKED).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(PD)/check_cases.log 2>&1 || { cat $(PD)/check_cases.log; exit 1; }
 	@cat $(PD)/check_cases.log
 
-picture: $(PD)/4_place.odb
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(PD)/4_place.def IMAGE_OUT=$(BUILD)/$(TOP)_place.png \
+picture: $(CHECKED).odb
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(CHECKED).def IMAGE_OUT=$(BUILD)/$(TOP)_place.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PD)/picture.log 2>&1
 
 model:
@@ -79,20 +99,22 @@ size-breakdown: $(NETLIST)
 # the project's own checks: scan shift through every chain, control outputs known
 # after reset in four states, each write-buffer capture bank holding its own read for
 # every consumer, no exception on a functional SRAM path
-SHIFT_NETLIST ?= $(PD)/4_place.v
-SRAM_DEF ?= $(PD)/4_place.def
+SHIFT_NETLIST ?= $(CHECKED).v
+SRAM_DEF ?= $(CHECKED).def
 
-scan-shift: $(PD)/4_place.odb
+scan-shift: $(CHECKED).odb
 	@scripts/scan_shift.sh $(SHIFT_NETLIST)
 
 reset-x:
-	@scripts/reset_x.sh
+	@DESIGN=$(DESIGN) scripts/reset_x.sh
 
 capture-check:
-	@scripts/capture_check.sh
+	@DESIGN=$(DESIGN) scripts/capture_check.sh
+
+SELFTEST_BENCH ?= tests/lockstep_selftest_tb.sv
 
 lockstep-selftest:
-	@scripts/lockstep_selftest.sh
+	@DESIGN=$(DESIGN) SELFTEST_BENCH=$(SELFTEST_BENCH) scripts/lockstep_selftest.sh
 
 own-checks: scan-shift reset-x capture-check lockstep-selftest sram-timing
 
@@ -106,8 +128,18 @@ fault-campaign:
 fault-sample:
 	@scripts/fault_campaign.py --sample --jobs $(JOBS)
 
+# the campaign on the ECO's patched RTL, with its monitor and safe list
+ECO_CAMPAIGN = --design eco/design.json --tests $(ECO_DIR)/src/tests \
+  --safe $(ECO_DIR)/src/tests/cases/fault_campaign/safe_faults.toml
+
+eco-fault-campaign: $(ECO_DIR)/src/patched
+	@scripts/fault_campaign.py $(ECO_CAMPAIGN) --jobs $(JOBS) --out $(BUILD)/eco_fault_campaign
+
+eco-fault-sample: $(ECO_DIR)/src/patched
+	@scripts/fault_campaign.py $(ECO_CAMPAIGN) --sample --jobs $(JOBS) --out $(BUILD)/eco_fault_sample
+
 # each bad case must fail its check on the expected items alone
-own-cases: $(PD)/4_place.odb
+own-cases: $(CHECKED).odb
 	@TIMER="$(TIMER)" SHIFT_NETLIST=$(SHIFT_NETLIST) SRAM_DEF=$(SRAM_DEF) JOBS=$(JOBS) tests/cases/run_cases.sh
 
 # the hand-off views against the routed block, the SDC in a plain timing session, and their bad cases
@@ -116,13 +148,30 @@ view-checks: views
 	@tests/cases/run_cases.sh views
 
 # the whole flow to GDS, the sign-off command and the project's own checks on the routed design
-signoff: views
+# release 1.0, then ECO 1 on its routed database, each to GDS and its hand-off views, with
+# the project's own checks and its sign-off
+signoff: release-signoff eco-signoff
+
+release-signoff: views
 	$(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(PD)/6_final.v SRAM_DEF=$(PD)/6_final.def
 	$(MAKE) --no-print-directory view-checks
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) $(SIGNOFF_FLAGS)
 
+# the views' bad cases ran with the release's views; the checks are the same scripts
+eco-signoff: eco
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+	$(MAKE) --no-print-directory own-checks $(ECO_VARS)
+	$(MAKE) --no-print-directory views-check handoff-sdc-check $(ECO_VARS)
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+
 ci-signoff:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --only lock,design,bench,coverage,mutants
+
+# the ECO's lock, design and bench checks, which need only its patched sources
+ECO_SIGNOFF := signoff/$(TOP)_eco1.toml
+
+ci-eco: $(ECO_DIR)/src/patched
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco1_ci
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -166,10 +215,10 @@ committed-views: $(VIEWS)/$(TOP)_north_pins.txt $(VIEWS)/$(TOP)_SS.lib
 
 # each hand-off SDC alone in the timer, on the final netlist at the slow corner
 handoff-sdc-check:
-	@mkdir -p $(BUILD)/handoff_sdc
+	@mkdir -p $(HANDOFF_CHECK)
 	@status=0; for sdc in $(HANDOFF_SDC); do \
-	  log=$(BUILD)/handoff_sdc/$$(basename $$sdc .sdc).log; \
-	  WORK_DIR=$(BUILD)/handoff_sdc NETLIST=$(VIEWS)/6_final.v TOP=$(TOP) SDC=$$sdc \
+	  log=$(HANDOFF_CHECK)/$$(basename $$sdc .sdc).log; \
+	  WORK_DIR=$(HANDOFF_CHECK) NETLIST=$(VIEWS)/6_final.v TOP=$(TOP) SDC=$$sdc \
 	    timeout 600 sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $$log | tail -n 20; \
 	  grep -qE '^(PASS|FAIL) handoff sdc: ' $$log || { echo "FAIL handoff sdc: $$sdc stopped, see $$log"; status=1; }; \
@@ -198,10 +247,10 @@ clock-arrival: $(PD)/6_final.odb
 	done
 
 # each timing model against the flat routed block at its corner
-views-check: $(BUILD)/views_check/flat_slow.txt $(BUILD)/views_check/flat_fast.txt
+views-check: $(VIEWS_CHECK)/flat_slow.txt $(VIEWS_CHECK)/flat_fast.txt
 	@status=0; \
-	$(PYTHON_EXE) scripts/check_views.py slow $(VIEWS)/$(TOP)_SS.lib $(BUILD)/views_check/flat_slow.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
-	$(PYTHON_EXE) scripts/check_views.py fast $(VIEWS)/$(TOP)_FF.lib $(BUILD)/views_check/flat_fast.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py slow $(VIEWS)/$(TOP)_SS.lib $(VIEWS_CHECK)/flat_slow.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py fast $(VIEWS)/$(TOP)_FF.lib $(VIEWS_CHECK)/flat_fast.txt $(VIEWS)/$(TOP)_func.sdc || status=1; \
 	exit $$status
 
 route-picture: $(PD)/6_final.odb
@@ -244,5 +293,77 @@ $(STAMPS)/route: $(PD)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(
 
 $(STAMPS)/final: $(PD)/6_route.odb flow/final.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
 	$(call stamp,$(PD)/6_route.odb flow/final.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
+
+# functional ECO on release 1.0
+# The patch applies to copies of the released files that it touches, the copies are
+# synthesized alone, and flow/eco1.tcl changes the release's routed database. No stage of
+# the release runs on the ECO.
+ECO_PATCH := eco/dfe_eco1.patch
+ECO_REGISTERS := eco/dfe_eco1.registers
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_SRC := $(ECO_DIR)/src
+ECO_TOUCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH) 2>/dev/null)
+ECO_COPIES := $(filter $(ECO_SRC)/%,$(shell python3 -c 'import json; design = json.load(open("eco/design.json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
+RELEASE_SYNTH := $(BUILD)/synth
+RELEASE_PD := $(BUILD)/pd
+
+.PHONY: eco-source eco-synth eco-cones eco eco-equivalence eco-faults eco-removed
+
+eco-source: $(ECO_SRC)/patched
+
+eco-synth:
+	@$(MAKE) --no-print-directory synth $(ECO_VARS)
+
+eco-cones:
+	@$(MAKE) --no-print-directory $(ECO_DIR)/cones.tcl $(ECO_VARS)
+
+eco: final
+	@$(MAKE) --no-print-directory gds $(ECO_VARS)
+
+eco-equivalence: eco
+	@$(MAKE) --no-print-directory equivalence $(ECO_VARS)
+
+# deliberate bugs in files that the patch touches, carried over to the patched copies
+eco-faults: $(ECO_SRC)/patched
+	@scripts/eco_faults.sh $(ECO_PATCH) $(ECO_SRC) eco/faults tests/faults/*.patch
+
+# the frozen check's exceptions, taken again from a new ECO layout
+eco-removed: eco
+	@cp $(ECO_PD)/reports/eco_removed.toml eco/dfe_eco1.removed.toml
+	@git status --short eco
+
+$(ECO_STAMPS)/source: $(ECO_PATCH) $(ECO_TOUCHED) eco/design.json design.json scripts/check_eco_design.py FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_TOUCHED) eco/design.json design.json scripts/check_eco_design.py)
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/source
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@for file in $(ECO_TOUCHED); do \
+	  if [ -f $$file ]; then mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file; fi; \
+	done
+	@patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) \
+	  || { echo "$(ECO_PATCH) does not apply to the released files"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_eco_design.py $(ECO_PATCH) design.json eco/design.json $(ECO_SRC)
+	@touch $@
+
+ifneq ($(ECO_COPIES),)
+$(ECO_COPIES): $(ECO_SRC)/patched ;
+endif
+
+# registers whose fan-in cone differs between the released and the new netlist, and the
+# cells that rebuild those cones in the routed database
+$(ECO_STAMPS)/cones: $(ECO_DIR)/synth/$(TOP).v scripts/eco_cones.py $(ECO_REGISTERS) FORCE
+	$(call stamp,$(ECO_DIR)/synth/$(TOP).v $(RELEASE_SYNTH)/$(TOP).v $(RELEASE_PD)/6_final.v scripts/eco_cones.py $(ECO_REGISTERS))
+
+$(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones
+	@echo "cones: $(ECO_DIR)/cones.log"
+	@$(PYTHON_EXE) scripts/eco_cones.py --released $(RELEASE_SYNTH)/$(TOP).v --new $(ECO_DIR)/synth/$(TOP).v \
+	  --layout $(RELEASE_PD)/6_final.v --lefs "$(LEFS)" --libs "$(SLOW_LIBS)" --registers $(ECO_REGISTERS) \
+	  --report $(ECO_DIR)/cones.txt --out $@ > $(ECO_DIR)/cones.log 2>&1 || { tail -n 20 $(ECO_DIR)/cones.log; exit 1; }
+	@tail -n 4 $(ECO_DIR)/cones.log
+
+$(ECO_STAMPS)/eco: $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+	$(call stamp,$(RELEASE_PD)/6_final.odb $(RELEASE_PD)/6_final.spef $(RELEASE_PD)/reports/scan_chains.rpt \
+	  $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
 
 include tools/tools.mk
