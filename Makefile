@@ -176,7 +176,7 @@ ci-eco: $(ECO_DIR)/src/patched
 # every step runs, so that one failure does not hide the next
 ci:
 	@passed=0; failed=0; \
-	for step in ci-signoff ci-flow equivalence early check own-checks own-cases fault-sample; do \
+	for step in ci-signoff ci-eco ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \

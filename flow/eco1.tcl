@@ -681,17 +681,31 @@ global_connect
 check_placement -verbose
 
 # detailed route
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/eco_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -droute_end_iter 64 -verbose 1
-set_thread_count $::env(THREADS)
-set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set channel [open $report_dir/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+# The router ends a call once its count stops falling, and a further call goes on from
+# the wires it left, so it is called again while markers remain and fall.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
+  return $count
 }
+set_thread_count $::env(ROUTE_THREADS)
+set markers -1
+for {set call 1} {$call <= 6} {incr call} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -droute_end_iter 64 -verbose 1
+  set previous $markers
+  set markers [route_markers $report_dir/eco_drc.rpt]
+  step "detailed route call $call, $markers markers"
+  if {$markers == 0 || ($previous >= 0 && $markers >= $previous)} {
+    break
+  }
+}
+set_thread_count $::env(THREADS)
 step "detailed route, $markers markers"
 
 # scan chains against the expected lengths, and the report that the scan shift check reads
