@@ -592,7 +592,7 @@ proc legalize {report} {
 # where many meet, and routing overflows there. The placer spreads them from those
 # starting points by density and wire length, around the held cells.
 global_placement -incremental -density $place_density \
-  -pad_left 1 -pad_right 1
+  -pad_left 2 -pad_right 2
 legalize $report_dir/eco_place.rpt
 step "new cells placed"
 
@@ -614,10 +614,11 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
-# Setup is repaired up to the release's worst slack, so that new loads on released nets, whose
-# drivers stay as they are, get buffers rather than slow a released path.
-set release_worst [expr {max(10.0, [lindex $slack_before 1])}]
-repair_timing -setup -setup_margin $release_worst -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+# Setup is repaired to a margin that covers the estimate's error against extraction, so that
+# new loads on released nets, whose drivers stay as they are, get buffers where they would
+# make a path fail. Up to the release's worst slack (about 100 ps) the buffers crowded the
+# separation channel until the router stopped with 384 markers.
+repair_timing -setup -setup_margin 30 -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin 15 -skip_cell_moves
 legalize $report_dir/eco_repair_place.rpt
 foreach {inst status} $held {
@@ -682,7 +683,8 @@ check_placement -verbose
 
 # detailed route
 # The router ends a call once its count stops falling, and a further call goes on from
-# the wires it left, so it is called again while markers remain and fall.
+# the wires it left, so it is called again while markers remain, until two calls in a
+# row leave more than the fewest seen.
 proc route_markers {report} {
   if {![file exists $report]} {
     return 0
@@ -693,15 +695,21 @@ proc route_markers {report} {
   return $count
 }
 set_thread_count $::env(ROUTE_THREADS)
-set markers -1
-for {set call 1} {$call <= 6} {incr call} {
+set fewest -1
+set stalled 0
+for {set call 1} {$call <= 8} {incr call} {
   detailed_route -output_drc $report_dir/eco_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -droute_end_iter 64 -verbose 1
-  set previous $markers
   set markers [route_markers $report_dir/eco_drc.rpt]
   step "detailed route call $call, $markers markers"
-  if {$markers == 0 || ($previous >= 0 && $markers >= $previous)} {
+  if {$markers == 0} {
+    break
+  }
+  if {$fewest < 0 || $markers < $fewest} {
+    set fewest $markers
+    set stalled 0
+  } elseif {[incr stalled] == 2} {
     break
   }
 }
