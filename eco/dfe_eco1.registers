@@ -469,6 +469,9 @@ u_lockstep.test_late_q[30]
 u_lockstep.test_late_q[31]
 u_lockstep.test_late_check_q
 
+# the alarm takes the parity flags too
+u_lockstep.fault_q
+
 # one fail register in place of three, and the result bit it feeds
 u_lockstep.pat_fail_q
 u_lockstep.test_fail_q

@@ -3,302 +3,6 @@
 [frozen]
 except = [
   "_113832_",  # dead once the changed cones were rebuilt
-  "_124309_",  # dead once the changed cones were rebuilt
-  "_124387_",  # dead once the changed cones were rebuilt
-  "_124388_",  # dead once the changed cones were rebuilt
-  "_124389_",  # dead once the changed cones were rebuilt
-  "_124661_",  # dead once the changed cones were rebuilt
-  "_124689_",  # dead once the changed cones were rebuilt
-  "_125159_",  # dead once the changed cones were rebuilt
-  "_125345_",  # dead once the changed cones were rebuilt
-  "_125346_",  # dead once the changed cones were rebuilt
-  "_125347_",  # dead once the changed cones were rebuilt
-  "_125348_",  # dead once the changed cones were rebuilt
-  "_125349_",  # dead once the changed cones were rebuilt
-  "_125350_",  # dead once the changed cones were rebuilt
-  "_125351_",  # dead once the changed cones were rebuilt
-  "_125352_",  # dead once the changed cones were rebuilt
-  "_125353_",  # dead once the changed cones were rebuilt
-  "_125354_",  # dead once the changed cones were rebuilt
-  "_125355_",  # dead once the changed cones were rebuilt
-  "_125356_",  # dead once the changed cones were rebuilt
-  "_125357_",  # dead once the changed cones were rebuilt
-  "_125404_",  # dead once the changed cones were rebuilt
-  "_125405_",  # dead once the changed cones were rebuilt
-  "_125406_",  # dead once the changed cones were rebuilt
-  "_125407_",  # dead once the changed cones were rebuilt
-  "_125408_",  # dead once the changed cones were rebuilt
-  "_125409_",  # dead once the changed cones were rebuilt
-  "_125410_",  # dead once the changed cones were rebuilt
-  "_125411_",  # dead once the changed cones were rebuilt
-  "_125412_",  # dead once the changed cones were rebuilt
-  "_125413_",  # dead once the changed cones were rebuilt
-  "_125414_",  # dead once the changed cones were rebuilt
-  "_125415_",  # dead once the changed cones were rebuilt
-  "_125416_",  # dead once the changed cones were rebuilt
-  "_125417_",  # dead once the changed cones were rebuilt
-  "_125418_",  # dead once the changed cones were rebuilt
-  "_125419_",  # dead once the changed cones were rebuilt
-  "_125420_",  # dead once the changed cones were rebuilt
-  "_125543_",  # dead once the changed cones were rebuilt
-  "_125544_",  # dead once the changed cones were rebuilt
-  "_125957_",  # dead once the changed cones were rebuilt
-  "_125958_",  # dead once the changed cones were rebuilt
-  "_125966_",  # dead once the changed cones were rebuilt
-  "_125967_",  # dead once the changed cones were rebuilt
-  "_125968_",  # dead once the changed cones were rebuilt
-  "_125969_",  # dead once the changed cones were rebuilt
-  "_125974_",  # dead once the changed cones were rebuilt
-  "_125976_",  # dead once the changed cones were rebuilt
-  "_125977_",  # dead once the changed cones were rebuilt
-  "_125979_",  # dead once the changed cones were rebuilt
-  "_125981_",  # dead once the changed cones were rebuilt
-  "_125983_",  # dead once the changed cones were rebuilt
-  "_125985_",  # dead once the changed cones were rebuilt
-  "_125986_",  # dead once the changed cones were rebuilt
-  "_125988_",  # dead once the changed cones were rebuilt
-  "_125989_",  # dead once the changed cones were rebuilt
-  "_125991_",  # dead once the changed cones were rebuilt
-  "_125992_",  # dead once the changed cones were rebuilt
-  "_125994_",  # dead once the changed cones were rebuilt
-  "_125996_",  # dead once the changed cones were rebuilt
-  "_125997_",  # dead once the changed cones were rebuilt
-  "_125998_",  # dead once the changed cones were rebuilt
-  "_126000_",  # dead once the changed cones were rebuilt
-  "_126001_",  # dead once the changed cones were rebuilt
-  "_126002_",  # dead once the changed cones were rebuilt
-  "_126003_",  # dead once the changed cones were rebuilt
-  "_126004_",  # dead once the changed cones were rebuilt
-  "_126005_",  # dead once the changed cones were rebuilt
-  "_126006_",  # dead once the changed cones were rebuilt
-  "_126007_",  # dead once the changed cones were rebuilt
-  "_126008_",  # dead once the changed cones were rebuilt
-  "_126009_",  # dead once the changed cones were rebuilt
-  "_126010_",  # dead once the changed cones were rebuilt
-  "_126012_",  # dead once the changed cones were rebuilt
-  "_126013_",  # dead once the changed cones were rebuilt
-  "_126014_",  # dead once the changed cones were rebuilt
-  "_126015_",  # dead once the changed cones were rebuilt
-  "_126016_",  # dead once the changed cones were rebuilt
-  "_126017_",  # dead once the changed cones were rebuilt
-  "_126018_",  # dead once the changed cones were rebuilt
-  "_126019_",  # dead once the changed cones were rebuilt
-  "_126020_",  # dead once the changed cones were rebuilt
-  "_126021_",  # dead once the changed cones were rebuilt
-  "_126022_",  # dead once the changed cones were rebuilt
-  "_126023_",  # dead once the changed cones were rebuilt
-  "_126025_",  # dead once the changed cones were rebuilt
-  "_126026_",  # dead once the changed cones were rebuilt
-  "_126027_",  # dead once the changed cones were rebuilt
-  "_126028_",  # dead once the changed cones were rebuilt
-  "_126029_",  # dead once the changed cones were rebuilt
-  "_126030_",  # dead once the changed cones were rebuilt
-  "_126031_",  # dead once the changed cones were rebuilt
-  "_126033_",  # dead once the changed cones were rebuilt
-  "_126034_",  # dead once the changed cones were rebuilt
-  "_126035_",  # dead once the changed cones were rebuilt
-  "_126037_",  # dead once the changed cones were rebuilt
-  "_126038_",  # dead once the changed cones were rebuilt
-  "_126039_",  # dead once the changed cones were rebuilt
-  "_126040_",  # dead once the changed cones were rebuilt
-  "_126041_",  # dead once the changed cones were rebuilt
-  "_126042_",  # dead once the changed cones were rebuilt
-  "_126043_",  # dead once the changed cones were rebuilt
-  "_126044_",  # dead once the changed cones were rebuilt
-  "_126045_",  # dead once the changed cones were rebuilt
-  "_126071_",  # dead once the changed cones were rebuilt
-  "_126072_",  # dead once the changed cones were rebuilt
-  "_126073_",  # dead once the changed cones were rebuilt
-  "_126074_",  # dead once the changed cones were rebuilt
-  "_126075_",  # dead once the changed cones were rebuilt
-  "_126076_",  # dead once the changed cones were rebuilt
-  "_126077_",  # dead once the changed cones were rebuilt
-  "_126078_",  # dead once the changed cones were rebuilt
-  "_126080_",  # dead once the changed cones were rebuilt
-  "_126081_",  # dead once the changed cones were rebuilt
-  "_126219_",  # dead once the changed cones were rebuilt
-  "_126220_",  # dead once the changed cones were rebuilt
-  "_126221_",  # dead once the changed cones were rebuilt
-  "_126222_",  # dead once the changed cones were rebuilt
-  "_126223_",  # dead once the changed cones were rebuilt
-  "_126224_",  # dead once the changed cones were rebuilt
-  "_126225_",  # dead once the changed cones were rebuilt
-  "_126226_",  # dead once the changed cones were rebuilt
-  "_126915_",  # dead once the changed cones were rebuilt
-  "_126916_",  # dead once the changed cones were rebuilt
-  "_126917_",  # dead once the changed cones were rebuilt
-  "_126918_",  # dead once the changed cones were rebuilt
-  "_126919_",  # dead once the changed cones were rebuilt
-  "_126920_",  # dead once the changed cones were rebuilt
-  "_126921_",  # dead once the changed cones were rebuilt
-  "_126922_",  # dead once the changed cones were rebuilt
-  "_126923_",  # dead once the changed cones were rebuilt
-  "_126924_",  # dead once the changed cones were rebuilt
-  "_126925_",  # dead once the changed cones were rebuilt
-  "_126926_",  # dead once the changed cones were rebuilt
-  "_126927_",  # dead once the changed cones were rebuilt
-  "_126928_",  # dead once the changed cones were rebuilt
-  "_126929_",  # dead once the changed cones were rebuilt
-  "_126930_",  # dead once the changed cones were rebuilt
-  "_126931_",  # dead once the changed cones were rebuilt
-  "_126932_",  # dead once the changed cones were rebuilt
-  "_126933_",  # dead once the changed cones were rebuilt
-  "_126934_",  # dead once the changed cones were rebuilt
-  "_126935_",  # dead once the changed cones were rebuilt
-  "_126936_",  # dead once the changed cones were rebuilt
-  "_126937_",  # dead once the changed cones were rebuilt
-  "_126939_",  # dead once the changed cones were rebuilt
-  "_126940_",  # dead once the changed cones were rebuilt
-  "_126941_",  # dead once the changed cones were rebuilt
-  "_126942_",  # dead once the changed cones were rebuilt
-  "_126943_",  # dead once the changed cones were rebuilt
-  "_126944_",  # dead once the changed cones were rebuilt
-  "_126945_",  # dead once the changed cones were rebuilt
-  "_126946_",  # dead once the changed cones were rebuilt
-  "_126947_",  # dead once the changed cones were rebuilt
-  "_126948_",  # dead once the changed cones were rebuilt
-  "_126950_",  # dead once the changed cones were rebuilt
-  "_126951_",  # dead once the changed cones were rebuilt
-  "_126952_",  # dead once the changed cones were rebuilt
-  "_126953_",  # dead once the changed cones were rebuilt
-  "_126954_",  # dead once the changed cones were rebuilt
-  "_126955_",  # dead once the changed cones were rebuilt
-  "_126956_",  # dead once the changed cones were rebuilt
-  "_126957_",  # dead once the changed cones were rebuilt
-  "_126958_",  # dead once the changed cones were rebuilt
-  "_126959_",  # dead once the changed cones were rebuilt
-  "_126960_",  # dead once the changed cones were rebuilt
-  "_126961_",  # dead once the changed cones were rebuilt
-  "_126962_",  # dead once the changed cones were rebuilt
-  "_126963_",  # dead once the changed cones were rebuilt
-  "_126964_",  # dead once the changed cones were rebuilt
-  "_126965_",  # dead once the changed cones were rebuilt
-  "_126966_",  # dead once the changed cones were rebuilt
-  "_126968_",  # dead once the changed cones were rebuilt
-  "_126969_",  # dead once the changed cones were rebuilt
-  "_126970_",  # dead once the changed cones were rebuilt
-  "_126971_",  # dead once the changed cones were rebuilt
-  "_126972_",  # dead once the changed cones were rebuilt
-  "_126973_",  # dead once the changed cones were rebuilt
-  "_126974_",  # dead once the changed cones were rebuilt
-  "_126975_",  # dead once the changed cones were rebuilt
-  "_126976_",  # dead once the changed cones were rebuilt
-  "_126977_",  # dead once the changed cones were rebuilt
-  "_126978_",  # dead once the changed cones were rebuilt
-  "_126979_",  # dead once the changed cones were rebuilt
-  "_126980_",  # dead once the changed cones were rebuilt
-  "_126982_",  # dead once the changed cones were rebuilt
-  "_126983_",  # dead once the changed cones were rebuilt
-  "_126984_",  # dead once the changed cones were rebuilt
-  "_126985_",  # dead once the changed cones were rebuilt
-  "_126986_",  # dead once the changed cones were rebuilt
-  "_126987_",  # dead once the changed cones were rebuilt
-  "_126988_",  # dead once the changed cones were rebuilt
-  "_126989_",  # dead once the changed cones were rebuilt
-  "_126991_",  # dead once the changed cones were rebuilt
-  "_126992_",  # dead once the changed cones were rebuilt
-  "_126993_",  # dead once the changed cones were rebuilt
-  "_126994_",  # dead once the changed cones were rebuilt
-  "_126995_",  # dead once the changed cones were rebuilt
-  "_126996_",  # dead once the changed cones were rebuilt
-  "_126997_",  # dead once the changed cones were rebuilt
-  "_126998_",  # dead once the changed cones were rebuilt
-  "_126999_",  # dead once the changed cones were rebuilt
-  "_127000_",  # dead once the changed cones were rebuilt
-  "_127001_",  # dead once the changed cones were rebuilt
-  "_127002_",  # dead once the changed cones were rebuilt
-  "_127003_",  # dead once the changed cones were rebuilt
-  "_127005_",  # dead once the changed cones were rebuilt
-  "_127006_",  # dead once the changed cones were rebuilt
-  "_127007_",  # dead once the changed cones were rebuilt
-  "_127008_",  # dead once the changed cones were rebuilt
-  "_127009_",  # dead once the changed cones were rebuilt
-  "_127010_",  # dead once the changed cones were rebuilt
-  "_127011_",  # dead once the changed cones were rebuilt
-  "_127012_",  # dead once the changed cones were rebuilt
-  "_127014_",  # dead once the changed cones were rebuilt
-  "_127015_",  # dead once the changed cones were rebuilt
-  "_127016_",  # dead once the changed cones were rebuilt
-  "_127017_",  # dead once the changed cones were rebuilt
-  "_127018_",  # dead once the changed cones were rebuilt
-  "_127019_",  # dead once the changed cones were rebuilt
-  "_127020_",  # dead once the changed cones were rebuilt
-  "_127021_",  # dead once the changed cones were rebuilt
-  "_127022_",  # dead once the changed cones were rebuilt
-  "_127023_",  # dead once the changed cones were rebuilt
-  "_127024_",  # dead once the changed cones were rebuilt
-  "_127025_",  # dead once the changed cones were rebuilt
-  "_127026_",  # dead once the changed cones were rebuilt
-  "_127029_",  # dead once the changed cones were rebuilt
-  "_127030_",  # dead once the changed cones were rebuilt
-  "_127031_",  # dead once the changed cones were rebuilt
-  "_127032_",  # dead once the changed cones were rebuilt
-  "_127033_",  # dead once the changed cones were rebuilt
-  "_127034_",  # dead once the changed cones were rebuilt
-  "_127035_",  # dead once the changed cones were rebuilt
-  "_127038_",  # dead once the changed cones were rebuilt
-  "_127039_",  # dead once the changed cones were rebuilt
-  "_127040_",  # dead once the changed cones were rebuilt
-  "_127041_",  # dead once the changed cones were rebuilt
-  "_127042_",  # dead once the changed cones were rebuilt
-  "_127043_",  # dead once the changed cones were rebuilt
-  "_127044_",  # dead once the changed cones were rebuilt
-  "_127046_",  # dead once the changed cones were rebuilt
-  "_127047_",  # dead once the changed cones were rebuilt
-  "_127048_",  # dead once the changed cones were rebuilt
-  "_127049_",  # dead once the changed cones were rebuilt
-  "_127050_",  # dead once the changed cones were rebuilt
-  "_127051_",  # dead once the changed cones were rebuilt
-  "_127052_",  # dead once the changed cones were rebuilt
-  "_127053_",  # dead once the changed cones were rebuilt
-  "_127055_",  # dead once the changed cones were rebuilt
-  "_127056_",  # dead once the changed cones were rebuilt
-  "_127057_",  # dead once the changed cones were rebuilt
-  "_127058_",  # dead once the changed cones were rebuilt
-  "_127059_",  # dead once the changed cones were rebuilt
-  "_127060_",  # dead once the changed cones were rebuilt
-  "_127061_",  # dead once the changed cones were rebuilt
-  "_127062_",  # dead once the changed cones were rebuilt
-  "_127063_",  # dead once the changed cones were rebuilt
-  "_127064_",  # dead once the changed cones were rebuilt
-  "_127065_",  # dead once the changed cones were rebuilt
-  "_127066_",  # dead once the changed cones were rebuilt
-  "_127067_",  # dead once the changed cones were rebuilt
-  "_127068_",  # dead once the changed cones were rebuilt
-  "_127069_",  # dead once the changed cones were rebuilt
-  "_127070_",  # dead once the changed cones were rebuilt
-  "_127071_",  # dead once the changed cones were rebuilt
-  "_127072_",  # dead once the changed cones were rebuilt
-  "_127073_",  # dead once the changed cones were rebuilt
-  "_127074_",  # dead once the changed cones were rebuilt
-  "_127075_",  # dead once the changed cones were rebuilt
-  "_127076_",  # dead once the changed cones were rebuilt
-  "_127077_",  # dead once the changed cones were rebuilt
-  "_127078_",  # dead once the changed cones were rebuilt
-  "_127079_",  # dead once the changed cones were rebuilt
-  "_127080_",  # dead once the changed cones were rebuilt
-  "_127081_",  # dead once the changed cones were rebuilt
-  "_127082_",  # dead once the changed cones were rebuilt
-  "_127083_",  # dead once the changed cones were rebuilt
-  "_127084_",  # dead once the changed cones were rebuilt
-  "_127085_",  # dead once the changed cones were rebuilt
-  "_127086_",  # dead once the changed cones were rebuilt
-  "_127087_",  # dead once the changed cones were rebuilt
-  "_127088_",  # dead once the changed cones were rebuilt
-  "_127089_",  # dead once the changed cones were rebuilt
-  "_127090_",  # dead once the changed cones were rebuilt
-  "_127091_",  # dead once the changed cones were rebuilt
-  "_127092_",  # dead once the changed cones were rebuilt
-  "_127093_",  # dead once the changed cones were rebuilt
-  "_127094_",  # dead once the changed cones were rebuilt
-  "_127095_",  # dead once the changed cones were rebuilt
-  "_127096_",  # dead once the changed cones were rebuilt
-  "_127097_",  # dead once the changed cones were rebuilt
-  "_127098_",  # dead once the changed cones were rebuilt
-  "_127099_",  # dead once the changed cones were rebuilt
-  "_127100_",  # dead once the changed cones were rebuilt
-  "_127101_",  # dead once the changed cones were rebuilt
-  "_128240_",  # dead once the changed cones were rebuilt
   "_130670_",  # dead once the changed cones were rebuilt
   "_130671_",  # dead once the changed cones were rebuilt
   "_130672_",  # dead once the changed cones were rebuilt
@@ -391,7 +95,6 @@ except = [
   "_131728_",  # dead once the changed cones were rebuilt
   "_131729_",  # dead once the changed cones were rebuilt
   "_131730_",  # dead once the changed cones were rebuilt
-  "_131737_",  # dead once the changed cones were rebuilt
   "_131739_",  # dead once the changed cones were rebuilt
   "_131740_",  # dead once the changed cones were rebuilt
   "_131741_",  # dead once the changed cones were rebuilt
@@ -421,14 +124,15 @@ except = [
   "_131886_",  # dead once the changed cones were rebuilt
   "_131887_",  # dead once the changed cones were rebuilt
   "_131888_",  # dead once the changed cones were rebuilt
-  "_131890_",  # dead once the changed cones were rebuilt
-  "_131891_",  # dead once the changed cones were rebuilt
   "_131892_",  # dead once the changed cones were rebuilt
   "_131893_",  # dead once the changed cones were rebuilt
   "_131894_",  # dead once the changed cones were rebuilt
   "_131895_",  # dead once the changed cones were rebuilt
   "_131896_",  # dead once the changed cones were rebuilt
   "_131897_",  # dead once the changed cones were rebuilt
+  "_132017_",  # dead once the changed cones were rebuilt
+  "_132018_",  # dead once the changed cones were rebuilt
+  "_132021_",  # dead once the changed cones were rebuilt
   "_132022_",  # dead once the changed cones were rebuilt
   "_132023_",  # dead once the changed cones were rebuilt
   "_132024_",  # dead once the changed cones were rebuilt
@@ -436,6 +140,7 @@ except = [
   "_132026_",  # dead once the changed cones were rebuilt
   "_132027_",  # dead once the changed cones were rebuilt
   "_132029_",  # dead once the changed cones were rebuilt
+  "_132130_",  # dead once the changed cones were rebuilt
   "_132131_",  # dead once the changed cones were rebuilt
   "_132132_",  # dead once the changed cones were rebuilt
   "_132246_",  # dead once the changed cones were rebuilt
@@ -469,7 +174,6 @@ except = [
   "_133866_",  # dead once the changed cones were rebuilt
   "_133867_",  # dead once the changed cones were rebuilt
   "_133868_",  # dead once the changed cones were rebuilt
-  "_133879_",  # dead once the changed cones were rebuilt
   "_133880_",  # dead once the changed cones were rebuilt
   "_133881_",  # dead once the changed cones were rebuilt
   "_133882_",  # dead once the changed cones were rebuilt
@@ -530,8 +234,6 @@ except = [
   "_134979_",  # dead once the changed cones were rebuilt
   "_134980_",  # dead once the changed cones were rebuilt
   "_134981_",  # dead once the changed cones were rebuilt
-  "_135224_",  # dead once the changed cones were rebuilt
-  "_135240_",  # dead once the changed cones were rebuilt
   "_135244_",  # dead once the changed cones were rebuilt
   "_135245_",  # dead once the changed cones were rebuilt
   "_135246_",  # dead once the changed cones were rebuilt
@@ -542,7 +244,6 @@ except = [
   "_135255_",  # dead once the changed cones were rebuilt
   "_135256_",  # dead once the changed cones were rebuilt
   "_135257_",  # dead once the changed cones were rebuilt
-  "_135259_",  # dead once the changed cones were rebuilt
   "_135262_",  # dead once the changed cones were rebuilt
   "_135263_",  # dead once the changed cones were rebuilt
   "_135264_",  # dead once the changed cones were rebuilt
@@ -551,108 +252,17 @@ except = [
   "_135267_",  # dead once the changed cones were rebuilt
   "_135392_",  # dead once the changed cones were rebuilt
   "_135393_",  # dead once the changed cones were rebuilt
-  "_135434_",  # dead once the changed cones were rebuilt
-  "_135444_",  # dead once the changed cones were rebuilt
-  "_135447_",  # dead once the changed cones were rebuilt
-  "_135465_",  # dead once the changed cones were rebuilt
-  "_135466_",  # dead once the changed cones were rebuilt
-  "_135467_",  # dead once the changed cones were rebuilt
-  "_135468_",  # dead once the changed cones were rebuilt
-  "_135470_",  # dead once the changed cones were rebuilt
   "_135471_",  # dead once the changed cones were rebuilt
-  "_135473_",  # dead once the changed cones were rebuilt
-  "_135474_",  # dead once the changed cones were rebuilt
   "_135476_",  # dead once the changed cones were rebuilt
-  "_135489_",  # dead once the changed cones were rebuilt
-  "_135503_",  # dead once the changed cones were rebuilt
-  "_135516_",  # dead once the changed cones were rebuilt
-  "_135522_",  # dead once the changed cones were rebuilt
-  "_135523_",  # dead once the changed cones were rebuilt
-  "_135526_",  # dead once the changed cones were rebuilt
   "_135527_",  # dead once the changed cones were rebuilt
   "_135528_",  # dead once the changed cones were rebuilt
-  "_135529_",  # dead once the changed cones were rebuilt
-  "_135530_",  # dead once the changed cones were rebuilt
-  "_135532_",  # dead once the changed cones were rebuilt
-  "_135533_",  # dead once the changed cones were rebuilt
   "_135534_",  # dead once the changed cones were rebuilt
-  "_135535_",  # dead once the changed cones were rebuilt
-  "_135536_",  # dead once the changed cones were rebuilt
-  "_135537_",  # dead once the changed cones were rebuilt
-  "_135538_",  # dead once the changed cones were rebuilt
-  "_135539_",  # dead once the changed cones were rebuilt
-  "_135540_",  # dead once the changed cones were rebuilt
-  "_135541_",  # dead once the changed cones were rebuilt
-  "_135542_",  # dead once the changed cones were rebuilt
-  "_135543_",  # dead once the changed cones were rebuilt
-  "_135552_",  # dead once the changed cones were rebuilt
-  "_135554_",  # dead once the changed cones were rebuilt
-  "_135556_",  # dead once the changed cones were rebuilt
-  "_135562_",  # dead once the changed cones were rebuilt
-  "_135563_",  # dead once the changed cones were rebuilt
-  "_135564_",  # dead once the changed cones were rebuilt
-  "_135565_",  # dead once the changed cones were rebuilt
-  "_135566_",  # dead once the changed cones were rebuilt
-  "_135583_",  # dead once the changed cones were rebuilt
-  "_135586_",  # dead once the changed cones were rebuilt
-  "_135590_",  # dead once the changed cones were rebuilt
-  "_135591_",  # dead once the changed cones were rebuilt
-  "_135592_",  # dead once the changed cones were rebuilt
-  "_135593_",  # dead once the changed cones were rebuilt
-  "_135594_",  # dead once the changed cones were rebuilt
-  "_135595_",  # dead once the changed cones were rebuilt
-  "_135596_",  # dead once the changed cones were rebuilt
-  "_135597_",  # dead once the changed cones were rebuilt
   "_135598_",  # dead once the changed cones were rebuilt
   "_135599_",  # dead once the changed cones were rebuilt
-  "_135600_",  # dead once the changed cones were rebuilt
-  "_135601_",  # dead once the changed cones were rebuilt
   "_135602_",  # dead once the changed cones were rebuilt
-  "_135603_",  # dead once the changed cones were rebuilt
-  "_135604_",  # dead once the changed cones were rebuilt
-  "_135605_",  # dead once the changed cones were rebuilt
-  "_135606_",  # dead once the changed cones were rebuilt
-  "_135608_",  # dead once the changed cones were rebuilt
-  "_135609_",  # dead once the changed cones were rebuilt
-  "_135610_",  # dead once the changed cones were rebuilt
-  "_135611_",  # dead once the changed cones were rebuilt
   "_135612_",  # dead once the changed cones were rebuilt
-  "_135614_",  # dead once the changed cones were rebuilt
-  "_135615_",  # dead once the changed cones were rebuilt
   "_135616_",  # dead once the changed cones were rebuilt
-  "_135618_",  # dead once the changed cones were rebuilt
-  "_135619_",  # dead once the changed cones were rebuilt
-  "_135620_",  # dead once the changed cones were rebuilt
-  "_135623_",  # dead once the changed cones were rebuilt
-  "_135624_",  # dead once the changed cones were rebuilt
-  "_135625_",  # dead once the changed cones were rebuilt
-  "_135626_",  # dead once the changed cones were rebuilt
-  "_135629_",  # dead once the changed cones were rebuilt
-  "_135630_",  # dead once the changed cones were rebuilt
-  "_135633_",  # dead once the changed cones were rebuilt
-  "_135634_",  # dead once the changed cones were rebuilt
-  "_135635_",  # dead once the changed cones were rebuilt
-  "_135636_",  # dead once the changed cones were rebuilt
-  "_135637_",  # dead once the changed cones were rebuilt
-  "_135639_",  # dead once the changed cones were rebuilt
-  "_135641_",  # dead once the changed cones were rebuilt
   "_135642_",  # dead once the changed cones were rebuilt
-  "_135643_",  # dead once the changed cones were rebuilt
-  "_135644_",  # dead once the changed cones were rebuilt
-  "_135653_",  # dead once the changed cones were rebuilt
-  "_135654_",  # dead once the changed cones were rebuilt
-  "_135655_",  # dead once the changed cones were rebuilt
-  "_135656_",  # dead once the changed cones were rebuilt
-  "_135657_",  # dead once the changed cones were rebuilt
-  "_135658_",  # dead once the changed cones were rebuilt
-  "_135661_",  # dead once the changed cones were rebuilt
-  "_135662_",  # dead once the changed cones were rebuilt
-  "_135663_",  # dead once the changed cones were rebuilt
-  "_135664_",  # dead once the changed cones were rebuilt
-  "_135665_",  # dead once the changed cones were rebuilt
-  "_135666_",  # dead once the changed cones were rebuilt
-  "_135667_",  # dead once the changed cones were rebuilt
-  "_135668_",  # dead once the changed cones were rebuilt
   "_135672_",  # dead once the changed cones were rebuilt
   "_135820_",  # dead once the changed cones were rebuilt
   "_135883_",  # dead once the changed cones were rebuilt
@@ -660,33 +270,15 @@ except = [
   "_136187_",  # dead once the changed cones were rebuilt
   "_136199_",  # dead once the changed cones were rebuilt
   "_136757_",  # dead once the changed cones were rebuilt
-  "_136942_",  # dead once the changed cones were rebuilt
-  "_136979_",  # dead once the changed cones were rebuilt
-  "_136980_",  # dead once the changed cones were rebuilt
-  "_136981_",  # dead once the changed cones were rebuilt
-  "_136982_",  # dead once the changed cones were rebuilt
-  "_136983_",  # dead once the changed cones were rebuilt
-  "_136984_",  # dead once the changed cones were rebuilt
-  "_136985_",  # dead once the changed cones were rebuilt
-  "_136986_",  # dead once the changed cones were rebuilt
-  "_136987_",  # dead once the changed cones were rebuilt
-  "_136991_",  # dead once the changed cones were rebuilt
-  "_136992_",  # dead once the changed cones were rebuilt
-  "_136993_",  # dead once the changed cones were rebuilt
-  "_136994_",  # dead once the changed cones were rebuilt
-  "_136995_",  # dead once the changed cones were rebuilt
-  "_136996_",  # dead once the changed cones were rebuilt
+  "_137016_",  # dead once the changed cones were rebuilt
   "_137068_",  # dead once the changed cones were rebuilt
   "_137069_",  # dead once the changed cones were rebuilt
   "_137072_",  # dead once the changed cones were rebuilt
   "_137073_",  # dead once the changed cones were rebuilt
+  "_137074_",  # dead once the changed cones were rebuilt
   "_137078_",  # dead once the changed cones were rebuilt
   "_137079_",  # dead once the changed cones were rebuilt
   "_137080_",  # dead once the changed cones were rebuilt
-  "_137097_",  # dead once the changed cones were rebuilt
-  "_137098_",  # dead once the changed cones were rebuilt
-  "_137099_",  # dead once the changed cones were rebuilt
-  "_137100_",  # dead once the changed cones were rebuilt
   "_137163_",  # dead once the changed cones were rebuilt
   "_137164_",  # dead once the changed cones were rebuilt
   "_137180_",  # dead once the changed cones were rebuilt
@@ -702,10 +294,7 @@ except = [
   "_137190_",  # dead once the changed cones were rebuilt
   "_137191_",  # dead once the changed cones were rebuilt
   "_137192_",  # dead once the changed cones were rebuilt
-  "_137274_",  # dead once the changed cones were rebuilt
-  "_137275_",  # dead once the changed cones were rebuilt
-  "_137276_",  # dead once the changed cones were rebuilt
-  "_137277_",  # dead once the changed cones were rebuilt
+  "_137224_",  # dead once the changed cones were rebuilt
   "_137318_",  # dead once the changed cones were rebuilt
   "_137319_",  # dead once the changed cones were rebuilt
   "_137454_",  # dead once the changed cones were rebuilt
@@ -957,75 +546,27 @@ except = [
   "_140125_",  # dead once the changed cones were rebuilt
   "_140132_",  # dead once the changed cones were rebuilt
   "_140133_",  # dead once the changed cones were rebuilt
+  "_140138_",  # dead once the changed cones were rebuilt
+  "_140141_",  # dead once the changed cones were rebuilt
+  "_140144_",  # dead once the changed cones were rebuilt
   "u_lockstep.compare_test_q$_SDFF_PP0_",  # register removed by the change
   "u_lockstep.env_fail_q$_SDFF_PP0_",  # register removed by the change
   "u_lockstep.test_fail_q$_SDFF_PP0_",  # register removed by the change
-  "rebuffer244",  # dead once the changed cones were rebuilt
-  "rebuffer246",  # dead once the changed cones were rebuilt
-  "rebuffer247",  # dead once the changed cones were rebuilt
-  "rebuffer251",  # dead once the changed cones were rebuilt
-  "rebuffer253",  # dead once the changed cones were rebuilt
-  "rebuffer258",  # dead once the changed cones were rebuilt
   "rebuffer262",  # dead once the changed cones were rebuilt
-  "rebuffer290",  # dead once the changed cones were rebuilt
-  "rebuffer303",  # dead once the changed cones were rebuilt
-  "rebuffer305",  # dead once the changed cones were rebuilt
   "rebuffer464",  # dead once the changed cones were rebuilt
   "rebuffer467",  # dead once the changed cones were rebuilt
   "rebuffer554",  # dead once the changed cones were rebuilt
-  "rebuffer800",  # dead once the changed cones were rebuilt
-  "rebuffer1498",  # dead once the changed cones were rebuilt
-  "rebuffer1499",  # dead once the changed cones were rebuilt
-  "rebuffer1500",  # dead once the changed cones were rebuilt
-  "rebuffer1501",  # dead once the changed cones were rebuilt
-  "rebuffer1504",  # dead once the changed cones were rebuilt
-  "rebuffer1508",  # dead once the changed cones were rebuilt
-  "rebuffer1509",  # dead once the changed cones were rebuilt
-  "rebuffer1512",  # dead once the changed cones were rebuilt
-  "rebuffer1514",  # dead once the changed cones were rebuilt
-  "rebuffer1516",  # dead once the changed cones were rebuilt
-  "rebuffer1517",  # dead once the changed cones were rebuilt
-  "rebuffer1518",  # dead once the changed cones were rebuilt
-  "rebuffer1519",  # dead once the changed cones were rebuilt
-  "rebuffer1520",  # dead once the changed cones were rebuilt
-  "rebuffer1523",  # dead once the changed cones were rebuilt
-  "rebuffer1524",  # dead once the changed cones were rebuilt
-  "rebuffer1525",  # dead once the changed cones were rebuilt
-  "rebuffer1526",  # dead once the changed cones were rebuilt
-  "rebuffer1527",  # dead once the changed cones were rebuilt
-  "rebuffer1529",  # dead once the changed cones were rebuilt
-  "rebuffer1531",  # dead once the changed cones were rebuilt
   "rebuffer1854",  # dead once the changed cones were rebuilt
   "rebuffer1855",  # dead once the changed cones were rebuilt
   "rebuffer1856",  # dead once the changed cones were rebuilt
-  "rebuffer2356",  # dead once the changed cones were rebuilt
   "rebuffer2690",  # dead once the changed cones were rebuilt
   "rebuffer2814",  # dead once the changed cones were rebuilt
   "rebuffer4979",  # dead once the changed cones were rebuilt
-  "rebuffer4987",  # dead once the changed cones were rebuilt
   "rebuffer5053",  # dead once the changed cones were rebuilt
   "rebuffer5054",  # dead once the changed cones were rebuilt
   "rebuffer5142",  # dead once the changed cones were rebuilt
-  "rebuffer5229",  # dead once the changed cones were rebuilt
-  "rebuffer5230",  # dead once the changed cones were rebuilt
-  "rebuffer5231",  # dead once the changed cones were rebuilt
-  "rebuffer5232",  # dead once the changed cones were rebuilt
-  "rebuffer5233",  # dead once the changed cones were rebuilt
-  "rebuffer5234",  # dead once the changed cones were rebuilt
-  "rebuffer5235",  # dead once the changed cones were rebuilt
-  "rebuffer5236",  # dead once the changed cones were rebuilt
-  "rebuffer5237",  # dead once the changed cones were rebuilt
-  "rebuffer5238",  # dead once the changed cones were rebuilt
-  "rebuffer5296",  # dead once the changed cones were rebuilt
-  "rebuffer5297",  # dead once the changed cones were rebuilt
-  "rebuffer5298",  # dead once the changed cones were rebuilt
-  "rebuffer5299",  # dead once the changed cones were rebuilt
-  "rebuffer5300",  # dead once the changed cones were rebuilt
-  "rebuffer5301",  # dead once the changed cones were rebuilt
-  "rebuffer5302",  # dead once the changed cones were rebuilt
   "rebuffer5557",  # dead once the changed cones were rebuilt
   "rebuffer5558",  # dead once the changed cones were rebuilt
-  "load_slew7356",  # dead once the changed cones were rebuilt
   "load_slew7358",  # dead once the changed cones were rebuilt
   "load_slew7379",  # dead once the changed cones were rebuilt
   "load_slew7384",  # dead once the changed cones were rebuilt
@@ -1056,15 +597,9 @@ except = [
   "hold13796",  # dead once the changed cones were rebuilt
   "load_slew13881",  # dead once the changed cones were rebuilt
   "load_slew13882",  # dead once the changed cones were rebuilt
-  "load_slew13910",  # dead once the changed cones were rebuilt
-  "load_slew13911",  # dead once the changed cones were rebuilt
-  "load_slew13913",  # dead once the changed cones were rebuilt
   "load_slew13914",  # dead once the changed cones were rebuilt
   "load_slew13961",  # dead once the changed cones were rebuilt
   "load_slew13964",  # dead once the changed cones were rebuilt
-  "load_slew13976",  # dead once the changed cones were rebuilt
-  "load_slew13978",  # dead once the changed cones were rebuilt
-  "load_slew13980",  # dead once the changed cones were rebuilt
   "load_slew13996",  # dead once the changed cones were rebuilt
   "load_slew13999",  # dead once the changed cones were rebuilt
   "hold14390",  # dead once the changed cones were rebuilt

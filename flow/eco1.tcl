@@ -684,7 +684,8 @@ check_placement -verbose
 # detailed route
 # The router ends a call once its count stops falling, and a further call goes on from
 # the wires it left, so it is called again while markers remain, until two calls in a
-# row leave more than the fewest seen.
+# row leave more than the fewest seen. Later calls draw other random choices and may
+# spend ten minutes on new starts.
 proc route_markers {report} {
   if {![file exists $report]} {
     return 0
@@ -698,9 +699,13 @@ set_thread_count $::env(ROUTE_THREADS)
 set fewest -1
 set stalled 0
 for {set call 1} {$call <= 8} {incr call} {
+  set later {}
+  if {$call > 1} {
+    set later [list -or_seed $call -droute_time_limit 600]
+  }
   detailed_route -output_drc $report_dir/eco_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1 {*}$later
   set markers [route_markers $report_dir/eco_drc.rpt]
   step "detailed route call $call, $markers markers"
   if {$markers == 0} {

@@ -171,6 +171,7 @@ class Cones:
     def __init__(self, netlist):
         self.netlist = netlist
         self.memo = {}
+        self.supports = {}
 
     def inputs(self, cell):
         master, pins = self.netlist.cells[cell]
@@ -219,6 +220,19 @@ class Cones:
                     parts = [signature for _, signature in pins]
                 result = digest(f"{name}({','.join(parts)})")
         self.memo[net] = result
+        return result
+
+    def support(self, net):
+        """The leaves that a net reads."""
+        if net in self.supports:
+            return self.supports[net]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            result = frozenset((leaf,))
+        else:
+            cell, _ = self.netlist.driver[net]
+            result = frozenset().union(*(self.support(source) for _, source in self.inputs(cell)))
+        self.supports[net] = result
         return result
 
     def clock(self, net):
@@ -425,6 +439,20 @@ def main():
         if kind(layout.cells[cell][0]) == "logic" and net not in layout.outputs:
             reusable.setdefault(layout_cones.signature(net), net)
 
+    # Synthesis restructures the whole netlist at any change, so a cone seldom meets the
+    # release's structure where it reaches unchanged logic, such as the scheduler copies'
+    # sector-mask reads. A net is therefore also taken where it computes the same function
+    # in the random patterns; the equivalence proof of the ECO's netlist stands behind it.
+    # A match must also read the same leaves, because a rare term, such as the self-test's
+    # injection behind a decoded sequencer state, can hide in random patterns.
+    layout_values = Simulation(layout, layout_cones, functions, options.patterns)
+    by_value = {}
+    for net, (cell, _) in layout.driver.items():
+        if kind(layout.cells[cell][0]) in ("logic", "buffer") and net not in layout.outputs:
+            value = layout_values.value(net)
+            if value not in (0, layout_values.mask):
+                by_value.setdefault((value, layout_cones.support(net)), net)
+
     # cones of the targets in the new netlist, down to leaves and reusable nets
     new_cells = {}
     signals = {}
@@ -437,6 +465,8 @@ def main():
             result = leaf
         elif new_cones.signature(net) in reusable:
             result = f"net:{reusable[new_cones.signature(net)]}"
+        elif (new_values.value(net), new_cones.support(net)) in by_value:
+            result = f"net:{by_value[(new_values.value(net), new_cones.support(net))]}"
         else:
             cell, _ = new.driver[net]
             result = f"new:{PREFIX}_net{net}"
