@@ -310,12 +310,12 @@ Safety mechanisms
      - Detects
      - Reaction time
    * - Lockstep (``u_lockstep``)
-     - Every register of both scheduler copies (``u_sched_main``, ``u_sched_check``), bit for bit: the queue entries, the age and conflict pairs, the eligibility, the write and read credits, the grant register with its sector mask, the bank history, the 128 x 4 sector-mask table, and the ready, occupancy and empty outputs. The checker's two-stage input delay line and the main copy's two-stage state delay.
+     - Every register of both scheduler copies (``u_sched_main``, ``u_sched_check``), bit for bit: the queue entries, the age and conflict pairs, the eligibility, the write and read credits, the grant register with its sector mask, the bank history, the 128 x 4 sector-mask table, and the ready, occupancy and empty outputs. The checker's two-stage input delay line, with a parity of four groups carried beside it (release 1.1), and the main copy's two-stage state delay.
      - Any divergent bit, however many diverge together. Static state (entry fields, pairs, mask table) is skipped for two cycles after the main copy writes it, and compared again from the third.
      - ``fault_lockstep`` within 4 ``clk`` edges of the first divergent state. The requirement is 6.
    * - Comparator self-test (BIST, after the pattern)
-     - The 1,878 compared bit positions in 64 groups, their group flags and the alarm's input
-     - A stuck compare bit, group flag or alarm input
+     - The 1,878 compared bit positions in 64 groups, their group flags and the alarm's input. From release 1.1 also both stages of the main copy's state delay for the 180 bits of groups 0 to 5, the first stage of the checker's delay line and its parity, both walking registers and every write window.
+     - A stuck compare bit, group flag or alarm input. From release 1.1 also a delay stage stuck at the value it holds, a window stuck closed and a lost or doubled walking one
      - On request, with the march. BIST_RESULT bit 19.
    * - SEC-DED, (72,64) per word
      - Write data from the encoders after the W slice (``u_axi_write``) to the decoders of the read path (``u_axi_read``) and of the merge (``u_merge``): the write-buffer and read-buffer macros and their launch and capture data registers, the strobe word with its check byte in flops, the back-end link's write-data FIFO and read-data register, and the DRAM. The write buffer's capture registers load a macro's output only in the cycle after that macro's own read.
@@ -378,58 +378,96 @@ seen only through its effect on the traffic.
 Fault-injection campaign
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lockstep's diagnostic coverage was measured by fault injection on the RTL in the
-simulator (``make fault-campaign``, commit 81654a0), under four seeds of the bench
-workload with 300 requests each. The sites are every register bit of both scheduler
-copies, of the checker's delay line and of ``u_lockstep`` (the comparator and the
-pattern's stand-in for the back end), and every bit of the copies' grant, RMW, leave,
-insert-select and RMW-done vectors, 4,854 in all. Each is flipped for one cycle at a
-cycle in which the queue holds at least 12 requests. A fault is detected when
-``fault_lockstep`` rises within six edges, masked when every port matches the
-fault-free run and the copies are equal at the end, and missed otherwise. Each site is
-then held stuck at 0 and at 1 through the traffic and through a BIST run after a core
-reset. A stuck fault whose alarm is set again right after the reset, so that the BIST
-start is refused, is counted as reported hard.
+The lockstep's diagnostic coverage is measured by fault injection on the RTL in the
+simulator (``make fault-campaign``, and ``make eco-fault-campaign`` for release 1.1),
+under four seeds of the bench workload with 300 requests each. The sites are every
+register bit of both scheduler copies, of the checker's delay line and of
+``u_lockstep`` (the comparator and the pattern's stand-in for the back end), and every
+bit of the copies' grant, RMW, leave, insert-select and RMW-done vectors. Each is
+flipped for one cycle at a cycle in which the queue holds at least 12 requests. A fault
+is detected when ``fault_lockstep`` rises within six edges, masked when every port
+matches the fault-free run and the copies are equal at the end, and missed otherwise.
+Each site is then held stuck at 0 and at 1 through the traffic and through a BIST run
+after a core reset. A stuck fault whose alarm is set again right after the reset, so
+that the BIST start is refused, is counted as reported hard.
+
+Every stuck fault of the comparator and of the delay line goes through the BIST run,
+whether or not traffic showed it. One that the BIST leaves clean is tried against the
+start-up self-test below. One that the four-state simulator leaves unknown is decided
+in two-state simulation from three random starts and from all zeros, and counts as
+reported only if every start reports it. One listed with a written derivation in
+``tests/cases/fault_campaign/safe_faults.toml`` is shown safe. Anything else is latent.
 
 .. list-table::
    :header-rows: 1
 
    * - Transient faults
-     - Count
+     - Release 1.0
+     - Release 1.1
+   * - Sites
+     - 4,854
+     - 4,896
    * - Detected, alarm at most 4 edges after the upset
      - 4,303
-   * - Masked (179 of them in the stand-in, which is held in reset in traffic)
+     - 4,387
+   * - Masked (195 of them in the stand-in, which is held in reset in traffic)
      - 550
+     - 508
    * - Ports in another legal order, copies equal (``prefer_read_q``, ahead of the split)
      - 1
+     - 1
    * - Missed
+     - 0
      - 0
 
 .. list-table::
    :header-rows: 1
 
    * - Stuck faults
-     - Count
+     - Release 1.0
+     - Release 1.1
    * - Held at 0 or 1 on every site
      - 9,708
+     - 9,792
    * - Make the copies diverge in traffic
-     - 7,298
-   * - Of those, BIST result bit 19 set
-     - 3,059
-   * - Of those, alarm again after the core reset, BIST start refused
-     - 4,231
-   * - Of those, not reported
-     - 8
-   * - Comparator faults that traffic never contradicts (not run through the BIST)
-     - 310
-   * - Stand-in faults: failing the BIST, or with no effect at all
-     - 160, 198
+     - 7,338
+     - 7,368
+   * - Of those, not reported by the BIST or the start-up test
+     - 6
+     - 0
+   * - Comparator and delay-line faults, each through the BIST
+     - 1,528
+     - 1,612
+   * - Of those, reported hard by the BIST (the comparator self-test alone)
+     - 1,389 (66)
+     - 1,584 (176)
+   * - Of those, found by the start-up test
+     - 13
+     - 13
+   * - Of those, shown safe
+     - 10
+     - 15
+   * - Of those, latent
+     - 116
+     - 0
+   * - Stand-in faults: failing the BIST, leaving the pattern's result unchanged
+     - 352, 38
+     - 352, 38
 
-The eight unreported stuck faults lie in the checker's input delay line: six hold one
-of the checker's bank-ready bits at 1 for banks that the pattern never holds busy at a
-moment that changes the schedule, and two hold the checker's delayed reset, which the
-four-state simulator leaves unknown. The stand-in faults with no effect change neither
-the schedule nor the end counts.
+Release 1.0's latent faults are the write-window registers stuck closed (36), the
+walking register of the self-test (60), the checker's bank-ready bits of banks 0, 16,
+17 and 19 stuck at 1 in either stage (8), the three fail flags stuck at pass (3), the
+end-count edge register (2), the tail of the pattern window (4) and the alarm's arming
+register stuck at 1 (3). Release 1.1 gives each a diagnostic or, for the last two
+kinds and four bits that never leave 0, a written derivation (specification, section
+ECO 1). The delayed reset stuck inactive, which the four-state simulator leaves
+unknown, is reported hard from every two-state start in release 1.1.
+
+The 38 stand-in faults that leave the pattern's result unchanged are high bits of its
+counters and of the line numbers in its merge queue that the pattern never sets (37),
+and bit 2 of the line in merge queue entry 9 held at 1, whose cause was not worked out.
+They change neither the schedule nor the end counts, so a scheduler fault that only
+they would expose stays unseen. They were not given a diagnostic.
 
 Start-up self-test
 ~~~~~~~~~~~~~~~~~~
