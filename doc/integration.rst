@@ -516,7 +516,7 @@ Power
 
 Static IR drop, from the SoC's bumps to the cells, must stay within 3% of the supply
 on each rail, with 3 mW in every active macro. The block's share was measured by the
-sign-off command in the release run (run 11) at TT (0.7 V) with the bench workload
+sign-off command in release 1.0's run (run 12) at TT (0.7 V) with the bench workload
 (135.9 mW), with the supply held ideal on every M9 pin shape along its whole length:
 
 .. list-table::
@@ -545,8 +545,13 @@ the SoC's grid must land on the block's M9 straps at a pitch of 21.6 um or finer
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database. The release run (run 11)
-built them on a clean clone of the release commit.
+``make views`` builds the views from the routed database. Release 1.0's run (run 12)
+built them on a clean clone of the release commit. ECO 1 writes them again from its own
+layout under ``build/eco1/views`` (``make eco-signoff``). Its abstract and both pin
+orders are byte for byte release 1.0's, so the SoC's floorplan, the block's placement and
+the neighbours' pin orders stay as they are. Its netlist, timing models, parasitics, GDS
+and hand-off constraints change, and the SoC must read them again for timing, LVS and
+the chip's GDS. The ports, registers and modes do not change.
 
 .. list-table::
    :header-rows: 1

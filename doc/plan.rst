@@ -1247,15 +1247,17 @@ The ECO
 The change is made as a functional ECO on release 1.0's routed database, with the
 outline, pins, abstract and pin orders unchanged. The RTL and bench changes are a
 patch in ``eco/``, applied by make to a copy of the released files, which is
-synthesized with the release's script. The changed end points are the registers whose
-fan-in cone computes another function in the new netlist than in the released one, the
-new registers, and the outputs of ``dfe_lockstep`` towards the checker copy. Cones stop
-at registers, ports, macro pins and those outputs, so the checker copy's own logic is
-not copied. The ECO stage copies the changed cones into the routed database under new
-names, joins them to the released nets of the same signals, places the new cells with
-every released cell held, repairs the new logic, removes the cells left without a load,
-routes the touched nets again and fills. New flops are scan flops, clocked from the leaf
-net of a neighbouring lockstep register and stitched into chains that stay within 400
-flops. Released flops keep their place in their chains. The ECO's sign-off
-configuration holds the released ports, pins, pin order, outline and the place of every
-released cell that stays, and names each removed cell.
+synthesized with the release's script. The changed registers are those whose fan-in
+cone computes another function in the new netlist than in the released one, and the
+new ones, listed by hand in ``eco/dfe_eco1.registers`` and held to a random
+simulation of both netlists. The cones stop at registers, ports, macro pins and
+released nets that compute the same signal from the same leaves, so the scheduler
+copies' logic is reused, not copied. The ECO stage copies the changed cones into the
+routed database under new names, places the new cells with every released cell held,
+repairs the new logic, removes the cells left without a load, routes the touched nets
+again and fills. New flops are scan flops, clocked from the leaf net of a neighbouring
+register of the same clock and stitched into chains that stay within 400 flops.
+Released flops keep their place in their chains. The ECO's sign-off configuration
+holds the released ports, pins, pin order, outline and the place of every released
+cell that stays, and names each removed cell. The equivalence checker proves the ECO's
+routed netlist equal to the new synthesis.

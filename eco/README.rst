@@ -82,19 +82,23 @@ The ECO stage
 builds the listed registers' cones from the new netlist under names that begin with ``eco1``,
 and joins their leaves to the released nets that carry the same signal: a register's output
 at the register, an input port's net behind its port buffer, a macro's pin. A released net
-whose structure in the routed netlist equals a cone's inner net is used in its place. The
-signatures come from the routed netlist, because the release's repairs rebuffered nets with
+whose structure in the routed netlist equals a cone's inner net is used in its place, and so
+is one that gives the same values in the random patterns and reads the same leaves, since
+synthesis seldom keeps the structure where a cone reaches unchanged logic. The signatures
+and values come from the routed netlist, because the release's repairs rebuffered nets with
 inverters, so a net of the synthesized netlist may hold the complement in the layout.
 
 Changed registers keep their released flop, with its name and place, and take the new cone
 on their D pin. The gates that no longer drive anything are swept. New cells are put at the
-mean place of their connections and legalized with every released cell LOCKED, and the new
-logic is repaired for slew, capacitance, setup and hold with the released cells and the nets
-that the ECO left alone marked dont_touch. Setup is repaired up to the release's worst slack,
-because a released driver that gains new loads cannot be resized, so the new branch must be
-buffered instead. The wires of every net whose pins changed are
-destroyed, the incremental global route and the fill follow, and the detailed route wires
-the touched nets. Parasitics and timing are reported as in the final stage of the release.
+mean place of their connections, spread by the placer around the held cells with two sites
+of padding on each side, and legalized with every released cell LOCKED. The new logic is
+repaired for slew, capacitance, setup and hold with the released cells and the nets that
+the ECO left alone marked dont_touch. Setup is repaired to a margin of 30 ps, because a
+released driver that gains new loads cannot be resized, so the new branch must be buffered
+instead where the path would fail. The wires of every net whose pins changed are destroyed,
+the incremental global route and the fill follow, and the detailed route wires the touched
+nets, called again while markers remain and fall. Parasitics and timing are reported as in
+the final stage of the release.
 
 ``build/eco1/pd/reports/eco.rpt`` gives the cells added, removed, resized and moved, the nets
 rerouted, the router's markers and the worst setup and hold slack per corner, before and after.
