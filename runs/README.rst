@@ -139,6 +139,16 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 13,955
      - 95,091
+   * - 13
+     - bf209bc
+     - ECO 1 on run 12's routed database: 1,351 cells added, 619 removed, routed, proved equal to its synthesis; ``signoff run signoff/dfe_eco1.toml --record``: SIGNOFF PASS (31 checks passed; antenna, levels and record not applicable, the record being written)
+     - +29.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 14,061
+     - 95,823
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
@@ -163,3 +173,4 @@ Records
 * `009_release.rst <009_release.rst>`_: release 1.0, the clean-clone sign-off with the release bars, and the record's renewal.
 * `010_mutant_survivors.rst <010_mutant_survivors.rst>`_: the thirteen mutant survivors of the final RTL, two new checks and why the rest change no port.
 * `011_release_rerun.rst <011_release_rerun.rst>`_: release 1.0 signed off again from a clean clone of the commit that holds its record (run 12).
+* `012_eco1.rst <012_eco1.rst>`_: ECO 1, the campaign on both RTLs, the changed cones, the ECO's layout and its sign-off (run 13).

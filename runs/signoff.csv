@@ -15,3 +15,19 @@ dfe,setup_slack_ns,0.114232
 dfe,synth_cells,82590
 dfe,timed_endpoints,111270
 dfe,wire_length_um,834128
+dfe_eco1,bench_alarm_cycles,2
+dfe_eco1,bench_bist_cycles,1847
+dfe_eco1,bench_cycles_per_line,1.481
+dfe_eco1,cell_area_um2,14060.8
+dfe_eco1,core_area_um2,39806.3
+dfe_eco1,die_area_um2,41444.8
+dfe_eco1,excepted_endpoints,378
+dfe_eco1,exceptions,16
+dfe_eco1,hold_slack_ns,0.009201
+dfe_eco1,max_delays_ns,3.75
+dfe_eco1,period_ns,1.25
+dfe_eco1,power_mw,136.186
+dfe_eco1,setup_slack_ns,0.059788
+dfe_eco1,synth_cells,82872
+dfe_eco1,timed_endpoints,111522
+dfe_eco1,wire_length_um,856554

@@ -10,7 +10,17 @@ fabric clock holds configuration, error logs, error injection and the memory BIS
 control. The block is built flat in ASAP7 at 800 MHz with nineteen 128x64 SRAM macros,
 in a 407 x 102 um strip.
 
-![Routed layout](doc/img/dfe_route.png)
+![Routed layout of ECO 1](doc/img/dfe_eco1_route.png)
+
+**ECO 1, toward release 1.1, commit bf209bc, run 13.** A functional ECO on release 1.0's
+routed database gives every latent stuck fault of the lockstep's comparator and delay
+line a diagnostic or a written derivation (specification, section ECO 1). The campaign
+finds 116 such faults on the release RTL and none on the ECO's. The ECO keeps the
+outline, pins, pin orders and abstract, adds 1,351 cells, removes 619 and moves none.
+`signoff run signoff/dfe_eco1.toml --record` on that build ended in SIGNOFF PASS (31 checks passed; antenna, levels and record not applicable, the record being written)
+([runs/012_eco1.rst](runs/012_eco1.rst)). Release 1.1 is not yet cut: its run from a
+clean clone with `make signoff` and the release bars has not been made, and DRC has
+not yet covered every window of the ECO's layout.
 
 **Release 1.0, commit f3ee5c3, run 12.** `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone of f3ee5c3, the commit that holds the record it compares with, rebuilt the
@@ -40,7 +50,7 @@ typical-only timing view, so every path that touches it is an estimate.
 | Static IR drop | at most 3% per rail, 3 mW per active macro | 1.01% on VDD and 1.01% on VSS at TT, fed at every M9 pin shape; the flow's own estimate at SS with the same feed is 2.28% and 2.50% | sign-off `ir`, flow final stage |
 | Lockstep separation | at least 15 um | 18.04 um between the copies' cells | `scripts/check_floorplan.tcl` |
 | Lockstep alarm | at most 6 cycles | 2 cycles in the bench; at most 4 edges after any upset in the fault campaign | bench `lockstep`, sign-off `goals`, `make fault-campaign` |
-| Lockstep coverage | a divergence raises the alarm; BIST tells hard from soft | 4,854 upsets: 0 missed; 7,290 of 7,298 divergent stuck faults reported hard | `make fault-campaign` (commit 81654a0) |
+| Lockstep coverage | a divergence raises the alarm; BIST tells hard from soft | 4,854 upsets: 0 missed; 6 of 7,338 divergent stuck faults unreported and 116 of 1,528 comparator and delay-line stuck faults latent (ECO 1: 0 and 0) | `make fault-campaign`, `make eco-fault-campaign` (run record 012) |
 | Throughput | at most 2.0 cycles per line | 1.481 | bench `workload`, sign-off `goals` |
 | MBIST | all 19 macros within 3,000 cycles | 1,847 cycles from the start write in the bench, 1,833 in BIST_CYCLES | bench `mbist`, sign-off `goals` |
 | Outline | 4:1 at 52% utilization, frozen | die 407.16 x 101.79 um (41,445 um2, 4.00:1), core 52.6% utilized | `scripts/check_floorplan.tcl`, sign-off `goals` |
@@ -55,6 +65,26 @@ typical-only timing view, so every path that touches it is an estimate.
 | Safety mechanisms | every disabled mechanism fails a test | 8 of 8 deliberate bugs caught (dynamic and static comparison, read correction, merge poisoning, merge correction, MBIST compare, comparator self-test, pattern end counts) | sign-off `faults`, `make lockstep-selftest` |
 | Hand-off views | stand alone, match the block | plain SDC per mode read cleanly (1,462, 1,462 and 1,556 ports); SS and FF models within 2 ps or 1% of the flat block; pin orders and LEF equal to the committed ones | `make view-checks`, sign-off `rebuilt` |
 | Power | no limit | 135.9 mW at TT on the bench workload, 101.3 mW of it in the macros | sign-off `power` |
+
+ECO 1's layout against release 1.0's, from run 13 (`signoff run signoff/dfe_eco1.toml
+--record` on the ECO built from run 12's database at commit bf209bc) and the project's
+own checks on the same build:
+
+| Figure | Release 1.0 (run 12) | ECO 1 (run 13) |
+|---|---|---|
+| Worst setup slack at SS, `func` and `mbist` | +114.2 ps | +59.8 ps |
+| Worst hold slack at FF | +10.7 ps | +9.2 ps (SS +28.1 ps) |
+| Scan shift setup slack at SS | +694.9 ps | +684.2 ps |
+| Static IR drop at TT | 1.01% | 1.01% |
+| Power at TT on the workload | 135.9 mW | 136.2 mW, 101.3 mW of it in the macros |
+| DRC markers in judged rules (default 91 windows) | 0 | 0, 68,907 in stock rules |
+| Cells placed, utilization | 95,091, 52.6% | 95,823, 52.9% |
+| Cells added, removed, resized, moved | | 1,351, 619, 0, 0 (sign-off: 1,351 added, 619 removed, 0 resized, 0 moved, 6,418 nets rerouted) |
+| Scan chains, longest | 48, 372 | 48, 399 |
+| Latent comparator and delay-line stuck faults | 116 of 1,528 | 0 of 1,612 (15 shown safe) |
+| Lockstep alarm, BIST length in the bench | 2 cycles, 1,847 | 2 cycles, 1,847 |
+| Mutants (default draw), coverage | 93%, 95% control; 99.5% and 99.2% | 93%, 95% control; 99.5% and 99.2% |
+| LEF and pin orders | committed | equal to release 1.0's |
 
 The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
 every flop output (15,637 cells, because the kit's scan flop has an inverted output
@@ -72,13 +102,23 @@ Closed, with the figures above:
 * The review of the frozen design (F1 to F6) and of the change plan (P1 to P11), in
   [doc/design_review.rst](doc/design_review.rst). The RTL freeze was reopened for those
   findings alone and the outline stayed frozen (specification, section RTL freeze).
-* The fault-injection campaign (`make fault-campaign`, commit 81654a0): 4,854 sites
-  of both scheduler copies, the checker's delay line and the comparator, each flipped
-  for one cycle at a busy cycle of the workload. 4,303 were detected, 550 masked and
-  none missed, with the alarm at most 4 edges after the upset (48 missed on the frozen
-  design). Of 7,298 stuck faults that make the copies diverge in traffic, 7,290 are
-  reported hard by the BIST after a core reset. A sample of 43 sites runs in CI
-  (`make fault-sample`). [runs/008_lockstep_closure.rst](runs/008_lockstep_closure.rst)
+* The fault-injection campaign, whose stuck phase now takes every comparator and
+  delay-line fault through the BIST after a core reset, decides unknown outcomes in
+  two-state simulation, and classes each fault as reported hard, found by the start-up
+  test, shown safe by a written derivation or latent. On the release RTL
+  (`make fault-campaign`) 116 of 1,528 such faults are latent and 6 divergent faults
+  go unreported. On ECO 1's RTL (`make eco-fault-campaign`) none of 1,612 is latent, 15
+  are shown safe, every divergent fault is reported and no upset of 4,896 is missed,
+  with the alarm at most 4 edges after it. A sample runs in CI on the ECO's RTL
+  (`make eco-fault-sample`). [runs/012_eco1.rst](runs/012_eco1.rst)
+* ECO 1 as a functional ECO on release 1.0's routed database: patch in `eco/`, the
+  copies synthesized with the release's script, the changed registers' cones copied
+  in by `flow/eco1.tcl`, released cells held, the netlist proved equal to its
+  synthesis, and its own sign-off configuration with a `[frozen]` table
+  ([eco/README.rst](eco/README.rst)). Its plan was reviewed before its RTL (E1 to E8 in
+  the design review).
+* The review of release 1.0 (G1 to G5): G1 by run 12, G2 by ECO 1, G3 by run record 010,
+  G5 by the specification's corrected size estimate (`make size-breakdown`).
 * The outline in the locked limits: a goal on `die_area_um2` holds 407.16 x 101.79 um.
 * The buffers' occupancy: at most 33 write-buffer and 50 read-buffer lines, derived in
   the specification, asserted in every bench run and reached by the `occupancy` run.
@@ -97,17 +137,23 @@ Closed, with the figures above:
 
 Open, or measured only in part:
 
-* Eight stuck faults in the checker's input delay line are not reported by the BIST:
-  six hold a checker bank-ready bit at 1 for banks that the pattern never holds busy at
-  a moment that matters, and two hold the checker's delayed reset, which leaves the
-  checker unknown in the four-state simulator. 310 comparator stuck faults that
-  traffic never contradicts were not run through the BIST. One upset of the insert
-  select ahead of the copy split (`prefer_read_q`) reorders one write and read, which
-  the lockstep cannot see and which is legal.
-* DRC: the deck ran on the 91 windows of the default draw in the release run, and on
-  four more draws (seeds 1 to 4) of the same layout. Their union is 255 of the die's 451
-  windows, with no marker in a judged rule; the other 196 windows were not run
-  ([runs/008_lockstep_closure.rst](runs/008_lockstep_closure.rst)).
+* Release 1.1 is not cut. `make signoff` (which now builds release 1.0 and then ECO 1
+  and signs off both) has not been run from a clean clone, nor
+  `signoff run signoff/dfe_eco1.toml --release`, and the README's figures for the ECO
+  come from run 13 on a working build.
+* Release 1.0 keeps its 116 latent comparator and delay-line faults; ECO 1 is their
+  answer. The latent stuck faults that ECO 1 leaves: 38 faults of the pattern's
+  stand-in for the back end that leave the pattern unchanged (counter and line bits
+  that the pattern never sets, and one bit whose cause was not worked out). The
+  campaign's sites are registers, so the combinational compare, mask and OR gates and
+  the fail register's terms are exercised but their coverage is not measured. One
+  upset of the insert select ahead of the copy split (`prefer_read_q`) reorders one
+  write and read, which the lockstep cannot see and which is legal.
+* Mutants on ECO 1: the default draw ran in run 13; seeds 1 and 2 were not run on the
+  ECO.
+* DRC: on release 1.0 the deck ran on 255 of the die's 451 windows (seeds 0 to 4, run
+  record 008). On ECO 1's layout, the layout to be handed off, only the default draw of
+  91 windows has run (run 13); further seeds were not run.
 * The SRAM macro has a typical-only timing view with a 10% derate, so every path that
   touches it is an estimate. Its model follows the kit's models of the `fakeram7`
   family, written from its ports.
@@ -141,25 +187,33 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, takes
-the design through synthesis and placement with the gate on the placed database
-(unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
-supplies), proves the placed netlist equal to the RTL, runs the early sign-off on the
-placed DEF, holds the placed design to the floorplan and scan targets, runs the
-project's own checks with their bad cases and a sample of the fault campaign. It ends
-with a line of passed and failed steps. On a clean clone of commit 381de22, with an empty home folder, it passed 8 of 8
-steps in 19.3 minutes; the later commits change documents and the record only.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
+same lock, design and bench checks of ECO 1's configuration on its patched sources
+(`make ci-eco`), takes the design through synthesis and placement with the gate on the
+placed database (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies), proves the placed netlist equal to the RTL, runs the
+early sign-off on the placed DEF, holds the placed design to the floorplan and scan
+targets, runs the project's own checks with their bad cases and a sample of the fault
+campaign on ECO 1's RTL. It ends with a line of passed and failed steps. With an empty
+home folder it passed 9 of 9 steps on a clean clone of commit 7fe8b5f in 22.0 minutes,
+with layout runs and a campaign sharing the machine, and on a clean clone of 9eec02d in
+35.1 minutes, with the ECO's whole sign-off at twelve jobs beside it and four jobs of its
+own. Neither was timed on an idle machine. Later commits change documents and the ECO's
+own scripts, which CI does not run. To make
+room, the release's fault sample left CI: `make fault-sample` runs it, and it fails by
+design on the release RTL, whose latent comparator faults the ECO answers.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
-runs the project's own checks on the routed netlist and runs the whole sign-off
-(`SIGNOFF_FLAGS=--release` for the release bars). `make views` builds the hand-off
-views alone (GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC per mode, north
-and south pin orders, under `build/views`), and `make committed-views` copies the pin
-orders and the abstract into `views/`. `make eco` changes the routed database of release 1.0 by the patch in `eco/`, and
-`signoff/dfe_eco1.toml` signs the result off ([eco/README.rst](eco/README.rst)).
-`make fault-campaign` runs the whole campaign
-(about 30 minutes on six jobs), `make model` the Murphi models and `make bench` the
-testbench in the simulator, all outside CI.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS and the hand-off views,
+runs the project's own checks on the routed netlist and its whole sign-off, and then
+takes ECO 1 to GDS and its views on that database and does the same with
+`signoff/dfe_eco1.toml` (`SIGNOFF_FLAGS=--release` for the release bars). `make views`
+builds the hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC
+per mode, north and south pin orders, under `build/views`), and `make committed-views`
+copies the pin orders and the abstract into `views/`. `make eco` changes the routed
+database of release 1.0 by the patch in `eco/` ([eco/README.rst](eco/README.rst)).
+`make fault-campaign` and `make eco-fault-campaign` run the whole campaign on either
+RTL (about 30 minutes on four jobs), `make model` the Murphi models and `make bench`
+the testbench in the simulator, all outside CI.
 
 The project needs the machine's EDA tools (see [tools/README.rst](tools/README.rst)),
 the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout, Verilator,
