@@ -147,19 +147,21 @@ view-checks: views
 	@$(MAKE) --no-print-directory views-check handoff-sdc-check
 	@tests/cases/run_cases.sh views
 
-# the whole flow to GDS, the sign-off command and the project's own checks on the routed design
 # release 1.0, then ECO 1 on its routed database, each to GDS and its hand-off views, with
-# the project's own checks and its sign-off
+# the floorplan check and the project's other own checks on the routed layout, and its sign-off
 signoff: release-signoff eco-signoff
 
 release-signoff: views
+	$(MAKE) --no-print-directory check CHECKED=$(PD)/6_final
 	$(MAKE) --no-print-directory own-checks SHIFT_NETLIST=$(PD)/6_final.v SRAM_DEF=$(PD)/6_final.def
 	$(MAKE) --no-print-directory view-checks
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # the views' bad cases ran with the release's views; the checks are the same scripts
 eco-signoff: eco
+	$(MAKE) --no-print-directory eco-equivalence
 	$(MAKE) --no-print-directory views $(ECO_VARS)
+	$(MAKE) --no-print-directory check $(ECO_VARS)
 	$(MAKE) --no-print-directory own-checks $(ECO_VARS)
 	$(MAKE) --no-print-directory views-check handoff-sdc-check $(ECO_VARS)
 	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)

@@ -204,8 +204,10 @@ room, the release's fault sample left CI: `make fault-sample` runs it, and it fa
 design on the release RTL, whose latent comparator faults the ECO answers.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS and the hand-off views,
-runs the project's own checks on the routed netlist and its whole sign-off, and then
-takes ECO 1 to GDS and its views on that database and does the same with
+holds the routed layout to the floorplan and scan targets (`make check`), runs the
+project's other own checks on the routed netlist, the views' checks and the whole
+sign-off, and then takes ECO 1 to GDS and its views on that database, proves the ECO's
+routed netlist equal to its synthesis (`make eco-equivalence`) and does the same with
 `signoff/dfe_eco1.toml` (`SIGNOFF_FLAGS=--release` for the release bars). `make views`
 builds the hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC
 per mode, north and south pin orders, under `build/views`), and `make committed-views`
