@@ -61,7 +61,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
 .PHONY: scan-shift reset-x capture-check lockstep-selftest sram-timing own-checks own-cases route final gds views
 .PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views
-.PHONY: fault-campaign fault-sample size-breakdown release-signoff eco-signoff ci-eco eco-fault-campaign eco-fault-sample
+.PHONY: fault-campaign fault-sample size-breakdown release-signoff eco-signoff ci-eco eco-fault-campaign eco-fault-sample drc-seed drc-windows
 
 synth: $(NETLIST)
 
@@ -174,6 +174,16 @@ ECO_SIGNOFF := signoff/$(TOP)_eco1.toml
 
 ci-eco: $(ECO_DIR)/src/patched
 	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_eco1_ci
+
+# the deck on a further draw of the ECO layout's windows, after make signoff or make eco
+SEED ?= 1
+drc-seed:
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) --only drc --seed $(SEED) --out $(BUILD)/drc_seed$(SEED)
+
+# which of the die's windows the default draw and the seeds have covered
+DRC_DIRS ?= $(BUILD)/signoff/$(TOP)_eco1/drc $(sort $(wildcard $(BUILD)/drc_seed*/drc))
+drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIRS) --def $(ECO_PD)/6_final.def
 
 # every step runs, so that one failure does not hide the next
 ci:
