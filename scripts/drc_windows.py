@@ -18,21 +18,29 @@ def grid(outline, columns, rows):
 
 
 def window_of(path, pitch):
-    # a window's file holds every shape near it whole, so its square is the one that holds
-    # most of the via centres
+    # a window's file holds every shape near it whole, so vias of the squares around it lie
+    # in a thin margin on each side; the square is the one at the middle of the via centres'
+    # extent (the square with most vias can be a dense neighbour of a sparse window)
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    count = collections.Counter()
+    xs, ys = [], []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer not in VIAS:
             continue
         for shape in top.shapes(index).each():
             centre = shape.dbbox().center()
-            count[int(centre.x / pitch[0]), int(centre.y / pitch[1])] += 1
-    if not count:
+            xs.append(centre.x)
+            ys.append(centre.y)
+    if not xs:
         sys.exit(f"FAIL drc windows: {path} holds no via")
-    return count.most_common(1)[0][0]
+    x = (min(xs) + max(xs)) / 2 / pitch[0]
+    y = (min(ys) + max(ys)) / 2 / pitch[1]
+    square = int(x), int(y)
+    if abs(x - square[0] - 0.5) > 0.25 or abs(y - square[1] - 0.5) > 0.25:
+        sys.exit(f"FAIL drc windows: {path}: the middle of its vias ({x:.2f}, {y:.2f} pitches) "
+                 "is not near the centre of one square")
+    return square
 
 
 def route_points(def_path, pitch):
