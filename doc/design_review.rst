@@ -318,12 +318,12 @@ notes. Each case was first shown by the run named, on the release.
      - Thirteen mutant survivors over three draws got no better test.
      - medium
      - Tests that plant a divergence through the injection registers, or derivations that nothing can show a survivor.
-     - ``--only mutants`` on the default draw and seeds 1 and 2 (run record 010).
+     - ``--only mutants`` on the default draw and seeds 1 and 2, on the release (run record 010) and on ECO 1 (run record 013): every survivor on the ECO is one that run record 010 works out.
    * - G4
      - DRC judged 255 of the die's 451 windows, and 196 were never run.
      - medium
      - Further seeds on the layout that is handed off, until the union covers every window or the number reached is stated.
-     - The union of windows in the ECO's run record.
+     - Seeds 0 to 17 on ECO 1's layout, no marker in a judged rule: 345 of 451 windows drawn, 106 not (run record 013). Open.
    * - G5
      - The README listed the size as open, although ``QUEUE_DEPTH`` is at its floor and the plan's estimate was corrected.
      - low

@@ -535,6 +535,9 @@ sign-off command in release 1.0's run (run 12) at TT (0.7 V) with the bench work
      - ``u_wbuf.u_wbuf_data4``
      - 1.99% (13.9 mV)
 
+Release 1.1's run (run 15) gives the same drop on each rail at the same worst points
+for ECO 1's layout, at 136.2 mW.
+
 The SoC's share must cover its bumps, its Pad-layer grid, the V9 cuts and the M9
 straps between the points where its grid lands. The specification's power-grid
 section gives the block's drop under sparser feeds (Pad-layer straps at 10.8 to
@@ -547,7 +550,8 @@ Hand-off views
 
 ``make views`` builds the views from the routed database. Release 1.0's run (run 12)
 built them on a clean clone of the release commit. ECO 1 writes them again from its own
-layout under ``build/eco1/views`` (``make eco-signoff``). Its abstract and both pin
+layout under ``build/eco1/views`` (``make eco-signoff``). Release 1.1's run (run 15, a
+clean clone of commit ad97970) built both sets and passed both sets of views checks. Its abstract and both pin
 orders are byte for byte release 1.0's, so the SoC's floorplan, the block's placement and
 the neighbours' pin orders stay as they are. Its netlist, timing models, parasitics, GDS
 and hand-off constraints change, and the SoC must read them again for timing, LVS and

@@ -124,3 +124,17 @@ inserted scan, crossings, allowances and rebuilt views of ``signoff/dfe.toml``. 
 starts from the release's routed DEF and keeps the ports, pins, pin order, outline and
 placement, with the removed cells as exceptions. The views must be rebuilt equal to the
 committed ones from the ECO's layout.
+
+``make signoff`` builds release 1.0, signs it off, and then takes the ECO to GDS on its
+database, proves the ECO's routed netlist equal to the synthesis of the patched copies
+(``make eco-equivalence``), writes the ECO's views, holds its routed layout to the
+floorplan and scan targets (``make check`` with the ECO's variables), runs the other
+own checks and ``signoff run signoff/dfe_eco1.toml``. Release 1.1 is run 15 of that
+target (run record 013).
+
+The sign-off's deck runs on a draw of 91 of the die's 451 windows. After ``make eco``,
+``make drc-seed SEED=N`` runs the deck on the ECO's layout with a further draw, into
+``build/drc_seedN``, and ``make drc-windows`` names the windows covered by the default
+draw and the seeds run so far. It maps each window's GDS to the die's 41 x 11 grid by
+the via centres it holds, and reports the median route points of the windows drawn and
+of those left.

@@ -221,7 +221,9 @@ Not run here
 ------------
 
 * The release 1.1 run: ``make signoff`` from a clean clone and
-  ``signoff run signoff/dfe_eco1.toml --release`` on that build.
+  ``signoff run signoff/dfe_eco1.toml --release`` on that build. Run 15 made it
+  (run record 013).
 * DRC on further seeds of the ECO's layout (the union of windows is the default 91).
-* Mutant seeds 1 and 2 on the ECO's RTL.
+  Run record 013 gives the seeds run since.
+* Mutant seeds 1 and 2 on the ECO's RTL. Run record 013 gives them.
 * The 38 stand-in faults that leave the pattern unchanged were not given a diagnostic.

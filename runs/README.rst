@@ -149,6 +149,26 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 14,061
      - 95,823
+   * - 14
+     - 8ea48f5
+     - release 1.0 and ECO 1: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, the same routed DEFs as runs 12 and 13; SIGNOFF PASS for ``dfe`` (31 passed) and ``dfe_eco1`` (32 passed); figures of the ECO
+     - +29.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 14,061
+     - 95,823
+   * - 15
+     - ad97970
+     - release 1.1: as run 14, with the floorplan check on both routed layouts and the ECO's routed netlist proved equal to its synthesis; SIGNOFF PASS for ``dfe`` (31 passed) and ``dfe_eco1`` (32 passed); figures of the ECO
+     - +29.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 14,061
+     - 95,823
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
@@ -174,3 +194,4 @@ Records
 * `010_mutant_survivors.rst <010_mutant_survivors.rst>`_: the thirteen mutant survivors of the final RTL, two new checks and why the rest change no port.
 * `011_release_rerun.rst <011_release_rerun.rst>`_: release 1.0 signed off again from a clean clone of the commit that holds its record (run 12).
 * `012_eco1.rst <012_eco1.rst>`_: ECO 1, the campaign on both RTLs, the changed cones, the ECO's layout and its sign-off (run 13).
+* `013_release11.rst <013_release11.rst>`_: release 1.1, both sign-offs from a clean clone (runs 14 and 15), mutant draws on the ECO and DRC on further windows of its layout.

@@ -12,15 +12,19 @@ in a 407 x 102 um strip.
 
 ![Routed layout of ECO 1](doc/img/dfe_eco1_route.png)
 
-**ECO 1, toward release 1.1, commit bf209bc, run 13.** A functional ECO on release 1.0's
-routed database gives every latent stuck fault of the lockstep's comparator and delay
+**Release 1.1, commit ad97970, run 15.** ECO 1, a functional ECO on release 1.0's
+routed database, gives every latent stuck fault of the lockstep's comparator and delay
 line a diagnostic or a written derivation (specification, section ECO 1). The campaign
 finds 116 such faults on the release RTL and none on the ECO's. The ECO keeps the
 outline, pins, pin orders and abstract, adds 1,351 cells, removes 619 and moves none.
-`signoff run signoff/dfe_eco1.toml --record` on that build ended in SIGNOFF PASS (31 checks passed; antenna, levels and record not applicable, the record being written)
-([runs/012_eco1.rst](runs/012_eco1.rst)). Release 1.1 is not yet cut: its run from a
-clean clone with `make signoff` and the release bars has not been made, and DRC has
-not yet covered every window of the ECO's layout.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of ad97970 rebuilt release 1.0
+and then the ECO to GDS and their views, held both routed layouts to the floorplan and
+scan targets, proved the ECO's routed netlist equal to its synthesis, passed the
+project's own checks on both, and ended in SIGNOFF PASS for `dfe` (31 checks passed)
+and for `dfe_eco1` with `signoff run signoff/dfe_eco1.toml --release` (32 passed;
+antenna and levels not applicable), in 69 minutes
+([runs/013_release11.rst](runs/013_release11.rst)). DRC has run on 345 of the ECO
+layout's 451 windows, not on all of them.
 
 **Release 1.0, commit f3ee5c3, run 12.** `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone of f3ee5c3, the commit that holds the record it compares with, rebuilt the
@@ -32,9 +36,11 @@ read a record that was renewed while it ran, so 36fdc37 does not pass as committ
 
 ## Targets and results
 
-Figures are from run 12 (`make signoff SIGNOFF_FLAGS=--release` on the clean clone of
-commit f3ee5c3, in the modes `func`, `mbist` and `shift`) and from the project's own
-checks in the same make run, unless the source says otherwise. The SRAM macro has a
+The table gives release 1.0. Its figures are from run 12 (`make signoff
+SIGNOFF_FLAGS=--release` on the clean clone of commit f3ee5c3, in the modes `func`,
+`mbist` and `shift`) and from the project's own checks in the same make run, unless the
+source says otherwise. Run 15 rebuilt the same routed DEF at ad97970 and gave the same
+sign-off figures. The SRAM macro has a
 typical-only timing view, so every path that touches it is an estimate.
 
 | Target | Required | Measured | Source |
@@ -45,7 +51,7 @@ typical-only timing view, so every path that touches it is an estimate.
 | Scan shift | 10 ns, 4 ns port budget | worst setup slack +694.9 ps | sign-off `slack` |
 | Port budgets | AXI 500 ps, back end 440 ps, AHB-Lite 1,100 ps, fault and BIST outputs 680 ps, scan 4 ns | every port path met, port skew at most 11.3 ps on `clk` (62.5 ps allowed) in `func` and `mbist` | sign-off `slack`, `clocks` |
 | Clock tree | no limit beyond sign-off's | skew 36 ps, insertion 293 ps at SS, slew 41.1 ps at TT | sign-off `clocks` |
-| SLVT share | at most 32% of cells | 2.5% (2,189 of 88,539 placed cells) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | 1.7% (1,641 of 95,091 cells of the routed layout, run 15) | `scripts/check_floorplan.tcl` |
 | Scan chains | at most 400 flops | 48 chains, 17,530 flops, longest 372; every chain shifts in the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
 | Static IR drop | at most 3% per rail, 3 mW per active macro | 1.01% on VDD and 1.01% on VSS at TT, fed at every M9 pin shape; the flow's own estimate at SS with the same feed is 2.28% and 2.50% | sign-off `ir`, flow final stage |
 | Lockstep separation | at least 15 um | 18.04 um between the copies' cells | `scripts/check_floorplan.tcl` |
@@ -66,24 +72,28 @@ typical-only timing view, so every path that touches it is an estimate.
 | Hand-off views | stand alone, match the block | plain SDC per mode read cleanly (1,462, 1,462 and 1,556 ports); SS and FF models within 2 ps or 1% of the flat block; pin orders and LEF equal to the committed ones | `make view-checks`, sign-off `rebuilt` |
 | Power | no limit | 135.9 mW at TT on the bench workload, 101.3 mW of it in the macros | sign-off `power` |
 
-ECO 1's layout against release 1.0's, from run 13 (`signoff run signoff/dfe_eco1.toml
---record` on the ECO built from run 12's database at commit bf209bc) and the project's
-own checks on the same build:
+Release 1.1 (ECO 1's layout) against release 1.0's, both from run 15 (`make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit ad97970, which ran
+`signoff run signoff/dfe_eco1.toml --release` on the ECO built from the release's
+database) and the project's own checks in the same make run, unless the source says
+otherwise. Run 13 at bf209bc gave the same figures for the ECO.
 
-| Figure | Release 1.0 (run 12) | ECO 1 (run 13) |
+| Figure | Release 1.0 | Release 1.1, ECO 1 |
 |---|---|---|
 | Worst setup slack at SS, `func` and `mbist` | +114.2 ps | +59.8 ps |
 | Worst hold slack at FF | +10.7 ps | +9.2 ps (SS +28.1 ps) |
 | Scan shift setup slack at SS | +694.9 ps | +684.2 ps |
 | Static IR drop at TT | 1.01% | 1.01% |
 | Power at TT on the workload | 135.9 mW | 136.2 mW, 101.3 mW of it in the macros |
-| DRC markers in judged rules (default 91 windows) | 0 | 0, 68,907 in stock rules |
+| DRC markers in judged rules (default 91 windows) | 0, 66,571 in stock rules | 0, 68,907 in stock rules |
 | Cells placed, utilization | 95,091, 52.6% | 95,823, 52.9% |
 | Cells added, removed, resized, moved | | 1,351, 619, 0, 0 (sign-off: 1,351 added, 619 removed, 0 resized, 0 moved, 6,418 nets rerouted) |
 | Scan chains, longest | 48, 372 | 48, 399 |
-| Latent comparator and delay-line stuck faults | 116 of 1,528 | 0 of 1,612 (15 shown safe) |
+| Latent comparator and delay-line stuck faults (campaign, run record 012) | 116 of 1,528 | 0 of 1,612 (15 shown safe) |
 | Lockstep alarm, BIST length in the bench | 2 cycles, 1,847 | 2 cycles, 1,847 |
 | Mutants (default draw), coverage | 93%, 95% control; 99.5% and 99.2% | 93%, 95% control; 99.5% and 99.2% |
+| Mutants, seeds 1 and 2 (run record 013; release from run record 010) | 97% and 85% control; 90% and 95% control | 100% and 85% control; 90% and 95% control |
+| DRC windows drawn, judged markers in them (run record 013) | 255 of 451 (seeds 0 to 4), 0 | 345 of 451 (seeds 0 to 17), 0 |
 | LEF and pin orders | committed | equal to release 1.0's |
 
 The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
@@ -117,8 +127,12 @@ Closed, with the figures above:
   synthesis, and its own sign-off configuration with a `[frozen]` table
   ([eco/README.rst](eco/README.rst)). Its plan was reviewed before its RTL (E1 to E8 in
   the design review).
-* The review of release 1.0 (G1 to G5): G1 by run 12, G2 by ECO 1, G3 by run record 010,
-  G5 by the specification's corrected size estimate (`make size-breakdown`).
+* Release 1.1: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of ad97970 gave
+  SIGNOFF PASS for release 1.0 and for ECO 1 (run 15, run record 013).
+* The review of release 1.0 (G1 to G5): G1 by run 12, G2 by ECO 1, G3 by run record 010
+  on the release and the three draws on the ECO (run record 013), G5 by the
+  specification's corrected size estimate (`make size-breakdown`). G4 is met in part
+  (below).
 * The outline in the locked limits: a goal on `die_area_um2` holds 407.16 x 101.79 um.
 * The buffers' occupancy: at most 33 write-buffer and 50 read-buffer lines, derived in
   the specification, asserted in every bench run and reached by the `occupancy` run.
@@ -137,10 +151,6 @@ Closed, with the figures above:
 
 Open, or measured only in part:
 
-* Release 1.1 is not cut. `make signoff` (which now builds release 1.0 and then ECO 1
-  and signs off both) has not been run from a clean clone, nor
-  `signoff run signoff/dfe_eco1.toml --release`, and the README's figures for the ECO
-  come from run 13 on a working build.
 * Release 1.0 keeps its 116 latent comparator and delay-line faults; ECO 1 is their
   answer. The latent stuck faults that ECO 1 leaves: 38 faults of the pattern's
   stand-in for the back end that leave the pattern unchanged (counter and line bits
@@ -149,15 +159,21 @@ Open, or measured only in part:
   the fail register's terms are exercised but their coverage is not measured. One
   upset of the insert select ahead of the copy split (`prefer_read_q`) reorders one
   write and read, which the lockstep cannot see and which is legal.
-* Mutants on ECO 1: the default draw ran in run 13; seeds 1 and 2 were not run on the
-  ECO.
-* DRC: on release 1.0 the deck ran on 255 of the die's 451 windows (seeds 0 to 4, run
-  record 008). On ECO 1's layout, the layout to be handed off, only the default draw of
-  91 windows has run (run 13); further seeds were not run.
+* DRC has not judged every window of the handed-off layout. On ECO 1's layout the deck
+  ran on 345 of the die's 451 windows (seeds 0 to 17, no marker in a judged rule),
+  and 106 were never run. The sign-off's draw favours windows with many signal
+  wires, so later seeds add fewer new windows; the windows left hold fewer route
+  points than those drawn (run record 013). On release 1.0 it ran on 255 (seeds 0 to
+  4, run record 008).
+* Mutants on ECO 1: each draw passes both bars. Its ten survivors over the three draws
+  are changes that run record 010 works out on the release (run record 013).
+* ECO 1's setup margin at SS is +59.8 ps at sign-off (release 1.0: +114.2 ps), on a
+  released path whose driver the ECO holds at its size, and its longest scan chain
+  holds 399 flops of the 400 allowed.
 * The SRAM macro has a typical-only timing view with a 10% derate, so every path that
   touches it is an estimate. Its model follows the kit's models of the `fakeram7`
   family, written from its ports.
-* Mutants: every draw on the final RTL passes both bars (default draw 28 of 30 and 19 of 20,
+* Mutants on release 1.0: every draw on the final RTL passes both bars (default draw 28 of 30 and 19 of 20,
   seed 1 29 of 30 and 17 of 20, seed 2 27 of 30 and 19 of 20). Two former survivors are
   caught by checks added after the release, and the eleven left change no port, register
   or alarm, as run record 010 derives for each
@@ -213,6 +229,8 @@ builds the hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, pl
 per mode, north and south pin orders, under `build/views`), and `make committed-views`
 copies the pin orders and the abstract into `views/`. `make eco` changes the routed
 database of release 1.0 by the patch in `eco/` ([eco/README.rst](eco/README.rst)).
+After it, `make drc-seed SEED=N` runs the deck on a further draw of the ECO layout's
+windows, and `make drc-windows` counts the windows that the draws have covered.
 `make fault-campaign` and `make eco-fault-campaign` run the whole campaign on either
 RTL (about 30 minutes on four jobs), `make model` the Murphi models and `make bench`
 the testbench in the simulator, all outside CI.
