@@ -21,6 +21,15 @@ ECO_VARS = DESIGN=eco/design.json SYNTH=$(ECO_DIR)/synth PD=$(ECO_PD) VIEWS=$(EC
   STAMPS=$(ECO_DIR)/stamps EQ=$(ECO_DIR)/equivalence SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv \
   VIEWS_CHECK=$(ECO_DIR)/views_check HANDOFF_CHECK=$(ECO_DIR)/handoff_sdc
 VIEWS_CHECK := $(BUILD)/views_check
+
+# The 900 MHz speed grade takes release 1.1's sources (ECO 1's patched copies) through the
+# whole flow again, at its own constraints, in a folder of its own, with the release's rules.
+GRADE := dfe_900
+GRADE_DIR := $(BUILD)/$(GRADE)
+GRADE_VARS = DESIGN=grade/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=signoff/$(GRADE).toml \
+  SYNTH=$(GRADE_DIR)/synth PD=$(GRADE_DIR)/pd VIEWS=$(GRADE_DIR)/views STAMPS=$(GRADE_DIR)/stamps \
+  EQ=$(GRADE_DIR)/equivalence VIEWS_CHECK=$(GRADE_DIR)/views_check HANDOFF_CHECK=$(GRADE_DIR)/handoff_sdc \
+  SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv
 HANDOFF_CHECK := $(BUILD)/handoff_sdc
 
 # An ECO has only its final stage, so the checks and the equivalence proof read that one, and
@@ -34,10 +43,12 @@ endif
 
 DESIGN := design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-FUNC_SDC := constraints/dfe_func.sdc
-SHIFT_SDC := constraints/dfe_shift.sdc
+# each level has its own constraints by mode, under constraints/LEVEL_MODE.sdc
+SDC_PREFIX := constraints/$(TOP)
+FUNC_SDC := $(SDC_PREFIX)_func.sdc
+SHIFT_SDC := $(SDC_PREFIX)_shift.sdc
 PYTHON_EXE ?= python3
-SDC_FILES := $(FUNC_SDC) constraints/dfe_clocks.sdc constraints/dfe_ports.sdc /opt/signoff/sdc.tcl
+SDC_FILES := $(FUNC_SDC) $(SDC_PREFIX)_clocks.sdc $(SDC_PREFIX)_ports.sdc /opt/signoff/sdc.tcl
 NETLIST := $(SYNTH)/$(TOP).v
 SIGNOFF := signoff/$(TOP).toml
 
@@ -377,5 +388,34 @@ $(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones
 $(ECO_STAMPS)/eco: $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
 	$(call stamp,$(RELEASE_PD)/6_final.odb $(RELEASE_PD)/6_final.spef $(RELEASE_PD)/reports/scan_chains.rpt \
 	  $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
+
+# the speed grade
+.PHONY: grade grade-synth grade-place grade-route grade-views grade-signoff
+
+grade-synth: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
+
+grade-place: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory place $(GRADE_VARS)
+
+grade-route: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory route $(GRADE_VARS)
+
+grade: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory gds $(GRADE_VARS)
+
+grade-views: grade
+	@$(MAKE) --no-print-directory views $(GRADE_VARS)
+
+# the grade to GDS and its views, with the floorplan check, the project's other own checks
+# and the proof against the RTL on its routed netlist, and its sign-off
+GRADE_ROUTED = $(GRADE_VARS) CHECKED=$(GRADE_DIR)/pd/6_final
+
+grade-signoff: grade-views
+	$(MAKE) --no-print-directory check $(GRADE_ROUTED)
+	$(MAKE) --no-print-directory equivalence $(GRADE_ROUTED)
+	$(MAKE) --no-print-directory own-checks $(GRADE_ROUTED)
+	$(MAKE) --no-print-directory views-check handoff-sdc-check $(GRADE_VARS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(GRADE).toml $(SIGNOFF_FLAGS)
 
 include tools/tools.mk

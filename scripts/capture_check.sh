@@ -16,6 +16,8 @@ give_up() {
 mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["files"]))')
 mapfile -t bench < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["bench"]["files"]))')
 [ ${#sources[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || give_up "no RTL or bench files in ${DESIGN:-design.json}"
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN", "design.json")))["clocks"][0]["period_ns"])') \
+  || give_up "no core clock period in ${DESIGN:-design.json}"
 for replacement in "$@"; do
   found=0
   for index in "${!sources[@]}"; do
@@ -37,7 +39,7 @@ for run in "${runs[@]}"; do
   log=$work/$run.log
   rm -f "$log"
   tools/sim.sh "$log" dfe_tb -c "$clock_gate" "${sources[@]}" tb/fakeram7_128x64.sv "${bench[@]}" \
-    tb/dfe_wbuf_capture_check.sv "+test=$run" "+period_ns=1.25"
+    tb/dfe_wbuf_capture_check.sv "+test=$run" "+period_ns=$period"
   status=$?
   last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
   if grep -q 'on wbuf capture' "$log"; then

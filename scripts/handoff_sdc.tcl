@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set mode $::env(MODE)
-set sdc constraints/dfe_$mode.sdc
+set prefix constraints/dfe
+if {[info exists ::env(SDC_PREFIX)]} {
+  set prefix $::env(SDC_PREFIX)
+}
+set sdc ${prefix}_$mode.sdc
 set out_path $::env(SDC_OUT)
 set helper /opt/signoff/sdc.tcl
 
