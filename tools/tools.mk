@@ -76,10 +76,10 @@ $(VIEWS)/$(TOP)_FF.lib: $(PD)/6_final.odb flow/views.tcl tools/tools.mk
 
 # hand-off constraints, one plain SDC a mode, with the port delays counted from the
 # mean clock arrival that the routed layout gives at each corner
-$(VIEWS)/$(TOP)_%.sdc: $(PD)/6_final.odb scripts/handoff_sdc.tcl constraints/$(TOP)_%.sdc constraints/dfe_clocks.sdc constraints/dfe_ports.sdc
+$(VIEWS)/$(TOP)_%.sdc: $(PD)/6_final.odb scripts/handoff_sdc.tcl $(SDC_PREFIX)_%.sdc $(SDC_PREFIX)_clocks.sdc $(SDC_PREFIX)_ports.sdc
 	@mkdir -p $(VIEWS)
 	@echo "hand-off sdc: $(VIEWS)/handoff_$*.log"
-	@$(call layout,MODE=$* ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef SDC_OUT=$@,scripts/handoff_sdc.tcl,$(VIEWS)/handoff_$*.log)
+	@$(call layout,MODE=$* SDC_PREFIX=$(SDC_PREFIX) ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef SDC_OUT=$@,scripts/handoff_sdc.tcl,$(VIEWS)/handoff_$*.log)
 
 # port figures of the flat routed block, one corner a session, to hold the timing models to
 $(VIEWS_CHECK)/flat_%.txt: $(PD)/6_final.odb scripts/port_figures.tcl $(VIEWS)/$(TOP)_func.sdc
@@ -115,7 +115,7 @@ TIMER = laypnr -exit -no_splash -threads $(THREADS)
 
 sram-timing: $(CHECKED).odb
 	@mkdir -p $(BUILD)/sram_timing
-	@DEF_IN=$(SRAM_DEF) timeout 600 $(TIMER) scripts/check_sram_timing.tcl > $(BUILD)/sram_timing/check.log 2>&1; \
+	@DEF_IN=$(SRAM_DEF) SDC=$(FUNC_SDC) timeout 600 $(TIMER) scripts/check_sram_timing.tcl > $(BUILD)/sram_timing/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|exception)' $(BUILD)/sram_timing/check.log; \
 	  grep -qE '^(PASS|FAIL) sram timing: ' $(BUILD)/sram_timing/check.log \
 	    || echo "FAIL sram timing: stopped with exit $$status, see $(BUILD)/sram_timing/check.log"; \
