@@ -29,7 +29,7 @@ GRADE_DIR := $(BUILD)/$(GRADE)
 GRADE_VARS = DESIGN=grade/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=signoff/$(GRADE).toml \
   SYNTH=$(GRADE_DIR)/synth PD=$(GRADE_DIR)/pd VIEWS=$(GRADE_DIR)/views STAMPS=$(GRADE_DIR)/stamps \
   EQ=$(GRADE_DIR)/equivalence VIEWS_CHECK=$(GRADE_DIR)/views_check HANDOFF_CHECK=$(GRADE_DIR)/handoff_sdc \
-  SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv
+  SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv BENCH_OUT=$(GRADE_DIR)/bench
 HANDOFF_CHECK := $(BUILD)/handoff_sdc
 
 # An ECO has only its final stage, so the checks and the equivalence proof read that one, and
@@ -51,6 +51,7 @@ PYTHON_EXE ?= python3
 SDC_FILES := $(FUNC_SDC) $(SDC_PREFIX)_clocks.sdc $(SDC_PREFIX)_ports.sdc /opt/signoff/sdc.tcl
 NETLIST := $(SYNTH)/$(TOP).v
 SIGNOFF := signoff/$(TOP).toml
+BENCH_OUT := $(BUILD)/bench
 
 # kit: slow corner, three thresholds
 # the SRAM's Liberty is in ns and pF, so it comes last: the first file sets the units
@@ -196,10 +197,17 @@ DRC_DIRS ?= $(BUILD)/signoff/$(TOP)_eco1/drc $(sort $(wildcard $(BUILD)/drc_seed
 drc-windows:
 	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIRS) --def $(ECO_PD)/6_final.def
 
+# the grade's lock, design and bench checks, which run its bench at its own period, then its
+# flow through placement with the gate, the proof against the RTL, the early sign-off and the
+# floorplan and scan check on the placed design
+ci-grade: $(ECO_SRC)/patched
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(GRADE).toml --only lock,design,bench --out $(BUILD)/signoff/$(GRADE)_ci
+	$(MAKE) --no-print-directory ci-flow equivalence early check $(GRADE_VARS)
+
 # every step runs, so that one failure does not hide the next
 ci:
 	@passed=0; failed=0; \
-	for step in ci-signoff ci-eco ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
+	for step in ci-signoff ci-eco ci-grade ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
@@ -390,7 +398,7 @@ $(ECO_STAMPS)/eco: $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FIL
 	  $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
 
 # the speed grade
-.PHONY: grade grade-synth grade-place grade-route grade-views grade-signoff
+.PHONY: ci-grade grade grade-synth grade-place grade-route grade-views grade-signoff grade-slack
 
 grade-synth: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
@@ -403,6 +411,19 @@ grade-route: $(ECO_SRC)/patched
 
 grade: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory gds $(GRADE_VARS)
+
+# failing setup endpoints of one stage of the grade, by start and end unit, with the watched
+# paths and the macro and collar paths (STAGE=4_place, 5_cts, 6_global or 6_final)
+STAGE ?= 4_place
+GRADE_STAGE_ENV = $(if $(filter 4_place,$(STAGE)),,PROPAGATED=1) $(if $(filter 6_global,$(STAGE)),GLOBAL_ROUTE=1) \
+  $(if $(filter 6_final,$(STAGE)),SPEF_IN=$(GRADE_DIR)/pd/6_final.spef)
+
+grade-slack:
+	@mkdir -p $(GRADE_DIR)/analysis
+	@ODB_IN=$(GRADE_DIR)/pd/$(STAGE).odb SDC=constraints/$(GRADE)_func.sdc THREADS=$(THREADS) $(GRADE_STAGE_ENV) \
+	  timeout 1200 $(TIMER) scripts/slack_groups.tcl > $(GRADE_DIR)/analysis/$(STAGE).log 2>&1 \
+	  || { tail -n 20 $(GRADE_DIR)/analysis/$(STAGE).log; exit 1; }
+	@sed -n '/^slack groups:/,$$p' $(GRADE_DIR)/analysis/$(STAGE).log
 
 grade-views: grade
 	@$(MAKE) --no-print-directory views $(GRADE_VARS)

@@ -58,7 +58,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload",
       "+test=order",
@@ -83,7 +83,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/dfe_func.sdc"
+      "constraints/dfe_900_func.sdc"
     ]
   },
   "goal": {

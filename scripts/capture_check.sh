@@ -18,6 +18,9 @@ mapfile -t bench < <(python3 -c 'import json, os; print("\n".join(json.load(open
 [ ${#sources[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || give_up "no RTL or bench files in ${DESIGN:-design.json}"
 period=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN", "design.json")))["clocks"][0]["period_ns"])') \
   || give_up "no core clock period in ${DESIGN:-design.json}"
+SIM_TIMESCALE=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN", "design.json")))["bench"].get("timescale", "1ns/1ps"))') \
+  || give_up "no bench in ${DESIGN:-design.json}"
+export SIM_TIMESCALE
 for replacement in "$@"; do
   found=0
   for index in "${!sources[@]}"; do

@@ -106,6 +106,52 @@ foreach row [lsort -real -index 3 $rows] {
   puts [format "%-36s %8d %10.1f %10.1f  %s to %s" $key $count $group_worst $group_total $first $last]
 }
 
+# the worst path of each watched pair of register groups, and of the macro and collar paths
+proc worst_path {from to} {
+  set arguments [list -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
+  if {$from ne ""} {
+    lappend arguments -from $from
+  }
+  if {$to ne ""} {
+    lappend arguments -to $to
+  }
+  set ends [find_timing_paths {*}$arguments]
+  if {[llength $ends] == 0} {
+    return "no path"
+  }
+  set end [lindex $ends 0]
+  return [format "%.1f ps, %s to %s" [sta::time_sta_ui [$end slack]] \
+    [get_full_name [$end startpoint]] [get_full_name [$end endpoint]]]
+}
+
+proc cells_matching {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} {
+    puts "FAIL slack groups: no cell matches $pattern"
+    exit 1
+  }
+  return $cells
+}
+
+# the release's and ECO 1's worst paths
+set watched {
+  u_axi_write.aw_full* u_axi_write.free_line*
+  u_sched_main.grant_buf_q* u_be_link.cmd_mask*
+}
+foreach {from to} $watched {
+  puts [format "watched %-28s -> %-22s %s" $from $to [worst_path [cells_matching $from] [cells_matching $to]]]
+}
+
+set macros [get_cells -filter "ref_name == fakeram7_128x64" *]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+set collar_registers [all_registers -cells]
+set collar_registers [lsearch -all -inline -glob [lmap cell $collar_registers {get_full_name $cell}] *.u_collar.*]
+puts "macro inputs: [worst_path {} $macro_inputs]"
+puts "macro outputs: [worst_path $macro_outputs {}]"
+puts "collar registers, from: [worst_path [get_cells $collar_registers] {}]"
+puts "collar registers, to: [worst_path {} [get_cells $collar_registers]]"
+
 # the threshold mix of the standard cells
 set block [ord::get_db_block]
 set cells 0
