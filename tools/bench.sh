@@ -1,19 +1,19 @@
 #!/usr/bin/env bash
-# tools/bench.sh OUT: every run of design.json's bench in poppy, as signoff runs it in Verilator
+# [DESIGN=design.json] tools/bench.sh OUT: every run of the design description's bench in poppy, as signoff runs it in Verilator
 set -uo pipefail
 out=$1
 mkdir -p "$out"
 
 # sources: RTL, the macros' own models, the kit's clock gate, then the bench
 read -r top timescale period < <(python3 - <<'EOF'
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ.get("DESIGN", "design.json")))
 print(design["bench"]["top"], design["bench"].get("timescale", "1ns/1ps"), design["clocks"][0]["period_ns"])
 EOF
 )
 python3 - > "$out/files.f" <<'EOF'
-import json, tomllib
-design = json.load(open("design.json"))
+import json, os, tomllib
+design = json.load(open(os.environ.get("DESIGN", "design.json")))
 config = tomllib.load(open("signoff/dfe.toml", "rb"))
 for path in design.get("inc", []) + design["bench"].get("inc", []):
     print(f"+incdir+{path}")
@@ -25,7 +25,7 @@ for macro in config.get("macro", []):
 for path in design["bench"]["files"]:
     print(path)
 EOF
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN", "design.json")))["bench"]["plusargs"]))')
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 passed=0

@@ -31,7 +31,7 @@ case "${SIM_START:-}" in
 esac
 
 status=0
-timeout "${SIM_TIMEOUT:-600}" poppy sim --top "$top" --timescale 1ns/1ps -nospecify \
+timeout "${SIM_TIMEOUT:-600}" poppy sim --top "$top" --timescale "${SIM_TIMESCALE:-1ns/1ps}" -nospecify \
   --threads "${SIM_THREADS:-2}" --cache "$(dirname "$log")/cache" "${args[@]}" > "$log" 2>&1 || status=$?
 if [ $status -eq 124 ]; then
   echo "simulation stopped after ${SIM_TIMEOUT:-600} s" >> "$log"

@@ -108,7 +108,7 @@ $(EQ)/passed: $(STAMPS)/equivalence
 
 # testbench runs in the simulator
 bench:
-	@tools/bench.sh $(BUILD)/bench
+	@DESIGN=$(DESIGN) tools/bench.sh $(BENCH_OUT)
 
 # the P&R tool's timer runs the SRAM exception check
 TIMER = laypnr -exit -no_splash -threads $(THREADS)
