@@ -26,7 +26,7 @@ VIEWS_CHECK := $(BUILD)/views_check
 # whole flow again, at its own constraints, in a folder of its own, with the release's rules.
 GRADE := dfe_900
 GRADE_DIR := $(BUILD)/$(GRADE)
-GRADE_VARS = DESIGN=grade/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=signoff/$(GRADE).toml \
+GRADE_VARS = DESIGN=grade/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=signoff/$(GRADE).toml LEVEL_SETTINGS=flow/$(GRADE).tcl \
   SYNTH=$(GRADE_DIR)/synth PD=$(GRADE_DIR)/pd VIEWS=$(GRADE_DIR)/views STAMPS=$(GRADE_DIR)/stamps \
   EQ=$(GRADE_DIR)/equivalence VIEWS_CHECK=$(GRADE_DIR)/views_check HANDOFF_CHECK=$(GRADE_DIR)/handoff_sdc \
   SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv BENCH_OUT=$(GRADE_DIR)/bench
@@ -263,7 +263,7 @@ $(VIEWS)/$(TOP)_north_pins.txt: $(PD)/6_final.odb scripts/pin_order.tcl
 # static drop of the routed layout under the feeds the SoC can give, at the final stage's corner and load
 supply-feed: $(PD)/6_final.odb
 	@mkdir -p $(BUILD)/supply_feed
-	@DEF_IN=$(PD)/6_final.def SPEF_IN=$(PD)/6_final.spef timeout 1200 $(TIMER) scripts/supply_feed.tcl \
+	@DEF_IN=$(PD)/6_final.def SPEF_IN=$(PD)/6_final.spef SDC=$(FUNC_SDC) timeout 1200 $(TIMER) scripts/supply_feed.tcl \
 	  > $(BUILD)/supply_feed/feed.log 2>&1 || { tail -n 20 $(BUILD)/supply_feed/feed.log; exit 1; }
 	@grep -E '^(===|Percentage)' $(BUILD)/supply_feed/feed.log | paste - -
 
@@ -296,7 +296,10 @@ define stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-FLOW_SETTINGS := flow/settings.tcl
+# a level's own settings follow the release's, in every stage and check that reads them
+LEVEL_SETTINGS :=
+export LEVEL_SETTINGS
+FLOW_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 
 $(STAMPS)/synth: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOP))

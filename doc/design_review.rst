@@ -386,3 +386,85 @@ The specification's section ECO 1 holds the revised plan.
      - low
      - Fixed with the floorplan's regions and their fill.
      - Specification, section ECO 1.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (ECO 1 at ad97970, run 15) was read against the requirements: README, run
+records 011 to 013, the ECO's sign-off configuration and frozen table, the ECO stage,
+the review rows E1 to E8, the layout picture and the campaign's figures. Nothing was
+run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The claim of no latent lockstep fault covers register sites only. The static compare and mask gates, the OR tree and the fail register's terms are combinational and were never faulted. After E2 the static positions are injected behind the compare, so a static compare XOR stuck at 0 leaves that entry's comparison dead with no diagnostic.
+     - medium
+     - Not fixed. It needs the static positions injected ahead of the compare and the mask in a fresh implementation, and a gate-level stuck campaign on the comparator. The speed grade keeps release 1.1's function, so its comparator is release 1.1's. Open.
+     - None yet (gate-level stuck campaign on the comparator netlist).
+   * - H2
+     - ECO 1's longest scan chain holds 399 of 400 flops, so a later ECO that adds a flop there breaks the limit.
+     - low
+     - The speed grade stitches its 17,572 flops afresh and balances them per clock: the longest chain holds 373 flops, 27 under the limit. ECO 1's layout keeps its 399 until a later ECO on it balances its chains.
+     - Floorplan and scan check and ``make scan-shift`` on the grade's routed layout (run record 014).
+   * - H3
+     - DRC has judged 345 of the die's 451 windows of ECO 1's layout, the last draws adding two each.
+     - low
+     - Accepted as stated in the README. The grade's layout is judged on the sign-off's default draw.
+     - Run record 013.
+   * - H4
+     - ECO 1's setup margin fell from +114.2 to +59.8 ps on ``u_sched_main.grant_buf_q`` to ``u_be_link.cmd_mask``, a released driver that the ECO held at its size while it added a load.
+     - low
+     - Accepted for the ECO. In the speed grade, synthesis and repair size this path afresh at 1.111 ns, and it and ``aw_full`` to ``free_line`` are watched at every stage of the grade.
+     - ``make grade-slack`` at placement and on the routed layout (run record 014).
+
+Review of the speed grade plan
+------------------------------
+
+The plan of the 900 MHz grade (specification, section Speed grade ``dfe_900``) was
+reviewed by a reader who had only the requirements, the grade's locked targets and the
+specification. The reader accepted it with changes. The grade's first layout (run 17)
+stood before the review, and the findings were worked into the layout that was signed
+off (run 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Finding
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - The plan gave the drop at TT only. Scaled with the clock, the flow's SS figures of the release (2.28% and 2.50%) become about 2.57% and 2.81%, so at SS the block leaves the SoC about 0.2%, and with the SoC's grid landing at 21.6 um the block alone reaches 3%.
+     - high
+     - Measured on the grade's layout, stated, and not fixed in the grid. The grade's sign-off drop at TT on the workload (3.375 mW a macro) is GRADE_IR_TT, within the locked 3%. The flow's SS figure, fed at every M9 pin shape, is 2.77% on ``VDD`` and 2.65% on ``VSS``, which leaves the SoC 0.23% at SS. The integration notes give the grade's drop under sparser feeds and the landing pitch it needs. Wider M5 straps or denser M2 to M7 stacks would return the margin, but they change the release's grid and were not tried. Open.
+     - Sign-off ``ir``; the flow's final stage and ``make supply-feed`` on the grade's layout (run record 014).
+   * - S2
+     - Every output loses the launch clock's insertion delay from its inside share, and fault and BIST outputs keep only 391 ps. The placement run used ideal clocks, so nothing showed that the outputs had 139 ps to spare.
+     - medium
+     - Answered by the routed layout. Sign-off times every port path with the propagated tree at SS and FF in ``func`` and ``mbist``, and every output group meets its budget (run record 014 gives the worst slack of each).
+     - Sign-off ``slack`` and ``clocks`` on the grade (run 18).
+   * - S3
+     - The only failing group at placement, ``u_rbuf.beat1_data`` to ``u_axi_read.event_log``, decodes a syndrome, classifies the error and crosses 125 um of the strip in one cycle, against the plan's own rules for ECC and for crossings. A region cannot bring all four lanes near the log.
+     - medium
+     - Not changed in the RTL, because the layout closed it. Setup repair after the tree and on the global routes closed the group (no failing endpoint at global route), and its routed slack is in run record 014. A registered classification per lane stays the fix if a later grade misses here.
+     - ``make grade-slack`` at every stage; bench ``ecc``.
+   * - S4
+     - Lever 5 allowed retiming in any unit. Retiming the scheduler moves grants in the BIST pattern, whose end counts are fixed, so a good part would fail BIST; retiming the lockstep changes the compared vector, the alarm latencies and ECO 1's campaign.
+     - medium
+     - Fixed in the plan. Retiming keeps out of ``dfe_sched``, ``dfe_lockstep`` and ``dfe_mbist_ctrl`` and keeps every port's cycle behaviour. No RTL change was needed.
+     - Specification, section Speed grade ``dfe_900``.
+   * - S5
+     - The table of the two known short paths compared the release's sign-off figures with the grade's placement figures, so the gain it credited to synthesis mixed stages and clock models.
+     - low
+     - Fixed. Run record 014 gives both paths at placement and on the routed layout of both levels.
+     - ``make grade-slack`` on the routed layout.

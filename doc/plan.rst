@@ -1261,3 +1261,175 @@ Released flops keep their place in their chains. The ECO's sign-off configuratio
 holds the released ports, pins, pin order, outline and the place of every released
 cell that stays, and names each removed cell. The equivalence checker proves the ECO's
 routed netlist equal to the new synthesis.
+
+Speed grade ``dfe_900``
+-----------------------
+
+The 900 MHz grade serves a DDR5-7200 ECC sub-channel, 28.8 GB/s at one line every two
+cycles of a 1.111 ns ``clk``. Its function is release 1.1's, that is the released RTL
+with ECO 1's patch, and it is measured by the same testbench. Ports, outline, pins and
+pin orders are release 1.0's, so the SoC can take either part in the same place.
+Netlist, placement, clock tree, routing, parasitics and timing models are the grade's
+own. The level is ``dfe_900``, with its targets in ``signoff/dfe_900.limits.toml``,
+its sign-off configuration in ``signoff/dfe_900.toml`` and its design description in
+``grade/design.json``. Clock, mode and port names are those of ``dfe``.
+
+Targets and budgets
+~~~~~~~~~~~~~~~~~~~
+
+Only the core period changes. ``hclk`` stays at 2.5 ns and shift at 10 ns, with the
+same uncertainties and corners. The neighbours' port delays are physical, so the port
+budgets keep their absolute values and the block's own share of each port path
+shrinks by the 139 ps that the period loses. Each active macro is taken at 3.375 mW,
+the 3 mW of the requirements scaled with the clock, and the IR limit stays at 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside (ps)
+     - Inside at 1.25 ns (ps)
+     - Inside at 1.111 ns (ps)
+   * - Core register to register, SRAM read and write
+     - none
+     - 1,210
+     - 1,071
+   * - AXI input and output
+     - 500
+     - 710
+     - 571
+   * - Back-end input and output
+     - 440
+     - 770
+     - 631
+   * - Fault and BIST outputs
+     - 680
+     - 530
+     - 391
+   * - AHB input and output (``hclk``)
+     - 1,100
+     - 1,325
+     - 1,325
+   * - Crossings and ``rst_n``, as a path delay
+     - none
+     - 1,250
+     - 1,111
+
+Inside figures are the period less the outside budget and the setup uncertainty, with
+the flop's setup time and the 5% derate still to come out of them. The fixed
+latencies of the mission stay: the arbiter's pick over all entries in one cycle, the
+alarm within six cycles, the BIST within 3,000 cycles and one line every two cycles.
+The grade's constraints (``constraints/dfe_900_*.sdc``) are the release's with the
+core period and the one-period bounds of the crossings and of ``rst_n`` at 1,111 ps.
+Shift keeps the release's 10 ns.
+
+The testbench runs the grade at exactly 1.111 ns. Its clock generator waits half a
+period between edges, and 555.5 ps is not a whole picosecond, so the grade's bench
+runs with a time precision of 100 fs. At 1 ps each half period rounds to 556 ps, the
+simulated clock drifts from the edge times that the bench computes, and the
+``reset_fabric`` run then cuts its AHB writes on the wrong side of a ``clk`` edge.
+
+Levers
+~~~~~~
+
+The period is closed by implementation first, and by RTL only where a placed report
+shows that the layout cannot close a path. The levers are taken in this order, and
+each is judged at placement or global route before the next:
+
+#. The threshold mix. Synthesis and every repair draw on RVT, LVT and SLVT cells, with
+   SLVT on at most 32% of the cells (release 1.0: 1.7%). The floorplan check holds the
+   share on every layout.
+#. Synthesis at the new target. The grade's functional SDC sets ``clk`` at 1,111 ps,
+   so synthesis maps and sizes for that period.
+#. The clock tree. The release's tree is kept: LVT buffers, clock wires estimated on M5,
+   the macros' clock pins hung on the register tree and skew bounded at 40 ps. Useful
+   skew is taken on a group only where its paths still fail after the tree and their
+   next stage has the margin, and then with its reason in the run record.
+#. Placement of the worst groups, within the frozen outline, macro places and pins:
+   the lockstep regions stay, and a group that crosses the strip gets a region or
+   padding of its own.
+#. RTL retiming, as a patch of the grade's own, applied after ECO 1's to a copy, with
+   the path that asks for it in its run record. The released RTL and ECO 1's patch stay
+   as they are, and no path that touches a macro takes a timing exception. Retiming
+   keeps every port's cycle behaviour and stays out of ``dfe_sched``, ``dfe_lockstep``
+   and ``dfe_mbist_ctrl``, because the BIST pattern's end counts, the compared vector,
+   the alarm latencies and the fault campaign's derivations rest on their cycles.
+
+The integration notes bound each reset from its port to the first flop of its
+synchronizer at 200 ps. At 1.111 ns the timing-driven placer pulled the fabric reset's
+core synchronizer 140 um east towards its loads, and setup repair left the core
+reset's synchronizer at the end of a rebuffered chain on ``rst_n`` (216 and 270 ps in
+two layouts). The grade's settings (``flow/dfe_900.tcl``) therefore give both first
+stages a branch of their own from the port, held from repair, and hold the fabric
+reset's synchronizer in a small region at its pin.
+
+Where the period stands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's sources were taken through synthesis and placement at 1.111 ns, on
+release 1.0's floorplan, with scan flops, clock gates, 5% OCV and 40 ps of
+uncertainty (run 16, run record 014). Placement gives ideal clocks and estimated wires,
+before any setup repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst slack (ps)
+     - Total negative slack (ps)
+     - Failing endpoints
+     - SLVT share
+   * - Synthesis
+     - -83.1
+     - -4,983
+     - not counted
+     - 2.2%
+   * - Placement
+     - -73.9
+     - -498
+     - 22
+     - 3.8%
+
+All 22 failing endpoints at placement form one group, from the read buffer's second
+beat registers (``u_rbuf.beat1_data``) to the read port's error log
+(``u_axi_read.event_log``). The path decodes the syndrome of one word and classifies
+its error, and it crosses the strip: the worst starts in lane 3 (x 371 um) and ends at
+x 246 um, in the read-buffer row north of the macros. No path through a macro pin or
+a collar register fails. At placement the two paths known to be short are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0 or ECO 1 at 1.25 ns, sign-off
+     - Grade at placement
+   * - ``u_axi_write.aw_full`` to ``free_line``
+     - +114.2 ps
+     - +153.5 ps
+   * - ``u_sched_main.grant_buf_q`` to ``u_be_link.cmd_mask``
+     - +59.8 ps
+     - +224.2 ps
+   * - Worst path into a macro pin
+     - 
+     - +458.6 ps
+   * - Worst path from a macro pin
+     - 
+     - +397.8 ps
+
+Both paths improve because synthesis at 1,111 ps restructures their logic, which the
+release mapped for 1,250 ps (and ECO 1 held at its released size). ``make
+grade-slack`` prints these groups for any stage of the grade.
+
+Size, scan and supply
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 1.111 ns gives 82,965 cells against ECO 1's 82,891 at 1.25 ns, within the
+corrected estimate of section Size and the size check's ceiling. The grade keeps the
+48 chains of ``SCAN_CHAINS``. Its 17,572 flops (ECO 1's count) are stitched afresh by
+location and balanced per clock, so the 47 core chains hold 372 or 373 flops and the
+fabric chain 75: 27 flops of margin under 400, against ECO 1's one (design review, H2).
+
+Dynamic power grows with the clock, so the grade's drop is about 12% above the
+release's 1.01% at TT. The 3% covers the path from the SoC's bumps to the cells, and
+what the block leaves goes to the SoC (section Supply feed). The grade keeps the
+release's grid, which the outline and the M9 pins fix.

@@ -109,6 +109,41 @@ proc fill_regions {} {
   return $joined
 }
 
+# synchronizers beside their ports
+# A level may hold the first stages of a port's synchronizer in a small region at the
+# port's pin, because the integration notes bound the delay from the port to that flop
+# and the timing-driven placer would otherwise pull the flops towards their loads.
+if {[info exists synchronizer_regions]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set reach [expr {round($synchronizer_reach * $dbu)}]
+  foreach {port pattern} $synchronizer_regions {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "no port $port"
+    }
+    set pin_box [$bterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set name sync_$port
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [$core xMin] [expr {max([$core yMin], $pin_y - $reach)}] \
+      [expr {[$core xMin] + 2 * $reach}] [expr {min([$core yMax], $pin_y + $reach)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "no cell matches $pattern"
+    }
+    puts "region $name: $members cells"
+  }
+}
+
 puts "region members added before global placement: [fill_regions]"
 
 # global placement
@@ -136,6 +171,74 @@ foreach bterm [$block getBTerms] {
   }
   regsub -all {[^A-Za-z0-9]} [$bterm getName] _ base
   insert_buffer -net [$net getName] -buffer_cell $port_master -buffer_name ${base}_port -net_name ${base}_port_net
+}
+
+# synchronizers fed from their ports
+# A level may give the first stage of a port's synchronizer a branch of its own from the
+# port, held from repair. Setup repair rebuffers the rest of the port's tree for the
+# handshake gates and would otherwise leave the synchronizer at the end of a long chain.
+# The branch copies the inverters that synthesis put between the port buffer and the flop.
+if {[info exists port_synchronizers]} {
+  foreach {port pattern} $port_synchronizers {
+    set port_net [[$block findBTerm $port] getNet]
+    set first [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    if {[llength $first] != 1} {
+      error "$pattern matches [llength $first] cells"
+    }
+    set data [[$block findInst [lindex $first 0]] findITerm D]
+
+    # the cells between the port buffer and the flop, from the port side
+    set path {}
+    set net [$data getNet]
+    while {1} {
+      set driver [[$net getFirstOutput] getInst]
+      set inputs [lsearch -all -inline -exact [lmap iterm [$driver getITerms] {
+        expr {[$iterm isInputSignal] ? [[$iterm getNet] getName] : ""}}] [[[$driver findITerm A] getNet] getName]]
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [llength $inputs] != 1} {
+        error "$port reaches [lindex $first 0] through [$driver getName], not a buffer or inverter"
+      }
+      set input_net [[$driver findITerm A] getNet]
+      if {[$input_net getName] eq [$port_net getName]} {
+        break
+      }
+      set path [linsert $path 0 $driver]
+      set net $input_net
+      if {[llength $path] > 4} {
+        error "$port reaches [lindex $first 0] through more than four inverters"
+      }
+    }
+
+    regsub -all {[^A-Za-z0-9]} $port _ base
+    set feed $port_net
+    set index 0
+    set held {}
+    foreach master [concat [list [[ord::get_db] findMaster $port_master]] [lmap cell $path {$cell getMaster}]] {
+      set cell [odb::dbInst_create $block $master ${base}_synchronizer$index]
+      set out [odb::dbNet_create $block ${base}_synchronizer_net$index]
+      [$cell findITerm A] connect $feed
+      [$cell findITerm Y] connect $out
+      $cell setLocation {*}[$driver getLocation]
+      $cell setPlacementStatus PLACED
+      lappend held $cell $out
+      set feed $out
+      incr index
+    }
+    $data disconnect
+    $data connect $feed
+    foreach object $held {
+      $object setDoNotTouch 1
+    }
+
+    # copied cells that drive nothing now go
+    foreach cell [lreverse $path] {
+      set out [[$cell findITerm Y] getNet]
+      if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+      }
+    }
+    puts "$port: [lindex $first 0] fed through $index cells of its own"
+  }
 }
 
 # electrical repair

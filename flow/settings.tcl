@@ -77,3 +77,8 @@ set place_density 0.62
 set scan_chain_max 400
 set scan_driver BUFx4_ASAP7_75t_R
 set scan_gate AND2x2_ASAP7_75t_R
+
+# a level's own settings, read after these
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

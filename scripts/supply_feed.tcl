@@ -17,7 +17,11 @@ read_def $::env(DEF_IN)
 
 # load as in the final stage
 set ::clock_tree_built 1
-read_sdc constraints/dfe_func.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  read_sdc $::env(SDC)
+} else {
+  read_sdc constraints/dfe_func.sdc
+}
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_IN)
