@@ -159,9 +159,10 @@ view-checks: views
 	@$(MAKE) --no-print-directory views-check handoff-sdc-check
 	@tests/cases/run_cases.sh views
 
-# release 1.0, then ECO 1 on its routed database, each to GDS and its hand-off views, with
-# the floorplan check and the project's other own checks on the routed layout, and its sign-off
-signoff: release-signoff eco-signoff
+# release 1.0, then ECO 1 on its routed database, then the speed grade, each to GDS and its
+# hand-off views, with the floorplan check and the project's other own checks on the routed
+# layout, and its sign-off
+signoff: release-signoff eco-signoff grade-signoff
 
 release-signoff: views
 	$(MAKE) --no-print-directory check CHECKED=$(PD)/6_final

@@ -15,6 +15,22 @@ dfe,setup_slack_ns,0.114232
 dfe,synth_cells,82590
 dfe,timed_endpoints,111270
 dfe,wire_length_um,834128
+dfe_900,bench_alarm_cycles,2
+dfe_900,bench_bist_cycles,1847
+dfe_900,bench_cycles_per_line,1.481
+dfe_900,cell_area_um2,14033.5
+dfe_900,core_area_um2,39806.3
+dfe_900,die_area_um2,41444.8
+dfe_900,excepted_endpoints,378
+dfe_900,exceptions,16
+dfe_900,hold_slack_ns,0.011342
+dfe_900,max_delays_ns,3.611
+dfe_900,period_ns,1.111
+dfe_900,power_mw,152.434
+dfe_900,setup_slack_ns,0.035332
+dfe_900,synth_cells,82946
+dfe_900,timed_endpoints,111522
+dfe_900,wire_length_um,838733
 dfe_eco1,bench_alarm_cycles,2
 dfe_eco1,bench_bist_cycles,1847
 dfe_eco1,bench_cycles_per_line,1.481
