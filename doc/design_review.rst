@@ -446,7 +446,7 @@ off (run 18).
    * - S1
      - The plan gave the drop at TT only. Scaled with the clock, the flow's SS figures of the release (2.28% and 2.50%) become about 2.57% and 2.81%, so at SS the block leaves the SoC about 0.2%, and with the SoC's grid landing at 21.6 um the block alone reaches 3%.
      - high
-     - Measured on the grade's layout, stated, and not fixed in the grid. The grade's sign-off drop at TT on the workload (3.375 mW a macro) is GRADE_IR_TT, within the locked 3%. The flow's SS figure, fed at every M9 pin shape, is 2.77% on ``VDD`` and 2.65% on ``VSS``, which leaves the SoC 0.23% at SS. The integration notes give the grade's drop under sparser feeds and the landing pitch it needs. Wider M5 straps or denser M2 to M7 stacks would return the margin, but they change the release's grid and were not tried. Open.
+     - Measured on the grade's layout, stated, and not fixed in the grid. The grade's sign-off drop at TT on the workload (3.375 mW a macro) is 1.13% on each rail, within the locked 3%. The flow's SS figure, fed at every M9 pin shape, is 2.77% on ``VDD`` and 2.65% on ``VSS``, which leaves the SoC 0.28% at SS, and 0.06% when the SoC's grid lands at 21.6 um. The integration notes give the grade's drop under sparser feeds and the landing pitch it needs. Wider M5 straps or denser M2 to M7 stacks would return the margin, but they change the release's grid and were not tried. Open.
      - Sign-off ``ir``; the flow's final stage and ``make supply-feed`` on the grade's layout (run record 014).
    * - S2
      - Every output loses the launch clock's insertion delay from its inside share, and fault and BIST outputs keep only 391 ps. The placement run used ideal clocks, so nothing showed that the outputs had 139 ps to spare.

@@ -610,3 +610,85 @@ launches it, clock latency not counted, and the integrator checks this with a
 ``rst_n`` and ``hresetn`` to ``clk`` describe only those synchronizers and need not
 be met. ``hresetn`` is otherwise an ordinary ``hclk``
 input, and the model's ``hclk`` arcs time its release exactly.
+
+Speed grade ``dfe_900``
+-----------------------
+
+The 900 MHz grade (level ``dfe_900``, release 1.2) drops into the same place as
+release 1.1. Its outline, pins, pin orders and LEF abstract are byte for byte release
+1.0's, and its ports, registers, modes and function are release 1.1's. What the SoC
+must take from the grade instead is listed below, with figures from the grade's
+record run (run 18, commit 2787125), which the release run repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Grade ``dfe_900``
+   * - ``clk`` in ``func`` and ``mbist``
+     - 1.25 ns
+     - 1.111 ns (900 MHz)
+   * - Line rate at 2.0 cycles a line, required
+     - 25.6 GB/s
+     - 28.8 GB/s
+   * - Line rate on the bench workload (1.481 cycles a line)
+     - 34.6 GB/s
+     - 38.9 GB/s
+   * - Netlist, parasitics, GDS
+     - ``build/eco1/views``
+     - ``build/dfe_900/views`` and ``build/dfe_900/pd/6_final.gds``, its own
+   * - Timing models at SS and FF
+     - ``build/eco1/views/dfe_SS.lib``, ``dfe_FF.lib``
+     - ``build/dfe_900/views/dfe_SS.lib``, ``dfe_FF.lib``, its own
+   * - Hand-off SDCs
+     - port budgets at 1.25 ns
+     - the same budgets in ps at 1.111 ns, crossings and ``rst_n`` bounded at 1,111 ps
+   * - Power at TT on the bench workload
+     - 136.2 mW
+     - 152.4 mW, 113.6 mW of it in the macros (3.375 mW a macro)
+   * - Block's static drop at TT (sign-off), each rail
+     - 1.01%
+     - 1.13% (7.9 mV)
+   * - Block's drop at SS, flow estimate, fed at every M9 pin shape
+     - 2.28% ``VDD``, 2.50% ``VSS``
+     - 2.68% ``VDD``, 2.72% ``VSS``
+
+The port budgets are absolute, so the SoC's own paths to and from the block keep their
+delays, and only the block's share shrinks. The reset bounds of the previous section
+hold with the grade's period: ``rst_n`` must reach the block's port within 911 ps of
+the ``clk`` edge that launches it, and both resets reach their first synchronizer flop
+within 200 ps of the port (112 and 65 ps at SS in the grade's layout).
+
+The grade's drop is higher than release 1.1's, because its power is. At TT with the
+workload the block leaves 1.87% (13.1 mV at 0.7 V) on each rail to the SoC. At SS with the Liberty's
+default activity it leaves 0.32% on ``VDD`` and 0.28% on ``VSS`` when the SoC feeds
+every M9 pin shape, and the SoC's grid must land on the block's M9 straps at 10.8 um
+or finer (``make supply-feed`` on the grade's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed on the M9 straps, SS
+     - ``VDD`` drop
+     - ``VSS`` rise
+   * - Every M9 pin shape, whole length
+     - 2.68%
+     - 2.72%
+   * - Pad-layer straps at 10.8 um
+     - 2.68%
+     - 2.82%
+   * - Pad-layer straps at 21.6 um
+     - 2.90%
+     - 2.94%
+   * - Pad-layer straps at 50 um
+     - 3.56%
+     - 3.66%
+   * - 16 um bumps at 50 um in x and y
+     - 3.90%
+     - 3.82%
+
+At 21.6 um, the pitch that release 1.1 needs, the grade alone uses 2.94% at SS and
+leaves the SoC 0.06%. The grade keeps release 1.1's grid, in which the M5 straps and
+the M2 to M7 stacks carry most of the drop (at half their resistance the figure falls
+to 1.87% and 2.01%).

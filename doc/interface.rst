@@ -527,5 +527,6 @@ Performance
 
 Throughput is one line every two ``clk`` cycles, reads and writes combined, counted
 in DRAM line transfers (a read-modify-write is two). That is the sub-channel's 25.6
-GB/s. The queue holds ``QUEUE_DEPTH`` requests, which sets the reorder window, not the
+GB/s at 800 MHz, and 28.8 GB/s in the 900 MHz grade (``dfe_900``), whose ports and
+cycle behaviour are the same. The queue holds ``QUEUE_DEPTH`` requests, which sets the reorder window, not the
 peak rate.

@@ -1416,9 +1416,10 @@ a collar register fails. At placement the two paths known to be short are not.
      - 
      - +397.8 ps
 
-Both paths improve because synthesis at 1,111 ps restructures their logic, which the
-release mapped for 1,250 ps (and ECO 1 held at its released size). ``make
-grade-slack`` prints these groups for any stage of the grade.
+The two columns come from different stages and clock models, so they show only that
+neither path is short at placement. On the routed layouts, read alike, the grade keeps
++55.2 ps and +84.0 ps on them (run record 014). ``make grade-slack`` prints these
+groups for any stage of the grade.
 
 Size, scan and supply
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1429,7 +1430,48 @@ corrected estimate of section Size and the size check's ceiling. The grade keeps
 location and balanced per clock, so the 47 core chains hold 372 or 373 flops and the
 fabric chain 75: 27 flops of margin under 400, against ECO 1's one (design review, H2).
 
-Dynamic power grows with the clock, so the grade's drop is about 12% above the
-release's 1.01% at TT. The 3% covers the path from the SoC's bumps to the cells, and
-what the block leaves goes to the SoC (section Supply feed). The grade keeps the
-release's grid, which the outline and the M9 pins fix.
+The grade keeps release 1.1's grid, whose M9 pins and pitch the outline and pin shapes
+fix. Its drop follows its power: 152.4 mW at TT on the workload against 136.2 mW, with
+3.375 mW in each active macro. Sign-off gives 1.13% on each rail at TT, which leaves
+1.87% to the SoC. The flow's estimate at SS with the Liberty's default activity is 2.68%
+on ``VDD`` and 2.72% on ``VSS`` when every M9 pin shape is fed, and 2.94% with the
+SoC's grid landing at 21.6 um, so the grade needs a landing pitch of 10.8 um at SS
+(integration notes, Speed grade). Wider M5 straps or denser stacks would give back
+the margin at SS, at the cost of the M5 tracks that the lane buses use, and were not
+tried (design review, S1).
+
+Result
+~~~~~~
+
+The grade closed on the flow's own repair after the tree and on the global routes
+(levers 1 to 3), with no useful skew, no placement change to a timing group and no RTL
+change. The grade's record run (run 18, run record 014) gave SIGNOFF PASS in ``func``,
+``mbist`` and ``shift`` at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 1.25 ns
+     - Grade at 1.111 ns
+   * - Worst setup slack at SS
+     - +59.8 ps
+     - +35.3 ps
+   * - Worst hold slack at FF
+     - +9.2 ps
+     - +11.3 ps
+   * - SLVT share
+     - 1.7%
+     - 0.9%
+   * - Cells after synthesis, placed
+     - 82,872, 95,823
+     - 82,946, 95,020
+   * - Longest scan chain
+     - 399
+     - 373
+   * - Power at TT on the workload
+     - 136.2 mW
+     - 152.4 mW
+   * - IR drop at TT, each rail
+     - 1.01%
+     - 1.13%

@@ -169,13 +169,43 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 14,061
      - 95,823
+   * - 16
+     - 4419526
+     - speed grade ``dfe_900``: synthesis and placement at 1.111 ns, release 1.1's sources on release 1.0's floorplan; 22 failing endpoints, all from ``u_rbuf`` to ``u_axi_read``
+     - -73.9
+     - -498
+     - -10.5
+     - n/a
+     - n/a
+     - n/a
+     - 88,568
+   * - 17
+     - 75576e3
+     - speed grade to GDS with the release's flow; trial sign-off failed the bench (``reset_fabric`` at a 1 ps precision) and the record, and the reset bound of the views check failed
+     - +63.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 13,927
+     - 94,159
+   * - 18
+     - 2787125
+     - speed grade with its own reset-synchronizer settings; ``signoff run signoff/dfe_900.toml --record``: SIGNOFF PASS (31 passed; antenna, levels and record not applicable, the record being written)
+     - +23.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 14,033
+     - 95,020
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
 flow, with the chain limit raised in a private copy of the stitch script, and cannot
 be rebuilt from their commit alone.
 
-``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build), which run 12 met. It is written by
+``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build), which run 12 met, ECO 1's from run 13 and the speed grade's from run 18. It is written by
 ``signoff run signoff/dfe.toml --record``, and the sign-off's record check compares
 later runs with it.
 
@@ -195,3 +225,4 @@ Records
 * `011_release_rerun.rst <011_release_rerun.rst>`_: release 1.0 signed off again from a clean clone of the commit that holds its record (run 12).
 * `012_eco1.rst <012_eco1.rst>`_: ECO 1, the campaign on both RTLs, the changed cones, the ECO's layout and its sign-off (run 13).
 * `013_release11.rst <013_release11.rst>`_: release 1.1, both sign-offs from a clean clone (runs 14 and 15), mutant draws on the ECO and DRC on further windows of its layout.
+* `014_speed_grade.rst <014_speed_grade.rst>`_: the 900 MHz grade, where the period stood, the bench's time precision, the reset synchronizers and the grade's sign-off (runs 16 to 18).
