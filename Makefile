@@ -201,18 +201,26 @@ drc-windows:
 # the grade's lock, design and bench checks, which run its bench at its own period, then its
 # flow through placement with the gate, the proof against the RTL, the early sign-off and the
 # floorplan and scan check on the placed design
-ci-grade: $(ECO_SRC)/patched
+ci-grade: $(ECO_DIR)/src/patched
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(GRADE).toml --only lock,design,bench --out $(BUILD)/signoff/$(GRADE)_ci
 	$(MAKE) --no-print-directory ci-flow equivalence early check $(GRADE_VARS)
 
 # every step runs, so that one failure does not hide the next
+# The grade's steps share no build folder with the others, so they run beside them once
+# the patched sources that both read are in place.
 ci:
-	@passed=0; failed=0; \
-	for step in ci-signoff ci-eco ci-grade ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/src/patched || true
+	@mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory ci-grade > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
+	passed=0; failed=0; \
+	for step in ci-signoff ci-eco ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
+	echo "== ci-grade, beside the steps above"; \
+	if wait $$grade; then passed=$$((passed + 1)); cat $(BUILD)/ci_grade.log; echo "== ci-grade passed"; \
+	else failed=$$((failed + 1)); cat $(BUILD)/ci_grade.log; echo "== ci-grade FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -290,11 +298,12 @@ route-picture: $(PD)/6_final.odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PD)/route_picture.log 2>&1
 
 # Each stage depends on a stamp that holds the hash of its inputs' content and is
-# rewritten only when that hash changes, so dates alone never redo a stage.
+# rewritten only when that hash changes, so dates alone never redo a stage. The hash is
+# written to a file of the shell's own, because the grade's CI steps run beside the others.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS) $(2)'; sha256sum $(1); } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+	@{ echo '$(TOOL_VERSIONS) $(2)'; sha256sum $(1); } | sha256sum > $@.next.$$$$; \
+	if cmp -s $@.next.$$$$ $@; then rm -f $@.next.$$$$; else mv -f $@.next.$$$$ $@; fi
 endef
 
 # a level's own settings follow the release's, in every stage and check that reads them
