@@ -459,7 +459,7 @@ off (run 18).
      - Not changed in the RTL, because the layout closed it. Setup repair after the tree and on the global routes closed the group (no failing endpoint at global route), and its routed slack is in run record 014. A registered classification per lane stays the fix if a later grade misses here.
      - ``make grade-slack`` at every stage; bench ``ecc``.
    * - S4
-     - Lever 5 allowed retiming in any unit. Retiming the scheduler moves grants in the BIST pattern, whose end counts are fixed, so a good part would fail BIST; retiming the lockstep changes the compared vector, the alarm latencies and ECO 1's campaign.
+     - Lever 5 allowed retiming in any unit. Retiming the scheduler moves grants in the BIST pattern, whose end counts are fixed, so a good part would fail BIST. Retiming the lockstep changes the compared vector, the alarm latencies and ECO 1's campaign.
      - medium
      - Fixed in the plan. Retiming keeps out of ``dfe_sched``, ``dfe_lockstep`` and ``dfe_mbist_ctrl`` and keeps every port's cycle behaviour. No RTL change was needed.
      - Specification, section Speed grade ``dfe_900``.

@@ -618,7 +618,8 @@ The 900 MHz grade (level ``dfe_900``, release 1.2) drops into the same place as
 release 1.1. Its outline, pins, pin orders and LEF abstract are byte for byte release
 1.0's, and its ports, registers, modes and function are release 1.1's. What the SoC
 must take from the grade instead is listed below, with figures from the grade's
-record run (run 18, commit 2787125), which the release run repeats.
+record run (run 18, commit 2787125), which release 1.2's run (run 19, a clean clone of
+commit 180728e) repeated with the same routed layout.
 
 .. list-table::
    :header-rows: 1

@@ -183,7 +183,7 @@ Figures
 The SLVT share stayed far under 32%: synthesis at 1,111 ps and the repairs reached the
 period with RVT and LVT cells, so the threshold lever was available but hardly drawn
 on. The grade's setup margin at sign-off is +35.3 ps, against +114.2 ps for release 1.0
-at 1.25 ns; the further levers of the plan (useful skew, placement of the worst group,
+at 1.25 ns. The further levers of the plan (useful skew, placement of the worst group,
 retiming) were not needed and were not tried.
 
 Not run

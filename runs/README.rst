@@ -171,7 +171,7 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 95,823
    * - 16
      - 4419526
-     - speed grade ``dfe_900``: synthesis and placement at 1.111 ns, release 1.1's sources on release 1.0's floorplan; 22 failing endpoints, all from ``u_rbuf`` to ``u_axi_read``
+     - speed grade ``dfe_900``: synthesis and placement at 1.111 ns, release 1.1's sources on release 1.0's floorplan, 22 failing endpoints, all from ``u_rbuf`` to ``u_axi_read``
      - -73.9
      - -498
      - -10.5
@@ -192,6 +192,16 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
    * - 18
      - 2787125
      - speed grade with its own reset-synchronizer settings; ``signoff run signoff/dfe_900.toml --record``: SIGNOFF PASS (31 passed; antenna, levels and record not applicable, the record being written)
+     - +23.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 14,033
+     - 95,020
+   * - 19
+     - 180728e
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, the same routed DEFs as runs 12, 13 and 18; SIGNOFF PASS for ``dfe`` (31 passed), ``dfe_eco1`` (32) and ``dfe_900`` (32); figures of the grade
      - +23.0
      - 0
      - +11.7
@@ -226,3 +236,4 @@ Records
 * `012_eco1.rst <012_eco1.rst>`_: ECO 1, the campaign on both RTLs, the changed cones, the ECO's layout and its sign-off (run 13).
 * `013_release11.rst <013_release11.rst>`_: release 1.1, both sign-offs from a clean clone (runs 14 and 15), mutant draws on the ECO and DRC on further windows of its layout.
 * `014_speed_grade.rst <014_speed_grade.rst>`_: the 900 MHz grade, where the period stood, the bench's time precision, the reset synchronizers and the grade's sign-off (runs 16 to 18).
+* `015_release12.rst <015_release12.rst>`_: release 1.2, all three sign-offs from a clean clone (run 19).

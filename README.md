@@ -8,9 +8,24 @@ command queue whose checker copy runs two cycles behind, and returns read data t
 a 128-line read buffer, corrected on its way out. An AHB-Lite slave on the 400 MHz
 fabric clock holds configuration, error logs, error injection and the memory BIST
 control. The block is built flat in ASAP7 at 800 MHz with nineteen 128x64 SRAM macros,
-in a 407 x 102 um strip.
+in a 407 x 102 um strip, and as the speed grade `dfe_900` at 900 MHz in the same strip.
 
-![Routed layout of ECO 1](doc/img/dfe_eco1_route.png)
+![Routed layout of the 900 MHz grade](doc/img/dfe_900_route.png)
+
+**Release 1.2, commit 180728e, run 19.** Release 1.2 adds `dfe_900`, a 900 MHz speed
+grade for a DDR5-7200 sub-channel (28.8 GB/s at one line every two cycles of a 1.111 ns
+`clk`). It has release 1.1's function, ports, outline, pins, pin orders and LEF
+abstract, so the SoC can take either part in the same place, and its own netlist,
+layout and timing models (specification, section Speed grade `dfe_900`). It closed on
+synthesis at the new period and the flow's own repair, with no RTL change, and its
+record run (run 18, commit 2787125) gave SIGNOFF PASS for `dfe_900` (31 checks passed).
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of 180728e, the commit that holds
+the grade's record, rebuilt release 1.0, ECO 1 and the grade to GDS and their views, with
+each routed DEF byte for byte that of runs 12, 13 and 18, passed the project's own
+checks on all three, and ended in SIGNOFF PASS for `dfe` (31 checks passed), `dfe_eco1`
+(32) and `dfe_900` (32; antenna and levels not applicable) in 129 minutes
+([runs/015_release12.rst](runs/015_release12.rst)). The grade's setup margin at SS is
++35.3 ps.
 
 **Release 1.1, commit ad97970, run 15.** ECO 1, a functional ECO on release 1.0's
 routed database, gives every latent stuck fault of the lockstep's comparator and delay
@@ -96,6 +111,31 @@ otherwise. Run 13 at bf209bc gave the same figures for the ECO.
 | DRC windows drawn, judged markers in them (run record 013) | 255 of 451 (seeds 0 to 4), 0 | 345 of 451 (seeds 0 to 17), 0 |
 | LEF and pin orders | committed | equal to release 1.0's |
 
+The speed grade against its locked targets, beside releases 1.0 and 1.1. The grade's
+figures are from run 18 (`signoff run signoff/dfe_900.toml --record` at commit 2787125)
+and the project's own checks on the same build, and run 19 rebuilt the same routed DEF;
+the releases' are from run 15. Run 19 gave the same figures for all three.
+
+| Target (grade) | Required | Release 1.0 (1.25 ns) | Release 1.1 (1.25 ns) | Grade `dfe_900` (1.111 ns) |
+|---|---|---|---|---|
+| Core clock `clk` at SS, 5% OCV, 40 ps uncertainty | 1.111 ns | +114.2 ps at 1.25 ns | +59.8 ps at 1.25 ns | +35.3 ps, no failing endpoint |
+| Hold at FF (SS) | 8 ps uncertainty | +10.7 ps (+28.2) | +9.2 ps (+28.1) | +11.3 ps (+33.1) |
+| Scan shift at SS | 10 ns | +694.9 ps | +684.2 ps | +810.9 ps |
+| Port budgets | AXI 500 ps, back end 440 ps, AHB-Lite 1,100 ps, fault and BIST 680 ps | met | met | met; worst output +80.4 ps at SS, port skew 15.3 ps on `clk` (55.6 ps allowed) |
+| Line rate | at least 28.8 GB/s (2.0 cycles a line) | 34.6 GB/s (1.481 cycles) | 34.6 GB/s (1.481) | 38.9 GB/s (1.481 cycles at 1.111 ns) |
+| Lockstep alarm, BIST | 6 cycles, 3,000 cycles | 2, 1,847 | 2, 1,847 | 2, 1,847 |
+| Static IR drop at TT | 3% a rail, 3.375 mW a macro (grade) | 1.01% | 1.01% | 1.13% on each rail |
+| Power at TT on the workload | no limit | 135.9 mW | 136.2 mW | 152.4 mW, 113.6 mW in the macros |
+| SLVT share | at most 32% | 1.7% | 1.7% | 0.9% |
+| Scan chains | at most 400 flops | 48, longest 372 | 48, longest 399 | 48, longest 373 |
+| Lockstep separation | at least 15 um | 18.04 um | 18.04 um | 18.04 um |
+| Outline, pins, pin orders, LEF | release 1.0's | frozen | equal | equal (frozen check: 0 changes; pin orders and LEF byte for byte) |
+| Cells after synthesis, placed | size check | 82,590, 95,091 | 82,872, 95,823 | 82,946, 95,020 |
+| Coverage, mutants | 90%; 85% and 70% | 99.5%/99.2%; 93%, 95% | the same | 99.5%/99.2%; 93%, 95% |
+| DRC, LVS, equivalence | pass | pass | pass | pass; 0 judged markers on the default 91 windows |
+| Resets, port to first synchronizer flop | 200 ps (integration notes) | met | met | 112.1 ps `rst_n`, 64.8 ps `hresetn` at SS |
+| Hand-off views | match the block | 2 ps or 1% | 2 ps or 1% | 2 ps or 1%, resets within 200 ps |
+
 The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
 every flop output (15,637 cells, because the kit's scan flop has an inverted output
 only) and came before the whole-state lockstep comparison. The specification's size
@@ -149,7 +189,27 @@ Closed, with the figures above:
   the frozen design). The changes of this release leave those protocols alone, so they
   were not run again.
 
+* The 900 MHz speed grade `dfe_900` (release 1.2): the grade's plan and its review
+  (S1 to S5), the review of release 1.1 (H1 to H4) in
+  [doc/design_review.rst](doc/design_review.rst), the layout at 1.111 ns with the
+  release's floorplan scripts, its views, its own checks on the routed layout and
+  netlist, and SIGNOFF PASS in run 18 ([runs/014_speed_grade.rst](runs/014_speed_grade.rst)).
+  H2 is met on the grade (longest chain 373) and H4's path has +84.0 ps there.
+
 Open, or measured only in part:
+* H1: the lockstep's combinational compare and mask gates, OR tree and fail terms are
+  not faulted, and a stuck static compare gate has no diagnostic. The grade keeps
+  release 1.1's comparator, so this holds for it too.
+* The grade's supply margin at SS (design review, S1): the flow's estimate is 2.68% and
+  2.72% with every M9 pin shape fed, so the SoC's grid must land at 10.8 um or finer
+  at SS (2.94% at 21.6 um). Sign-off's 1.13% at TT meets the locked 3%. The grid was
+  not widened for the grade.
+* In the simulator (`make bench DESIGN=grade/design.json`), the grade's `mbist` run
+  fails for four of six seeds on the bench's own precondition that held W beats are
+  still waiting when the BIST start completes. Sign-off's Verilator runs pass. The
+  testbench is locked, so the miss stays listed ([tools/README.rst](tools/README.rst)).
+* On the grade, DRC ran on the default 91 of 451 windows, and mutants on the default
+  draw only. Its setup margin at SS is +35.3 ps.
 
 * Release 1.0 keeps its 116 latent comparator and delay-line faults; ECO 1 is their
   answer. The latent stuck faults that ECO 1 leaves: 38 faults of the pattern's
@@ -196,6 +256,7 @@ Open, or measured only in part:
 | [runs/](runs/README.rst) | Run table and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and steps |
 | [eco/README.rst](eco/README.rst) | Functional ECO on the routed database of release 1.0: patch, targets, changed registers, the ECO stage, sign-off |
+| [grade/design.json](grade/design.json), [signoff/dfe_900.toml](signoff/dfe_900.toml) | The 900 MHz speed grade's design description and sign-off configuration, whose plan is a section of the specification |
 
 ## Build
 
@@ -210,21 +271,29 @@ placed database (unconstrained endpoints, constraints that match nothing, illega
 macros, unconnected supplies), proves the placed netlist equal to the RTL, runs the
 early sign-off on the placed DEF, holds the placed design to the floorplan and scan
 targets, runs the project's own checks with their bad cases and a sample of the fault
-campaign on ECO 1's RTL. It ends with a line of passed and failed steps. With an empty
-home folder it passed 9 of 9 steps on a clean clone of commit 7fe8b5f in 22.0 minutes,
-with layout runs and a campaign sharing the machine, and on a clean clone of 9eec02d in
-35.1 minutes, with the ECO's whole sign-off at twelve jobs beside it and four jobs of its
-own. Neither was timed on an idle machine. Later commits change documents and the ECO's
-own scripts, which CI does not run. To make
-room, the release's fault sample left CI: `make fault-sample` runs it, and it fails by
-design on the release RTL, whose latent comparator faults the ECO answers.
+campaign on ECO 1's RTL. Beside these steps, `make ci-grade` runs the speed grade's
+lock, design and bench checks, whose bench runs at 1.111 ns, and takes the grade
+through synthesis and placement with the gate, the proof against the RTL, the early
+sign-off and the floorplan and scan check. It ends with a line of passed and failed
+steps. With an empty home folder it passed 10 of 10 steps on a clean clone of commit
+518f57c in 12.8 minutes, with release 1.2's sign-off run at eight jobs sharing the
+machine; it was not timed on an idle machine. Nothing left CI for the grade, because
+its steps run beside the others. The release's fault sample left CI earlier: `make
+fault-sample` runs it, and it fails by design on the release RTL, whose latent
+comparator faults the ECO answers.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS and the hand-off views,
 holds the routed layout to the floorplan and scan targets (`make check`), runs the
 project's other own checks on the routed netlist, the views' checks and the whole
 sign-off, and then takes ECO 1 to GDS and its views on that database, proves the ECO's
 routed netlist equal to its synthesis (`make eco-equivalence`) and does the same with
-`signoff/dfe_eco1.toml` (`SIGNOFF_FLAGS=--release` for the release bars). `make views`
+`signoff/dfe_eco1.toml` (`SIGNOFF_FLAGS=--release` for the release bars). Last, it takes
+the speed grade from synthesis to GDS and its views in `build/dfe_900`, holds its routed
+layout to the floorplan and scan targets, proves its routed netlist equal to the RTL,
+runs the own checks and the views' checks on it and signs it off with
+`signoff/dfe_900.toml` (`make grade-signoff`, while `make grade` and `make grade-views`
+stop earlier). `make grade-slack STAGE=4_place` (or `5_cts`, `6_global`, `6_final`) groups
+the grade's failing setup endpoints by start and end unit. `make views`
 builds the hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC
 per mode, north and south pin orders, under `build/views`), and `make committed-views`
 copies the pin orders and the abstract into `views/`. `make eco` changes the routed
