@@ -30,6 +30,11 @@ read_sdc -read_dir /opt/signoff [dict get $argv sdc]
 synthesize -stages $reports/stages
 write_netlist -flat [dict get $argv netlist]
 
+# the same netlist with the kept modules standing, for the comparator's fault campaign
+if {[dict exists $argv hierarchy]} {
+  write_netlist [dict get $argv hierarchy]
+}
+
 # reports
 report_results > $reports/results.txt
 report_cell_usage -flat > $reports/cells.txt

@@ -4,7 +4,7 @@ TOOL_VERSIONS = $(eval TOOL_VERSIONS := $$(shell gatesyn --version; laypnr --ver
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH)
 	@echo "synthesis: $(SYNTH)/synth.log"
-	@gatesyn tools/synth.tcl top $(TOP) sdc $(FUNC_SDC) netlist $@ reports $(SYNTH) \
+	@gatesyn tools/synth.tcl top $(TOP) sdc $(FUNC_SDC) netlist $@ hierarchy $(SYNTH)/$(TOP)_modules.v reports $(SYNTH) \
 	  threads $(THREADS) libs "$(SLOW_LIBS)" lefs "$(LEFS)" files "$(RTL)" \
 	  > $(SYNTH)/synth.log 2>&1 || { tail -n 20 $(SYNTH)/synth.log; exit 1; }
 	@cat $(SYNTH)/summary.txt
