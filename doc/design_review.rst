@@ -443,27 +443,27 @@ off (run 18).
      - Severity
      - Outcome
      - Covered by
-   * - S1
+   * - T1
      - The plan gave the drop at TT only. Scaled with the clock, the flow's SS figures of the release (2.28% and 2.50%) become about 2.57% and 2.81%, so at SS the block leaves the SoC about 0.2%, and with the SoC's grid landing at 21.6 um the block alone reaches 3%.
      - high
      - Measured on the grade's layout, stated, and not fixed in the grid. The grade's sign-off drop at TT on the workload (3.375 mW a macro) is 1.13% on each rail, within the locked 3%. The flow's SS figure, fed at every M9 pin shape, is 2.77% on ``VDD`` and 2.65% on ``VSS``, which leaves the SoC 0.28% at SS, and 0.06% when the SoC's grid lands at 21.6 um. The integration notes give the grade's drop under sparser feeds and the landing pitch it needs. Wider M5 straps or denser M2 to M7 stacks would return the margin, but they change the release's grid and were not tried. Open.
      - Sign-off ``ir``; the flow's final stage and ``make supply-feed`` on the grade's layout (run record 014).
-   * - S2
+   * - T2
      - Every output loses the launch clock's insertion delay from its inside share, and fault and BIST outputs keep only 391 ps. The placement run used ideal clocks, so nothing showed that the outputs had 139 ps to spare.
      - medium
      - Answered by the routed layout. Sign-off times every port path with the propagated tree at SS and FF in ``func`` and ``mbist``, and every output group meets its budget (run record 014 gives the worst slack of each).
      - Sign-off ``slack`` and ``clocks`` on the grade (run 18).
-   * - S3
+   * - T3
      - The only failing group at placement, ``u_rbuf.beat1_data`` to ``u_axi_read.event_log``, decodes a syndrome, classifies the error and crosses 125 um of the strip in one cycle, against the plan's own rules for ECC and for crossings. A region cannot bring all four lanes near the log.
      - medium
      - Not changed in the RTL, because the layout closed it. Setup repair after the tree and on the global routes closed the group (no failing endpoint at global route), and its routed slack is in run record 014. A registered classification per lane stays the fix if a later grade misses here.
      - ``make grade-slack`` at every stage; bench ``ecc``.
-   * - S4
+   * - T4
      - Lever 5 allowed retiming in any unit. Retiming the scheduler moves grants in the BIST pattern, whose end counts are fixed, so a good part would fail BIST. Retiming the lockstep changes the compared vector, the alarm latencies and ECO 1's campaign.
      - medium
      - Fixed in the plan. Retiming keeps out of ``dfe_sched``, ``dfe_lockstep`` and ``dfe_mbist_ctrl`` and keeps every port's cycle behaviour. No RTL change was needed.
      - Specification, section Speed grade ``dfe_900``.
-   * - S5
+   * - T5
      - The table of the two known short paths compared the release's sign-off figures with the grade's placement figures, so the gain it credited to synthesis mixed stages and clock models.
      - low
      - Fixed. Run record 014 gives both paths at placement and on the routed layout of both levels.

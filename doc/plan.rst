@@ -1438,7 +1438,7 @@ on ``VDD`` and 2.72% on ``VSS`` when every M9 pin shape is fed, and 2.94% with t
 SoC's grid landing at 21.6 um, so the grade needs a landing pitch of 10.8 um at SS
 (integration notes, Speed grade). Wider M5 straps or denser stacks would give back
 the margin at SS, at the cost of the M5 tracks that the lane buses use, and were not
-tried (design review, S1).
+tried (design review, T1).
 
 Result
 ~~~~~~

@@ -104,13 +104,13 @@ signoff/dfe_900.toml --record`` on that build, with no input changed while it ra
 The worst setup path at SS is ``u_axi_write.aw_head[0]`` to ``free_line[1]`` (+35.3 ps),
 in the family of release 1.0's worst path. The worst output path in ``func`` and
 ``mbist`` at SS is ``rst_n`` to ``axi_wready`` (+80.4 ps), so every output, fault and
-BIST outputs included, keeps its budget with the propagated tree (design review, S2). No endpoint fails at global
-route, and the group of run 16 closed by repair (S3). The frozen check found no change
+BIST outputs included, keeps its budget with the propagated tree (design review, T2). No endpoint fails at global
+route, and the group of run 16 closed by repair (T3). The frozen check found no change
 to ports, pins, pin order or outline against release 1.0's routed DEF, and the
 abstract and both pin orders equal the committed ones byte for byte.
 
 The two paths known to be short, each level's routed database read by ``make
-grade-slack``'s script with the flow's extraction (S5):
+grade-slack``'s script with the flow's extraction (T5):
 
 .. list-table::
    :header-rows: 1

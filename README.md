@@ -190,7 +190,7 @@ Closed, with the figures above:
   were not run again.
 
 * The 900 MHz speed grade `dfe_900` (release 1.2): the grade's plan and its review
-  (S1 to S5), the review of release 1.1 (H1 to H4) in
+  (T1 to T5), the review of release 1.1 (H1 to H4) in
   [doc/design_review.rst](doc/design_review.rst), the layout at 1.111 ns with the
   release's floorplan scripts, its views, its own checks on the routed layout and
   netlist, and SIGNOFF PASS in run 18 ([runs/014_speed_grade.rst](runs/014_speed_grade.rst)).
@@ -200,7 +200,7 @@ Open, or measured only in part:
 * H1: the lockstep's combinational compare and mask gates, OR tree and fail terms are
   not faulted, and a stuck static compare gate has no diagnostic. The grade keeps
   release 1.1's comparator, so this holds for it too.
-* The grade's supply margin at SS (design review, S1): the flow's estimate is 2.68% and
+* The grade's supply margin at SS (design review, T1): the flow's estimate is 2.68% and
   2.72% with every M9 pin shape fed, so the SoC's grid must land at 10.8 um or finer
   at SS (2.94% at 21.6 um). Sign-off's 1.13% at TT meets the locked 3%. The grid was
   not widened for the grade.
