@@ -15,7 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -32,6 +33,32 @@ define_pdn_grid -name macro -macro -cells fakeram7_128x64 -voltage_domains CORE
 add_pdn_connect -grid macro -layers {M4 M5}
 
 pdngen
+
+# A strap that only partly covers the ends of a macro's supply bars gets a via as tall as
+# the bar. The macro's layout leaves its bars undrawn, so that M4 landing stands alone and
+# breaks M4.W.3. A level with such straps removes those vias, and the macro keeps the rest.
+if {$trim_bar_end_vias} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M4" && [$box getDY] > 0.05 * [$block getDbUnitsPerMicron]} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "bar-end vias removed: $removed"
+}
 
 # the platform leaves M8 and M9 without resistance
 set_layer_rc -layer M8 -resistance 8.4e-3

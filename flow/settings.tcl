@@ -70,6 +70,13 @@ set check_region {25.0 60.0}
 set main_region {78.0 113.0}
 set column_order {lane0 lane1 check lane2 lane3}
 
+# power grid
+set m5_strap_width 0.12
+set m5_strap_spacing 0.6
+set m5_strap_pitch 2.7
+set m5_strap_offset 1.35
+set trim_bar_end_vias 0
+
 # placement
 set place_density 0.62
 

@@ -423,6 +423,36 @@ verdict layers [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 2] "; "] : \
     "signals [join $signal_layers -], supply $supply_layers with pins on $supply_pin_layer"}]
 
+# supply grid
+# each level's M5 straps have the width that its settings give
+set problems {}
+set straps 0
+set width_dbu [expr {round($m5_strap_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  set count 0
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        incr count
+        if {[$wire getDX] != $width_dbu} {
+          lappend problems "$net_name strap at x [um [$wire xMin]] is [um [$wire getDX]] um wide"
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    lappend problems "$net_name has no M5 straps"
+  }
+  incr straps $count
+}
+verdict grid [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? "[llength $problems] problems: [join [lrange $problems 0 2] "; "]" : \
+    "$straps M5 straps, each $m5_strap_width um wide"}]
+
 # lockstep separation
 set main {}
 set check {}
