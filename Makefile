@@ -71,7 +71,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
-.PHONY: scan-shift reset-x capture-check lockstep-selftest sram-timing own-checks own-cases route final gds views
+.PHONY: scan-shift reset-x capture-check lockstep-selftest lockstep-windows sram-timing own-checks own-cases route final gds views
 .PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views
 .PHONY: fault-campaign fault-sample size-breakdown release-signoff eco-signoff ci-eco eco-fault-campaign eco-fault-sample drc-seed drc-windows
 
@@ -128,7 +128,12 @@ SELFTEST_BENCH ?= tests/lockstep_selftest_tb.sv
 lockstep-selftest:
 	@DESIGN=$(DESIGN) SELFTEST_BENCH=$(SELFTEST_BENCH) scripts/lockstep_selftest.sh
 
-own-checks: scan-shift reset-x capture-check lockstep-selftest sram-timing
+# the lockstep's write windows in a bench of the unit alone, then the two window mutants
+lockstep-windows: $(filter %/dfe_lockstep.sv,$(RTL))
+	@DESIGN=$(DESIGN) scripts/lockstep_windows.sh
+	@DESIGN=$(DESIGN) tests/cases/lockstep_windows/run_cases.sh
+
+own-checks: scan-shift reset-x capture-check lockstep-selftest lockstep-windows sram-timing
 
 # upsets and stuck faults in every flop of the scheduler copies and the comparator, and in the
 # decoded entry vectors, each classified against a fault-free run of the same traffic
