@@ -416,7 +416,7 @@ $(ECO_STAMPS)/eco: $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FIL
 	  $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
 
 # the speed grade
-.PHONY: ci-grade grade grade-synth grade-place grade-route grade-views grade-signoff grade-slack
+.PHONY: ci-grade grade grade-synth grade-place grade-route grade-views grade-signoff grade-slack comparator-campaign comparator-campaign-case
 
 grade-synth: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
@@ -442,6 +442,18 @@ grade-slack:
 	  timeout 1200 $(TIMER) scripts/slack_groups.tcl > $(GRADE_DIR)/analysis/$(STAGE).log 2>&1 \
 	  || { tail -n 20 $(GRADE_DIR)/analysis/$(STAGE).log; exit 1; }
 	@sed -n '/^slack groups:/,$$p' $(GRADE_DIR)/analysis/$(STAGE).log
+
+# stuck faults on every cell output of the lockstep comparator, in the grade's netlist with
+# the kept modules standing, and the planted case that must make the campaign fail
+comparator-campaign: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory grade-synth
+	@scripts/comparator_campaign.py --netlist $(GRADE_DIR)/synth/$(TOP)_modules.v --design grade/design.json \
+	  --out $(BUILD)/comparator_campaign/$(GRADE) --jobs $(JOBS)
+
+comparator-campaign-case: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory grade-synth
+	@tests/cases/comparator_campaign/run_case.sh $(GRADE_DIR)/synth/$(TOP)_modules.v grade/design.json \
+	  $(BUILD)/comparator_campaign/$(GRADE)_case
 
 grade-views: grade
 	@$(MAKE) --no-print-directory views $(GRADE_VARS)
