@@ -468,3 +468,52 @@ off (run 18).
      - low
      - Fixed. Run record 014 gives both paths at placement and on the routed layout of both levels.
      - ``make grade-slack`` on the routed layout.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (the grade at 180728e, run 19) was read against the requirements: README,
+run records 014 and 015, the grade's sign-off configuration, constraints and settings,
+the review rows T1 to T5, the integration notes' supply section and the layout picture.
+Nothing was run for the review itself. H2 and H4 are closed by the grade's layout. The
+findings go to revision B and reopen nothing in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - On ECO 1's layout the flow gives ``u_sched_main.grant_buf_q`` to ``u_be_link.cmd_mask`` +167.2 ps and sign-off +59.8 ps, and the gap was not looked into. Closure is judged on the flow's figures, so a path class on which the flow is optimistic would close in the flow and fail at sign-off.
+     - medium
+     - Explained (specification, Revision ``dfe_900b``, Flow and sign-off timing). The two figures belong to two paths; path for path the flow is 10 to 30 ps pessimistic, from its extraction. It is optimistic by at most 10.8 ps on port paths and a few slow nets that have 80 ps or more at sign-off. The flow is not changed; a port path within 15 ps of zero in the flow is not counted as closed.
+     - The flow's slack beside sign-off's for the revision's twenty worst sign-off paths (run record 016).
+   * - J2
+     - The bench's ``mbist`` run holds an accepted AW's data a fixed 20 ``clk`` cycles while the BIST start crosses from ``hclk``. At 1.111 ns four of six simulator seeds see the start take effect after the hold, so the run fails its own precondition.
+     - medium
+     - Fixed in the revision's patch. The data is held until BIST_STATUS shows the start pending, at any clock ratio. The released bench stays as it is.
+     - ``mbist`` on six simulator seeds and in sign-off's bench (run record 016).
+   * - J3
+     - With the SoC's grid landing at 21.6 um the grade's own drop at SS is 2.94% of the 3%, on a grid sized at 800 MHz.
+     - medium
+     - The revision widens its M5 straps to 0.312 um, which also fills the stacks with more cuts (specification, Revision ``dfe_900b``, Supply grid). Goal: at most 2.25% per rail at SS with that landing.
+     - ``make supply-feed`` and sign-off ``ir`` on the revision (run record 016).
+   * - J4
+     - The grade's plan review came after its first layout.
+     - low
+     - The revision's plan review is committed before its RTL patch and its first layout.
+     - The order of the commits.
+   * - J5
+     - The grade ran mutants on the default draw only.
+     - low
+     - The revision runs the default draw and seeds 1 and 2.
+     - Sign-off ``mutants`` with ``--seed 1`` and ``--seed 2`` (run record 016).
+   * - J6
+     - Two sets of rows were named S1 to S5, and the README, the specification and a run record cited S1 for the grade's supply drop, which the first S1 contradicts.
+     - low
+     - Fixed. The grade's plan review rows are T1 to T5, and every citation names them.
+     - A reading of this table and its citations.

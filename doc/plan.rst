@@ -1475,3 +1475,279 @@ change. The grade's record run (run 18, run record 014) gave SIGNOFF PASS in ``f
    * - IR drop at TT, each rail
      - 1.01%
      - 1.13%
+
+Revision ``dfe_900b``
+---------------------
+
+Revision B is the 900 MHz part with two changes that an ECO on a routed database cannot
+carry. Every compared position of the lockstep is flipped by the self-test ahead of its
+compare gate and its window mask, and the supply grid is sized for 900 MHz. The level
+is ``dfe_900b``. Its sign-off configuration ``signoff/dfe_900b.toml`` takes the grade's
+targets (``signoff/dfe_900.limits.toml``), and its design description
+``revb/design.json`` names the copies that ``revb/dfe_900b.patch`` makes under
+``build/dfe_900b/src``. The patch applies after ECO 1's and changes ``dfe_lockstep``
+alone, with the one bench change below. Clocks, modes, ports, pins, pin orders and
+outline are the grade's, and the layout is made afresh from synthesis with the grade's
+floorplan, macro places and pins.
+
+Comparator
+~~~~~~~~~~
+
+The self-test walks a one through the 30 positions of every group at once. The revision
+moves the flip of every compared position that the delay line does not carry to the
+main copy's operand of its compare gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Groups
+     - Flip in release 1.1 and the grade
+     - Flip in revision B
+   * - Dynamic bits 0 to 179
+     - 0 to 5
+     - ahead of the first delay stage
+     - unchanged
+   * - Dynamic bits 180 and 181, static bits 0 to 1,695
+     - 6 to 62
+     - behind the compare and the window mask
+     - at the main operand, ahead of the compare and the mask
+   * - 1,878 to 1,919, which hold no compared bit
+     - 62 and 63
+     - at the OR tree's input
+     - unchanged
+
+No entry or mask line is written during the self-test, and a closed window there
+already fails it, so every window is open while the flips pass. In each test cycle
+every compare gate of the flipped positions then sees its operands differ, every mask
+gate must pass the difference and every OR gate on its way must rise. A compare gate
+stuck at equal, a mask stuck closed or an OR input stuck low leaves its group flag low
+at the check, and the BIST result takes bit 19.
+
+The flips come from a 30-bit register that holds the walk's flip one cycle later, and
+the check of groups 6 to 63 moves one cycle later with it. Taken straight from the walk,
+the flip made the path from the MBIST controller's state through the walk's decode,
+the compare and the OR tree to a group flag the block's worst in synthesis (-185.6 ps).
+The alarm path in mission mode does not change, so the alarm stays at 2 to 3 cycles in
+the bench (limit 6). The walk still takes 32 of the self-test's 40 cycles, and BIST_CYCLES
+stays at 1,833 (limit 3,000). The register map and every port keep their behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis at 1.111 ns
+     - Grade
+     - Revision B
+   * - Cells of ``dfe_lockstep``
+     - 11,293
+     - 8,558
+   * - Cells of the block, flops
+     - 82,965, 17,572
+     - 79,825, 17,603
+   * - Logic cell area
+     - 11,510.3 um2
+     - 11,420.8 um2
+   * - Worst group flag path at SS, ideal clock, no wires
+     - +297.2 ps
+     - +311.6 ps
+
+The comparator shrinks because the release's flip behind the mask needed a gate after
+each masked difference, whereas the flip ahead joins the compare in a three-input
+parity and the mask joins the OR tree's AND-OR cells. The 31 new flops are the flip
+register and one check stage. The two scheduler copies keep their lockstep regions,
+35 x 98.55 um each at x 25 to 60 um and 78 to 113 um of the core, 18 um apart (limit
+15 um). The comparator lies in neither region.
+
+The testbench's ``mbist`` run held an accepted AW's data back a fixed 20 ``clk``
+cycles while the BIST start crossed from ``hclk``, so at 1.111 ns some ``hclk`` phases
+put the start after the data and the run failed its own precondition. In the
+revision's bench the data is held until BIST_STATUS shows the start pending, at any
+ratio of the two clocks. This is the only change to the testbench.
+
+Supply grid
+~~~~~~~~~~~
+
+The grade keeps release 1.0's grid. With the SoC's grid landing on the M9 straps at
+21.6 um, its drop at SS is 2.90% on ``VDD`` and 2.94% on ``VSS`` (flow estimate with the
+Liberty's default activity), which leaves the SoC almost none of the 3%. The M5 straps
+and the M2 to M7 stacks carry most of it: at half their resistance the figure fed at
+every pin falls from 2.68% and 2.72% to 1.87% and 2.01%.
+
+The revision widens the M5 straps from 0.12 to 0.312 um on the same centres (2.7 um
+pitch, spacing 0.408 um). 0.312 um is one of M5's listed widths and an odd multiple of
+24 nm. The grid generator then fills each M2 to M5 crossing with about 2.5 times as
+many cuts and each five-row M5 to M8 stack with three columns in place of one, so the
+resistance of the straps and of both stacks falls to about 0.4 of the grade's. The
+half-resistance figures put their share of the pin-fed drop at 1.62% on ``VDD`` and
+1.42% on ``VSS``, so at 0.4 the drop is about 2.68 - 0.6 x 1.62 = 1.71% and
+2.72 - 0.6 x 1.42 = 1.87%. The 21.6 um landing adds what it adds on the grade, 0.22%
+on each rail, which gives about 1.93% and 2.09% against the goal of 2.25%. The M8 and
+M9 mesh and the M9 pins stay as they are.
+
+A strap that only partly covers the ends of a macro's supply bars gets a via as tall as
+the bar, whose M4 landing breaks M4.W.3, because the macro's layout leaves the bar
+undrawn. The revision's grid stage removes those 56 vias, and each macro keeps the
+other 168 or 196 vias of each rail.
+
+The grid costs routing capacity: 14.7% of M3 and 19% of M5 at global route, where M3
+usage rises from 25.7% to 30.1% and M5 from 13.0% to 15.1%. The floorplan check holds
+each level's M5 straps to its width.
+
+Flow and sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of release 1.2 (J1) read the flow's +167.2 ps on ECO 1's path from
+``u_sched_main.grant_buf_q`` to ``u_be_link.cmd_mask`` against sign-off's +59.8 ps.
+Those are two paths. Sign-off gives the first +182.2 ps, and its +59.8 ps is the
+ECO's worst path, ``u_lockstep.env_lfsr_q[7]`` to ``u_sched_main.eligible_q[2]``, for
+which the flow gives +29.7 ps. Path for path the flow is pessimistic: on ECO 1 by 15.0
+and 30.1 ps there, and on each of the grade's twenty worst sign-off paths by 10 to
+16 ps. Nearly all of it is the flow's own extraction, which gives about 9% more wire
+capacitance than sign-off's from the same rules, with resistance within 2%. Clock
+latency, pessimism removal, derates, setup times and corners agree within 1 ps.
+
+The flow is optimistic only on port paths and on a few nets with slow slews, by at
+most 10.8 ps, and only where sign-off has 80 ps or more. On port paths the flow reads
+the constraints before the parasitics and with both corners loaded, so its port
+delays count from a reference latency that differs from sign-off's. The revision's
+flow is not changed for that. A port path closer than 15 ps to zero in the flow is
+not counted as closed, and the revision's run record gives the flow's slack beside
+sign-off's for its twenty worst sign-off paths.
+
+Fault campaign of the comparator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make comparator-campaign`` takes every cell output of the comparator's logic in the
+synthesized netlist and holds it at 0 and at 1 in turn. The netlist is the one that
+synthesis writes with its kept modules standing (``build/<level>/synth/dfe_modules.v``),
+the same netlist as the flat one. The fault list is a query, never a hand list: every
+output pin of a combinational cell of ``dfe_lockstep`` in the fan-in of the D pins of
+``group_q``, ``parity_group_q``, ``fault_q`` and ``pat_fail_q``, traced back to flops
+and module inputs. That covers the compare gates, the window masks, the OR trees, the
+group and parity flag inputs and the fail register's terms. Each site gets its part
+from the same query: a cone that reads one static or dynamic pair is a compare site, a
+cone that reads several is in the OR trees, and one that reads no compared bit is a
+mask or self-test site.
+
+The stimulus is the testbench's own. A recorder bound into the bench writes every port
+of the lockstep at every edge in traffic runs (``workload`` on four seeds, ``order``,
+``ecc`` and ``backpressure``), in the BIST run after a core reset and in the software
+start-up test. The netlist of ``dfe_lockstep`` is then simulated cycle by cycle from
+those inputs, with every fault at once in its own lane and the fault-free lane checked
+against the RTL's outputs at every edge. A fault is decided at the first edge at which
+the bench, with the faulty module, would act differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Condition
+   * - Caught by the alarm in traffic
+     - ``fault_lockstep`` rises in a traffic run while no injection is armed
+   * - Caught by the start-up self-test and BIST
+     - ``pat_fail`` differs at the edge where the MBIST controller collects it, the alarm refuses a BIST start, or the start-up test waits in vain for the alarm of its armed injection
+   * - Shown safe
+     - selected by a derivation in ``tests/cases/comparator_campaign/safe_faults.toml``, whose condition the campaign computes for every site
+   * - Unmodelled
+     - the fault changes the copies' inputs first, so the recorded stimulus no longer applies
+   * - Latent
+     - none of these
+
+The one derivation selects the sites whose only reach, through every gate and flop of
+the module, is ``pat_fail``. Such a fault can neither make the copies diverge nor keep
+an alarm back, and it matters only together with a comparator fault and a divergence
+of the copies, a multiple-point fault of order three. The campaign exits 1 while any
+fault is latent or unmodelled. It is seen to fail on a planted case, a dynamic compare
+cell doubled behind an OR gate so that its stuck-at 0 cannot show
+(``make comparator-campaign-case``).
+
+On the grade's netlist (release 1.1's function) the campaign finds 8,119 sites and
+16,238 faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Faults
+     - Alarm in traffic
+     - Self-test and BIST
+     - Safe
+     - Unmodelled
+     - Latent
+   * - Static compare
+     - 12,638
+     - 6,233
+     - 1,698
+     - 0
+     - 2
+     - 4,705
+   * - Dynamic compare
+     - 378
+     - 189
+     - 187
+     - 0
+     - 0
+     - 2
+   * - Mask
+     - 958
+     - 253
+     - 394
+     - 0
+     - 0
+     - 311
+   * - Self-test injection
+     - 120
+     - 3
+     - 14
+     - 0
+     - 103
+     - 0
+   * - OR trees
+     - 1,528
+     - 764
+     - 764
+     - 0
+     - 0
+     - 0
+   * - Parity
+     - 346
+     - 234
+     - 8
+     - 0
+     - 104
+     - 0
+   * - Fail terms
+     - 216
+     - 0
+     - 124
+     - 88
+     - 4
+     - 0
+   * - Alarm
+     - 54
+     - 22
+     - 15
+     - 0
+     - 0
+     - 17
+   * - All
+     - 16,238
+     - 7,698
+     - 3,204
+     - 88
+     - 213
+     - 5,035
+
+Every static position has at least one latent compare fault, stuck at equal, because
+the copies never differ in static state in these runs and the self-test injects those
+positions behind the compare. The mask faults are the same kind, stuck closed, and
+dynamic bits 180 and 181 share group 6 with static bits and its injection. These are
+the faults that the revision's flips ahead of the compare must catch. The 17 latent
+alarm faults lie in the reduction of the 68 flags into ``mismatch``: the self-test
+checks the flags themselves, and the start-up test's two injections reach only some
+groups. The 213 unmodelled faults sit in cells shared with the delay line's flips and
+parity, whose faults also change the checker's inputs, and the register campaign
+(``make fault-campaign``) runs those cones' registers through the whole bench.
+
+The revision's netlist goes through the same campaign, and the goal is no latent
+fault. Any that stays is listed with its reason here and in the README.
