@@ -517,3 +517,71 @@ findings go to revision B and reopen nothing in release 1.2.
      - low
      - Fixed. The grade's plan review rows are T1 to T5, and every citation names them.
      - A reading of this table and its citations.
+
+Review of the revision B plan
+-----------------------------
+
+The plan of revision B (specification, section Revision ``dfe_900b``, at 6b32bb5) was
+reviewed before its RTL patch and its first layout by a reader who had only the
+requirements, the locked limits and the specification. The reader accepted it with
+changes and asked for V1 to V3 before the RTL. Nothing was run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - V1
+     - The plan's table left the OR-input flips of positions 1,878 to 1,919 (groups 62 and 63) on the walk while the check of groups 6 to 63 moves one cycle later, so group 62 would carry two flips at once and group 63 would be checked one cycle off.
+     - high
+     - The table was wrong, not the design: every flip of groups 6 to 63, these included, comes from the flip register. The table is corrected and a cycle table added.
+     - ``mbist`` in sign-off's bench and on six simulator seeds; ``make lockstep-selftest``; the OR-tree row of the campaign on the revision.
+   * - V2
+     - Synthesis may build the three-input parity as (main ^ checker) ^ flip, whose inner gate stuck at equal the self-test cannot see.
+     - high
+     - Confirmed by the campaign on the first patch: 25 static compare faults stayed latent, on 22 positions whose compare synthesis had folded into AND-OR logic. The flipped operand and each static difference are now kept nets, so each position has its own compare gate behind the flip. Repair in the layout resizes and buffers but rebuilds no logic; the campaign runs on the synthesized netlist, and a campaign on the routed netlist was not run.
+     - ``make revb-comparator-campaign``, static compare row.
+   * - V3
+     - The 68 flags reach the alarm through one reduction into ``mismatch``, which the self-test drives with every flag at once, so one input stuck low there stays hidden.
+     - high
+     - Not fixed, and listed as latent with this reason. Testing that reduction input by input needs about 68 more self-test cycles with one flag each. The MBIST controller gives the self-test 40 cycles, and the revision changes the lockstep alone.
+     - The alarm row of the campaign on the revision; the README's open items.
+   * - V4
+     - The safe derivation (sites that reach ``pat_fail`` alone) also selects the pattern compare's inputs; one of those stuck at pass with a hard fault in a copy lets BIST pass after an alarm, so a hard fault is taken for a soft one.
+     - medium
+     - The derivation stands for the safety goal, and its text now says what the fault does to diagnosis. Such a fault neither hides nor delays an alarm: a hard fault in a copy raises the alarm again in traffic after every core reset. What it loses is the BIST's verdict on that fault.
+     - ``tests/cases/comparator_campaign/safe_faults.toml``.
+   * - V5
+     - The 31 new flops and the cone that loads the flip register are in neither campaign.
+     - medium
+     - Nothing gates the flip register after its output, so a flip bit stuck at 1 flips its positions in traffic and raises the alarm. A check stage stuck at 0 leaves the flags of the walk unexcused, which fails the pattern compare. The register campaign runs on the revision's RTL, whose sites include the new registers.
+     - ``make fault-campaign`` on the revision (run record 016).
+   * - V6
+     - Unmodelled should cover every output other than the alarm and ``pat_fail``, and the unmodelled faults are never decided.
+     - medium
+     - The campaign already stops following a fault at the first edge at which any output of the lockstep other than ``fault_lockstep`` and ``pat_fail`` differs. The unmodelled faults are not decided in a closed-loop run; they are listed.
+     - The campaign's unmodelled column.
+   * - V7
+     - Only cell outputs are faulted, so a mask folded into an AND-OR cell's input is not in the list.
+     - medium
+     - Accepted as the campaign's scope (every cell output, as asked). With the kept difference nets the mask is again a gate of its own behind each compare. Input-pin faults were not run.
+     - The README's open items.
+   * - V8
+     - The only timing evidence is synthesis slack with ideal clocks and no wires.
+     - medium
+     - The run record gives the placed and routed slack of the flip register, the compared state and the check stages to their flags, and sign-off's slack of every mode and corner.
+     - Run record 016.
+   * - V9
+     - The grid figures are an extrapolation, the 2.25% goal has no source in the limits, and the routing cost is given as averages.
+     - medium
+     - The 2.25% goal is the revision's own, which leaves the SoC 0.75% at SS with a 21.6 um landing. The run record gives the measured drop at SS and sign-off's at TT, and the integration notes the SoC's share and landing pitch. Every macro keeps 168 or 196 of its supply vias on each rail.
+     - ``make supply-feed`` and sign-off ``ir`` on the revision (run record 016).
+   * - V10
+     - The bench change forces one order of BIST start and write data; the recorder is a second bench change.
+     - low
+     - The other order is a start with no write outstanding, which the ``bist``, ``startup`` and ``bist_refusal`` runs take. The recorder is bound into the bench only by the campaign, never by sign-off's bench.
+     - The revision's bench diff (run record 016).

@@ -1515,7 +1515,7 @@ main copy's operand of its compare gate.
    * - 1,878 to 1,919, which hold no compared bit
      - 62 and 63
      - at the OR tree's input
-     - unchanged
+     - at the OR tree's input, from the flip register
 
 No entry or mask line is written during the self-test, and a closed window there
 already fails it, so every window is open while the flips pass. In each test cycle
@@ -1525,7 +1525,42 @@ stuck at equal, a mask stuck closed or an OR input stuck low leaves its group fl
 at the check, and the BIST result takes bit 19.
 
 The flips come from a 30-bit register that holds the walk's flip one cycle later, and
-the check of groups 6 to 63 moves one cycle later with it. Taken straight from the walk,
+the check of groups 6 to 63 moves one cycle later with it. Every flip of groups 6 to 63,
+the OR-input flips of groups 62 and 63 included, comes from that register, so each of
+their checks sees one position alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Walk register
+     - Flip register, groups 6 to 63
+     - Groups 0 to 5 and parity
+     - Checks
+   * - e0
+     - position p
+     - 
+     - p enters the first delay stage
+     - 
+   * - e1
+     - p + 1
+     - p, at the compare operands and OR inputs
+     - p in the second stage
+     - 
+   * - e2
+     - p + 2
+     - p + 1
+     - p at the compare
+     - groups 6 to 63 for p
+   * - e3
+     - p + 3
+     - p + 2
+     - 
+     - groups 0 to 5 and parity flags for p
+
+The static positions are compared from kept nets: the flipped main operand and each
+position's difference are nets of their own, so that synthesis cannot fold the flip
+past a compare gate that it would then never reach. Taken straight from the walk,
 the flip made the path from the MBIST controller's state through the walk's decode,
 the compare and the OR tree to a group flag the block's worst in synthesis (-185.6 ps).
 The alarm path in mission mode does not change, so the alarm stays at 2 to 3 cycles in
