@@ -164,10 +164,10 @@ view-checks: views
 	@$(MAKE) --no-print-directory views-check handoff-sdc-check
 	@tests/cases/run_cases.sh views
 
-# release 1.0, then ECO 1 on its routed database, then the speed grade, each to GDS and its
-# hand-off views, with the floorplan check and the project's other own checks on the routed
-# layout, and its sign-off
-signoff: release-signoff eco-signoff grade-signoff
+# release 1.0, then ECO 1 on its routed database, then the speed grade and its revision B,
+# each to GDS and its hand-off views, with the floorplan check and the project's other own
+# checks on the routed layout, and its sign-off
+signoff: release-signoff eco-signoff grade-signoff revb-signoff
 
 release-signoff: views
 	$(MAKE) --no-print-directory check CHECKED=$(PD)/6_final
@@ -215,8 +215,10 @@ ci-grade: $(ECO_DIR)/src/patched
 # the patched sources that both read are in place.
 ci:
 	@$(MAKE) --no-print-directory $(ECO_DIR)/src/patched || true
+	@$(MAKE) --no-print-directory $(REVB_SRC)/patched || true
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory ci-grade > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-revb > $(BUILD)/ci_revb.log 2>&1 & revision=$$!; \
 	passed=0; failed=0; \
 	for step in ci-signoff ci-eco ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
 	  echo "== $$step"; \
@@ -226,6 +228,9 @@ ci:
 	echo "== ci-grade, beside the steps above"; \
 	if wait $$grade; then passed=$$((passed + 1)); cat $(BUILD)/ci_grade.log; echo "== ci-grade passed"; \
 	else failed=$$((failed + 1)); cat $(BUILD)/ci_grade.log; echo "== ci-grade FAILED"; fi; \
+	echo "== ci-revb, beside the steps above"; \
+	if wait $$revision; then passed=$$((passed + 1)); cat $(BUILD)/ci_revb.log; echo "== ci-revb passed"; \
+	else failed=$$((failed + 1)); cat $(BUILD)/ci_revb.log; echo "== ci-revb FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -468,5 +473,85 @@ grade-signoff: grade-views
 	$(MAKE) --no-print-directory own-checks $(GRADE_ROUTED)
 	$(MAKE) --no-print-directory views-check handoff-sdc-check $(GRADE_VARS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(GRADE).toml $(SIGNOFF_FLAGS)
+
+# revision B of the 900 MHz part
+# Its patch changes the lockstep alone and carries its own bench change. It applies after
+# ECO 1's to copies of the files that it touches, taken from ECO 1's patched copies where
+# those exist, and the patched copies go through the whole flow in a folder of their own.
+REVB := dfe_900b
+REVB_DIR := $(BUILD)/$(REVB)
+REVB_SRC := $(REVB_DIR)/src
+REVB_PATCH := revb/$(REVB).patch
+REVB_TOUCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(REVB_PATCH) 2>/dev/null)
+REVB_COPIES := $(filter $(REVB_SRC)/%,$(shell python3 -c 'import json; design = json.load(open("revb/design.json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
+REVB_VARS = DESIGN=revb/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=signoff/$(REVB).toml LEVEL_SETTINGS=flow/$(REVB).tcl \
+  SYNTH=$(REVB_DIR)/synth PD=$(REVB_DIR)/pd VIEWS=$(REVB_DIR)/views STAMPS=$(REVB_DIR)/stamps \
+  EQ=$(REVB_DIR)/equivalence VIEWS_CHECK=$(REVB_DIR)/views_check HANDOFF_CHECK=$(REVB_DIR)/handoff_sdc \
+  SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv BENCH_OUT=$(REVB_DIR)/bench
+
+.PHONY: revb-source revb-synth revb-place revb-route revb revb-views revb-signoff ci-revb revb-comparator-campaign revb-comparator-campaign-case
+
+revb-source: $(REVB_SRC)/patched
+
+$(REVB_DIR)/stamps/source: $(REVB_PATCH) $(REVB_TOUCHED) $(ECO_SRC)/patched revb/design.json grade/design.json scripts/check_eco_design.py FORCE
+	$(call stamp,$(REVB_PATCH) $(REVB_TOUCHED) $(addprefix $(ECO_SRC)/,$(filter $(ECO_TOUCHED),$(REVB_TOUCHED))) \
+	  revb/design.json grade/design.json scripts/check_eco_design.py)
+
+$(REVB_SRC)/patched: $(REVB_DIR)/stamps/source
+	@rm -rf $(REVB_SRC)
+	@mkdir -p $(REVB_SRC)
+	@for file in $(REVB_TOUCHED); do \
+	  if [ -f $(ECO_SRC)/$$file ]; then source=$(ECO_SRC)/$$file; else source=$$file; fi; \
+	  mkdir -p $(REVB_SRC)/$$(dirname $$file) && cp $$source $(REVB_SRC)/$$file; \
+	done
+	@patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -d $(REVB_SRC) < $(REVB_PATCH) \
+	  || { echo "$(REVB_PATCH) does not apply to release 1.1's files"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_eco_design.py $(REVB_PATCH) grade/design.json revb/design.json $(REVB_SRC) $(ECO_SRC)
+	@touch $@
+
+ifneq ($(REVB_COPIES),)
+$(REVB_COPIES): $(REVB_SRC)/patched ;
+endif
+
+revb-synth: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory synth $(REVB_VARS)
+
+revb-place: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory place $(REVB_VARS)
+
+revb-route: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory route $(REVB_VARS)
+
+revb: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory gds $(REVB_VARS)
+
+revb-views: revb
+	@$(MAKE) --no-print-directory views $(REVB_VARS)
+
+REVB_ROUTED = $(REVB_VARS) CHECKED=$(REVB_DIR)/pd/6_final
+
+# the comparator's campaign on the revision's netlist, and its planted case
+revb-comparator-campaign: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory revb-synth
+	@scripts/comparator_campaign.py --netlist $(REVB_DIR)/synth/$(TOP)_modules.v --design revb/design.json \
+	  --out $(BUILD)/comparator_campaign/$(REVB) --jobs $(JOBS)
+
+revb-comparator-campaign-case: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory revb-synth
+	@tests/cases/comparator_campaign/run_case.sh $(REVB_DIR)/synth/$(TOP)_modules.v revb/design.json \
+	  $(BUILD)/comparator_campaign/$(REVB)_case
+
+# the revision's lock, design and bench checks, then its flow through placement with the
+# gate and the proof of its placed netlist against its RTL
+ci-revb: $(REVB_SRC)/patched
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(REVB).toml --only lock,design,bench --out $(BUILD)/signoff/$(REVB)_ci
+	$(MAKE) --no-print-directory ci-flow equivalence $(REVB_VARS)
+
+revb-signoff: revb-views
+	$(MAKE) --no-print-directory check $(REVB_ROUTED)
+	$(MAKE) --no-print-directory equivalence $(REVB_ROUTED)
+	$(MAKE) --no-print-directory own-checks $(REVB_ROUTED)
+	$(MAKE) --no-print-directory views-check handoff-sdc-check $(REVB_VARS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(REVB).toml $(SIGNOFF_FLAGS)
 
 include tools/tools.mk

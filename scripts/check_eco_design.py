@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""The ECO's design description against its patch: check_eco_design.py PATCH RELEASED ECO SOURCE_DIR"""
+"""A patched level's design description against its patch: check_eco_design.py PATCH RELEASED ECO SOURCE_DIR [BASE_DIR]
+
+BASE_DIR holds an earlier patch's copies, which RELEASED names and the new patch changes further."""
 import json
 import re
 import sys
 
 patch_path, released_path, eco_path, source_dir = sys.argv[1:5]
+base_dir = sys.argv[5] if len(sys.argv) > 5 else None
 
 with open(patch_path) as handle:
     touched = set(re.findall(r"^\+\+\+ b/(\S+)", handle.read(), re.M))
@@ -14,8 +17,14 @@ with open(eco_path) as handle:
     eco = json.load(handle)
 
 
+def plain(name):
+    if base_dir and name.startswith(base_dir + "/"):
+        return name[len(base_dir) + 1:]
+    return name
+
+
 def expected(files):
-    return [f"{source_dir}/{name}" if name in touched else name for name in files]
+    return [f"{source_dir}/{plain(name)}" if plain(name) in touched else name for name in files]
 
 
 problems = []
@@ -35,7 +44,7 @@ if rest != eco_rest:
     changed = sorted(key for key in set(rest) | set(eco_rest) if rest.get(key) != eco_rest.get(key))
     problems.append(f"keys other than the file lists differ from {released_path}: {', '.join(changed)}")
 
-unknown = sorted(touched - set(released["files"]) - set(released["bench"]["files"]))
+unknown = sorted(touched - {plain(name) for name in released["files"] + released["bench"]["files"]})
 for name in unknown:
     if name.startswith(("rtl/", "tb/")):
         problems.append(f"the patch touches {name}, which {released_path} does not name")
