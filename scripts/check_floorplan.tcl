@@ -144,22 +144,25 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# Repair may carry a net on a pair of inverters, so both walks pass buffers and inverters
+# and count the inversions.
 proc drives_port {net port} {
-  set pending [list $net]
+  set pending [list $net 0]
   while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
+    set pending [lassign $pending current inverted]
     if {$current eq "NULL"} {
       continue
     }
     foreach bterm [$current getBTerms] {
-      if {[$bterm getName] eq $port} {
+      if {[$bterm getName] eq $port && !$inverted} {
         return 1
       }
     }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
       }
     }
   }
@@ -167,17 +170,20 @@ proc drives_port {net port} {
 }
 
 proc driven_by_port {net port} {
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set next "NULL"
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
         set next [[$inst findITerm A] getNet]
+        set inverted [expr {$inverted ^ [string match INV* $master]}]
       }
     }
     set net $next
