@@ -72,7 +72,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
 .PHONY: scan-shift reset-x capture-check lockstep-selftest lockstep-windows sram-timing own-checks own-cases route final gds views
-.PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views
+.PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views flow-against-signoff
 .PHONY: fault-campaign fault-sample size-breakdown release-signoff eco-signoff ci-eco eco-fault-campaign eco-fault-sample drc-seed drc-windows
 
 synth: $(NETLIST)
@@ -419,6 +419,17 @@ $(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones
 $(ECO_STAMPS)/eco: $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
 	$(call stamp,$(RELEASE_PD)/6_final.odb $(RELEASE_PD)/6_final.spef $(RELEASE_PD)/reports/scan_chains.rpt \
 	  $(ECO_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
+
+# the flow's setup slack at the slow corner beside sign-off's for sign-off's twenty worst
+# endpoints of a level, once the level is signed off (with the level's variables)
+SIGNOFF_OUT = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF)))
+
+flow-against-signoff: $(PD)/6_final.odb
+	@mkdir -p $(PD)/analysis
+	@ODB_IN=$(PD)/6_final.odb SPEF_IN=$(PD)/6_final.spef SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	  TSV_OUT=$(PD)/analysis/flow_endpoints.tsv timeout 1200 $(TIMER) scripts/flow_endpoints.tcl \
+	  > $(PD)/analysis/flow_endpoints.log 2>&1 || { tail -n 20 $(PD)/analysis/flow_endpoints.log; exit 1; }
+	@$(PYTHON_EXE) scripts/flow_against_signoff.py $(PD)/analysis/flow_endpoints.tsv $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
 
 # the speed grade
 .PHONY: ci-grade grade grade-synth grade-place grade-route grade-views grade-signoff grade-slack comparator-campaign comparator-campaign-case
