@@ -500,7 +500,7 @@ REVB_VARS = DESIGN=revb/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=sign
   EQ=$(REVB_DIR)/equivalence VIEWS_CHECK=$(REVB_DIR)/views_check HANDOFF_CHECK=$(REVB_DIR)/handoff_sdc \
   SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv BENCH_OUT=$(REVB_DIR)/bench
 
-.PHONY: revb-source revb-synth revb-place revb-route revb revb-views revb-signoff ci-revb revb-comparator-campaign revb-comparator-campaign-case
+.PHONY: revb-source revb-synth revb-place revb-route revb revb-views revb-signoff ci-revb revb-comparator-campaign revb-comparator-campaign-case revb-slack
 
 revb-source: $(REVB_SRC)/patched
 
@@ -540,6 +540,20 @@ revb-views: revb
 	@$(MAKE) --no-print-directory views $(REVB_VARS)
 
 REVB_ROUTED = $(REVB_VARS) CHECKED=$(REVB_DIR)/pd/6_final
+
+# failing setup endpoints of one stage of the revision, with the comparator's paths watched
+REVB_WATCHED = u_lockstep.test_flip_q* u_lockstep.group_q* u_sched_main.* u_lockstep.group_q* \
+  u_sched_check.* u_lockstep.group_q* u_lockstep.test_check_q* u_lockstep.pat_fail_q* \
+  u_lockstep.group_q* u_lockstep.fault_q*
+REVB_STAGE_ENV = $(if $(filter 4_place,$(STAGE)),,PROPAGATED=1) $(if $(filter 6_global,$(STAGE)),GLOBAL_ROUTE=1) \
+  $(if $(filter 6_final,$(STAGE)),SPEF_IN=$(REVB_DIR)/pd/6_final.spef)
+
+revb-slack:
+	@mkdir -p $(REVB_DIR)/analysis
+	@ODB_IN=$(REVB_DIR)/pd/$(STAGE).odb SDC=constraints/$(GRADE)_func.sdc THREADS=$(THREADS) $(REVB_STAGE_ENV) \
+	  WATCHED="$(REVB_WATCHED)" LEVEL_SETTINGS=flow/$(REVB).tcl timeout 1200 $(TIMER) scripts/slack_groups.tcl \
+	  > $(REVB_DIR)/analysis/$(STAGE).log 2>&1 || { tail -n 20 $(REVB_DIR)/analysis/$(STAGE).log; exit 1; }
+	@sed -n '/^slack groups:/,$$p' $(REVB_DIR)/analysis/$(STAGE).log
 
 # the comparator's campaign on the revision's netlist, and its planted case
 revb-comparator-campaign: $(REVB_SRC)/patched

@@ -138,6 +138,9 @@ set watched {
   u_axi_write.aw_full* u_axi_write.free_line*
   u_sched_main.grant_buf_q* u_be_link.cmd_mask*
 }
+if {[info exists ::env(WATCHED)]} {
+  lappend watched {*}$::env(WATCHED)
+}
 foreach {from to} $watched {
   puts [format "watched %-28s -> %-22s %s" $from $to [worst_path [cells_matching $from] [cells_matching $to]]]
 }
