@@ -1407,7 +1407,7 @@ a collar register fails. At placement the two paths known to be short are not.
      - +114.2 ps
      - +153.5 ps
    * - ``u_sched_main.grant_buf_q`` to ``u_be_link.cmd_mask``
-     - +59.8 ps
+     - +182.2 ps
      - +224.2 ps
    * - Worst path into a macro pin
      - 

@@ -128,8 +128,10 @@ grade-slack``'s script with the flow's extraction (T5):
      - +167.2 ps
      - +84.0 ps
 
-Sign-off gave ECO 1 +59.8 ps on the second path, so on the ECO's layout the flow's
-extraction and sign-off's differ by about 100 ps there. That was not looked into.
+ECO 1's sign-off figure of +59.8 ps belongs to another path, ``u_lockstep.env_lfsr_q[7]``
+to ``u_sched_main.eligible_q[2]``, and sign-off gives the second path above +182.2 ps.
+This record first compared the two as one path; run record 016 takes the flow and
+sign-off apart path for path.
 
 Figures
 -------

@@ -227,9 +227,9 @@ Open, or measured only in part:
   4, run record 008).
 * Mutants on ECO 1: each draw passes both bars. Its ten survivors over the three draws
   are changes that run record 010 works out on the release (run record 013).
-* ECO 1's setup margin at SS is +59.8 ps at sign-off (release 1.0: +114.2 ps), on a
-  released path whose driver the ECO holds at its size, and its longest scan chain
-  holds 399 flops of the 400 allowed.
+* ECO 1's setup margin at SS is +59.8 ps at sign-off (release 1.0: +114.2 ps), on
+  `u_lockstep.env_lfsr_q[7]` to `u_sched_main.eligible_q[2]`, and its longest scan
+  chain holds 399 flops of the 400 allowed.
 * The SRAM macro has a typical-only timing view with a 10% derate, so every path that
   touches it is an estimate. Its model follows the kit's models of the `fakeram7`
   family, written from its ports.
