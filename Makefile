@@ -500,7 +500,7 @@ REVB_VARS = DESIGN=revb/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=sign
   EQ=$(REVB_DIR)/equivalence VIEWS_CHECK=$(REVB_DIR)/views_check HANDOFF_CHECK=$(REVB_DIR)/handoff_sdc \
   SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv BENCH_OUT=$(REVB_DIR)/bench
 
-.PHONY: revb-source revb-synth revb-place revb-route revb revb-views revb-signoff ci-revb revb-comparator-campaign revb-comparator-campaign-case revb-slack
+.PHONY: revb-source revb-synth revb-place revb-route revb revb-views revb-signoff ci-revb revb-comparator-campaign revb-comparator-campaign-case revb-comparator-window-case revb-slack
 
 revb-source: $(REVB_SRC)/patched
 
@@ -565,6 +565,12 @@ revb-comparator-campaign-case: $(REVB_SRC)/patched
 	@$(MAKE) --no-print-directory revb-synth
 	@tests/cases/comparator_campaign/run_case.sh $(REVB_DIR)/synth/$(TOP)_modules.v revb/design.json \
 	  $(BUILD)/comparator_campaign/$(REVB)_case
+
+# the window derivation must refuse a binate path and a closing value in a planted copy
+revb-comparator-window-case: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory revb-synth
+	@tests/cases/comparator_campaign/run_window_case.sh $(REVB_DIR)/synth/$(TOP)_modules.v revb/design.json \
+	  $(BUILD)/comparator_campaign/$(REVB)_window_case
 
 # the revision's lock, design and bench checks, then its flow through placement with the
 # gate and the proof of its placed netlist against its RTL

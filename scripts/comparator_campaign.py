@@ -815,12 +815,218 @@ def load_safe(path):
             rows = tomllib.load(handle).get("derivation", [])
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise CannotRun(f"the safe list {path} cannot be read: {error}")
-    keys = {"name", "outputs", "values", "reason"}
+    shapes = ({"name", "outputs", "values", "reason"},
+              {"name", "check", "differences", "quiet", "reset", "test", "values", "reason"})
     for row in rows:
-        if set(row) != keys or not str(row["reason"]).strip() or not row["outputs"] or \
-                not set(row["values"]) <= {0, 1} or not row["values"]:
-            raise CannotRun(f"a row of {path} needs exactly {', '.join(sorted(keys))}: {row}")
+        shape = next((k for k in shapes if set(row) == k), None)
+        if shape is None or not str(row["reason"]).strip() or not row["values"] or \
+                not set(row["values"]) <= {0, 1} or ("outputs" in row and not row["outputs"]) or \
+                ("check" in row and (row["check"] != "window held open" or not row["quiet"])):
+            raise CannotRun(f"a row of {path} needs exactly {' or '.join(', '.join(sorted(k)) for k in shapes)}, "
+                            f"with check = \"window held open\": {row}")
     return rows
+
+
+# window derivation
+
+class Tables:
+    """Truth tables of the cells' output functions, with three-valued evaluation and unateness."""
+
+    def __init__(self, model):
+        self.model = model
+        self.tables = {}
+        self.cache = {}
+
+    def table(self, cell, pin, node=None):
+        key = (cell, pin)
+        if key not in self.tables:
+            if node is None:
+                node = parse_function(self.model.cells[cell]["outputs"][pin])
+            names = sorted(variables(node))
+            rows = [evaluate(node, {n: (row >> k) & 1 for k, n in enumerate(names)}) for row in range(1 << len(names))]
+            unate = {}
+            for k, n in enumerate(names):
+                rising = all(rows[r] <= rows[r | 1 << k] for r in range(len(rows)) if not r >> k & 1)
+                falling = all(rows[r] >= rows[r | 1 << k] for r in range(len(rows)) if not r >> k & 1)
+                unate[n] = None if rising and falling else 1 if rising else -1 if falling else 0
+            self.tables[key] = (names, rows, unate)
+        return self.tables[key]
+
+    def outcomes(self, cell, pin, fixed, free, node=None):
+        """Output values for every value of the free pins, once for each value of the unknown fixed pins."""
+        names, rows, _ = self.table(cell, pin, node)
+        key = (cell, pin, tuple(fixed.get(n) for n in names), tuple(n in free for n in names))
+        if key not in self.cache:
+            open_bits = [k for k, n in enumerate(names) if n in free or fixed.get(n) is None]
+            base = sum(1 << k for k, n in enumerate(names) if n not in free and fixed.get(n) == 1)
+            free_bits = {k for k, n in enumerate(names) if n in free}
+            groups = collections.defaultdict(set)
+            for combination in range(1 << len(open_bits)):
+                row = base
+                for j, k in enumerate(open_bits):
+                    row |= ((combination >> j) & 1) << k
+                groups[row & ~sum(1 << k for k in free_bits)].add(rows[row])
+            self.cache[key] = list(groups.values())
+        return self.cache[key]
+
+    def value(self, cell, pin, fixed, node=None):
+        results = set().union(*self.outcomes(cell, pin, fixed, set(), node))
+        return results.pop() if len(results) == 1 else None
+
+    def depends(self, cell, pin, fixed, free):
+        return any(len(values) > 1 for values in self.outcomes(cell, pin, fixed, free))
+
+
+def three_valued(model, tables, forced=None, states=None):
+    """Every net as 0, 1 or unknown (None), from the forced nets and flop states, all else unknown."""
+    forced = forced or {}
+    states = states or {}
+    values = {"1'b0": 0, "1'b1": 1}
+    for net in model.input_nets:
+        values[net] = forced.get(net)
+    for flop in model.flops:
+        state = states.get(flop["name"])
+        fixed = {flop["state"]: state, flop["inverse"]: None if state is None else 1 - state}
+        for pin, net in flop["outputs"].items():
+            values[net] = forced[net] if net in forced else tables.value(
+                flop["cell"], pin, fixed, parse_function(model.cells[flop["cell"]]["outputs"][pin]))
+    for gate in model.gates:
+        fixed = {p: values[n] for p, n in gate["pins"].items() if n in values}
+        for pin, net in gate["outputs"].items():
+            values[net] = forced[net] if net in forced else tables.value(gate["cell"], pin, fixed)
+    return values
+
+
+class WindowCheck:
+    """Proves, fault by fault, that a stuck value can only open the compare mask of the static positions.
+
+    A fault (site, v) is proved when all of these hold:
+    reach      the site's gates end at D pins of group_q and pat_fail_q only, at no output,
+               and the site is neither a difference net nor drives one
+    unate      every group_q D pin it reaches is unate in the site, rising when the site goes to v,
+               and the pat_fail_q D pin, if reached, is unate in the site
+    difference with every difference net at 0, no group_q D pin depends on the site
+    operation  with the self-test input at 0, the pat_fail_q D pin does not depend on the site
+    quiet      with the quiet registers at their reset values, the site is v or no D pin depends on it
+    """
+
+    def __init__(self, model, row):
+        self.model = model
+        self.row = row
+        self.tables = Tables(model)
+        self.index = {id(g): i for i, g in enumerate(model.gates)}
+        self.readers = collections.defaultdict(list)
+        for entry in model.gates + model.flops:
+            for pin, net in entry["pins"].items():
+                if model.cells[entry["cell"]]["pins"].get(pin) == "input":
+                    self.readers[net].append((entry, pin))
+        pattern = re.compile(rf"\\?{re.escape(row['differences'])}\[\d+\]")
+        self.differences = {n for n in model.driver if pattern.fullmatch(n)}
+        self.outputs = {bit_name(n, i) for n, i in model.outputs}
+        self.problem = None
+        if not self.differences:
+            self.problem = f"no net {row['differences']}[N] in the netlist"
+            return
+        for name in (row["reset"], row["test"]):
+            if name not in model.input_nets:
+                self.problem = f"no input {name} of {MODULE}"
+                return
+
+        # reset values of the quiet registers, from their D cones with the reset asserted
+        reset = three_valued(model, self.tables, {row["reset"]: 0})
+        quiet = {}
+        for flop in model.flops:
+            if flop["register"] in row["quiet"]:
+                fixed = {p: reset.get(n) for p, n in flop["pins"].items()}
+                names = {p: fixed.get(p) for p in variables(flop["next"])}
+                if None in names.values():
+                    self.problem = f"flop {flop['name']} has no known reset value"
+                    return
+                quiet[flop["name"]] = evaluate(flop["next"], names)
+        missing = set(row["quiet"]) - {f["register"] for f in model.flops}
+        if missing:
+            self.problem = f"no register {', '.join(sorted(missing))} in {MODULE}"
+            return
+        self.scenarios = {
+            "difference": three_valued(model, self.tables, {n: 0 for n in self.differences}),
+            "operation": three_valued(model, self.tables, {row["test"]: 0}),
+            "quiet": three_valued(model, self.tables, states=quiet),
+        }
+
+    def cone(self, net):
+        gates = {}
+        ends = []
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for entry, pin in self.readers[current]:
+                if "next" in entry:
+                    ends.append((entry, pin))
+                else:
+                    gates[id(entry)] = entry
+                    stack.extend(entry["outputs"].values())
+        return sorted(gates.values(), key=lambda g: self.index[id(g)]), ends, seen
+
+    def influenced(self, net, gates, values):
+        reached = {net}
+        for gate in gates:
+            free = {p for p, n in gate["pins"].items() if n in reached}
+            if not free:
+                continue
+            fixed = {p: values.get(n) for p, n in gate["pins"].items()}
+            for pin, out in gate["outputs"].items():
+                if self.tables.depends(gate["cell"], pin, fixed, free):
+                    reached.add(out)
+        return reached
+
+    def polarity(self, net, gates):
+        sign = {net: 1}
+        for gate in gates:
+            for pin, out in gate["outputs"].items():
+                names, _, unate = self.tables.table(gate["cell"], pin)
+                found = set()
+                for name in names:
+                    source = gate["pins"].get(name)
+                    if source in sign and unate[name] is not None:
+                        found.add(0 if sign[source] == 0 or unate[name] == 0 else sign[source] * unate[name])
+                if found:
+                    sign[out] = found.pop() if len(found) == 1 and 0 not in found else 0
+        return sign
+
+    def check(self, site):
+        """The stuck values proved to only open the mask, or the first condition that fails."""
+        if self.problem:
+            return set(), self.problem
+        net = site["net"]
+        gates, ends, nets = self.cone(net)
+        registers = {entry["register"] for entry, _ in ends}
+        if net in self.differences or nets & self.differences:
+            return set(), "reach: a difference net"
+        if nets & self.outputs:
+            return set(), "reach: an output"
+        if any(pin != "D" for _, pin in ends) or not registers <= {"group_q", "pat_fail_q"} or "group_q" not in registers:
+            return set(), "reach: " + ", ".join(sorted(registers - {"group_q", "pat_fail_q"}) or ["no group_q"])
+        groups = {entry["pins"]["D"] for entry, _ in ends if entry["register"] == "group_q"}
+        fails = {entry["pins"]["D"] for entry, _ in ends if entry["register"] == "pat_fail_q"}
+
+        sign = self.polarity(net, gates)
+        rising = {sign.get(d) for d in groups}
+        if rising not in ({1}, {-1}) or any(sign.get(d) not in (1, -1) for d in fails):
+            return set(), "unate: a binate path"
+        value = 1 if rising == {1} else 0
+
+        if self.influenced(net, gates, self.scenarios["difference"]) & groups:
+            return set(), "difference: a group flag depends on the site with no difference"
+        if self.influenced(net, gates, self.scenarios["operation"]) & fails:
+            return set(), "operation: pat_fail depends on the site outside the self-test"
+        quiet = self.scenarios["quiet"]
+        if quiet.get(net) != value and self.influenced(net, gates, quiet) & (groups | fails):
+            return set(), "quiet: the site acts with no write in flight"
+        return {value}, "proved"
 
 
 def main():
@@ -865,8 +1071,36 @@ def campaign(args, out):
     for site in sites:
         site["part"] = part_of(site)
         site["outputs"] = sorted(outputs_of[site["site"]])
-    # a derivation that selects no site of the whole list is stale
-    stale = [r["name"] for r in safe if not any(sorted(r["outputs"]) == s["outputs"] for s in sites)]
+    proved = {}
+    notes = []
+    inapplicable = set()
+    for row in safe:
+        if "check" not in row:
+            continue
+        checker = WindowCheck(model, row)
+        if checker.problem and checker.problem.startswith("no net "):
+            # a netlist without the kept difference nets, such as the grade's, selects
+            # nothing, which only leaves more faults latent
+            notes.append(f"derivation '{row['name']}' does not apply: {checker.problem}")
+            inapplicable.add(row["name"])
+        elif checker.problem:
+            notes.append(f"derivation '{row['name']}' proves nothing: {checker.problem}")
+        refused = collections.Counter()
+        for site in sites:
+            values, why = checker.check(site)
+            site.setdefault("proved", {})[row["name"]] = values & set(row["values"])
+            if site["part"] == "mask":
+                for value in (0, 1):
+                    refused["proved" if value in values else
+                            "unate: the stuck value closes the window" if values else why] += 1
+        notes.append(f"derivation '{row['name']}' on mask faults: " +
+                     ", ".join(f"{why} {n}" for why, n in sorted(refused.items())))
+        proved[row["name"]] = sum(len(s["proved"][row["name"]]) for s in sites)
+
+    # a derivation that selects no fault of the whole list is stale
+    stale = [r["name"] for r in safe if r["name"] not in inapplicable and
+             (proved.get(r["name"]) == 0 if "check" in r else
+              not any(sorted(r["outputs"]) == s["outputs"] for s in sites))]
     if args.sites:
         sites = [s for s in sites if re.search(args.sites, s["site"])]
         if not sites:
@@ -922,7 +1156,7 @@ def campaign(args, out):
             results.append(result)
             print(f"run {result[0]}: {result[3]} edges, {result[4]:.0f} s")
     timing["gate simulation"] = time.time() - phase
-    return classify(args, out, sites, faults, results, safe, stale, timing)
+    return classify(args, out, sites, faults, results, safe, stale, timing, notes)
 
 
 def simulate_safely(job):
@@ -934,7 +1168,7 @@ def simulate_safely(job):
         return f"{job[0]}: {type(error).__name__}: {error}"
 
 
-def classify(args, out, sites, faults, results, safe, stale, timing):
+def classify(args, out, sites, faults, results, safe, stale, timing, notes):
     seen = [0] * len(sites)
     for result in results:
         for i, flags in enumerate(result[5]):
@@ -953,7 +1187,9 @@ def classify(args, out, sites, faults, results, safe, stale, timing):
                     record[column] = f"{name} edge {state[1]}: {state[2]}"
             elif not record["unmodelled"]:
                 record["unmodelled"] = f"{name} edge {state[1]}: {state[2]}"
-        row = next((r for r in safe if value in r["values"] and sorted(r["outputs"]) == site["outputs"]), None)
+        row = next((r for r in safe if value in r["values"] and
+                    (value in site["proved"][r["name"]] if "check" in r else sorted(r["outputs"]) == site["outputs"])),
+                   None)
         if record["traffic"]:
             record["class"] = "traffic alarm"
         elif record["self-test"]:
@@ -967,6 +1203,8 @@ def classify(args, out, sites, faults, results, safe, stale, timing):
             record["class"] = "latent"
         index = (lane - 1) // 2
         record["activated"] = bool(seen[index] & (1 if value else 2))
+        if record["class"] == "safe":
+            record["reason"] = f"derivation '{row['name']}'"
         if record["class"] == "latent":
             record["reason"] = ("activated, no difference reached the alarm or a collected BIST result"
                                 if record["activated"] else f"not activated, the net is {value} in every edge of every run")
@@ -1021,6 +1259,7 @@ def classify(args, out, sites, faults, results, safe, stale, timing):
     for row in safe:
         n = sum(1 for r in records if r.get("derivation") == row["name"])
         lines.append(f"safe by derivation '{row['name']}': {n}")
+    lines += notes
     lines.append("seconds: " + ", ".join(f"{k} {v:.0f}" for k, v in timing.items()))
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -1028,7 +1267,7 @@ def classify(args, out, sites, faults, results, safe, stale, timing):
 
     failed = 0
     if stale:
-        print(f"FAIL safe list: derivations that select no site: {', '.join(stale)}")
+        print(f"FAIL safe list: derivations that select no fault: {', '.join(stale)}")
         failed = 1
     if unmodelled:
         print(f"FAIL unmodelled: {len(unmodelled)} faults leave the recorded stimulus before they are decided")
