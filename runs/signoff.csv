@@ -31,6 +31,22 @@ dfe_900,setup_slack_ns,0.035332
 dfe_900,synth_cells,82946
 dfe_900,timed_endpoints,111522
 dfe_900,wire_length_um,838733
+dfe_900b,bench_alarm_cycles,2
+dfe_900b,bench_bist_cycles,1847
+dfe_900b,bench_cycles_per_line,1.481
+dfe_900b,cell_area_um2,13924.2
+dfe_900b,core_area_um2,39806.3
+dfe_900b,die_area_um2,41444.8
+dfe_900b,excepted_endpoints,378
+dfe_900b,exceptions,16
+dfe_900b,hold_slack_ns,0.011577
+dfe_900b,max_delays_ns,3.611
+dfe_900b,period_ns,1.111
+dfe_900b,power_mw,152.794
+dfe_900b,setup_slack_ns,0.078614
+dfe_900b,synth_cells,79728
+dfe_900b,timed_endpoints,111708
+dfe_900b,wire_length_um,834583
 dfe_eco1,bench_alarm_cycles,2
 dfe_eco1,bench_bist_cycles,1847
 dfe_eco1,bench_cycles_per_line,1.481
