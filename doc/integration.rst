@@ -469,6 +469,43 @@ and bit 2 of the line in merge queue entry 9 held at 1, whose cause was not work
 They change neither the schedule nor the end counts, so a scheduler fault that only
 they would expose stays unseen. They were not given a diagnostic.
 
+The register campaign leaves the comparator's combinational gates out. ``make
+comparator-campaign`` holds every cell output of the comparator's logic at 0 and at 1
+in the synthesized netlist of ``dfe_lockstep`` (compare gates, write-window masks, OR
+trees, flag inputs and the fail register's terms), with the bench's traffic, BIST and
+start-up runs as stimulus (specification, Revision ``dfe_900b``). Releases 1.1 and 1.2
+flip the static positions behind the compare and the mask, and revision B ahead of
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparator gate faults
+     - Release 1.2 (grade)
+     - Revision B
+   * - Faults
+     - 16,238
+     - 10,382
+   * - Caught by the alarm in traffic
+     - 7,698
+     - 5,991
+   * - Caught by the self-test and BIST
+     - 3,204
+     - 3,782
+   * - Shown safe by a checked derivation
+     - 88
+     - 390
+   * - Unmodelled (the fault changes the checker's inputs)
+     - 213
+     - 107
+   * - Latent
+     - 5,035, of them 4,705 static compare faults
+     - 112, none on a compare gate
+
+Revision B's 112 latent faults are write-window decode terms that close an extra window
+only while an insert is in flight (92), the reduction of the 68 flags into the alarm
+(18), and two single faults, listed in the specification.
+
 Start-up self-test
 ~~~~~~~~~~~~~~~~~~
 
@@ -693,3 +730,76 @@ At 21.6 um, the pitch that release 1.1 needs, the grade alone uses 2.94% at SS a
 leaves the SoC 0.06%. The grade keeps release 1.1's grid, in which the M5 straps and
 the M2 to M7 stacks carry most of the drop (at half their resistance the figure falls
 to 1.87% and 2.01%).
+
+Revision B, ``dfe_900b``
+------------------------
+
+Revision B of the 900 MHz part (level ``dfe_900b``, release 1.3) drops into the grade's
+place. Its outline, pins, pin orders and LEF abstract are byte for byte release 1.0's,
+since the abstract holds the M9 supply pins and not the wider M5 straps, and its ports,
+registers, modes, clocks and constraints are the grade's. The SoC takes from it the
+items below, with figures from its record run (run 20) at a918eeb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade ``dfe_900``
+     - Revision B ``dfe_900b``
+   * - Netlist, parasitics, GDS
+     - ``build/dfe_900/views``, ``build/dfe_900/pd/6_final.gds``
+     - ``build/dfe_900b/views``, ``build/dfe_900b/pd/6_final.gds``, its own
+   * - Timing models at SS and FF
+     - ``build/dfe_900/views/dfe_SS.lib``, ``dfe_FF.lib``
+     - ``build/dfe_900b/views/dfe_SS.lib``, ``dfe_FF.lib``, its own
+   * - Hand-off SDCs
+     - at 1.111 ns
+     - the grade's
+   * - Power at TT on the bench workload
+     - 152.4 mW, 113.6 mW in the macros
+     - 152.8 mW, 113.7 mW in the macros
+   * - Block's static drop at TT (sign-off), each rail
+     - 1.13%
+     - 0.60% (4.2 mV)
+   * - Block's drop at SS, flow estimate, SoC grid landing at 21.6 um
+     - 2.90% ``VDD``, 2.94% ``VSS``
+     - 1.83% ``VDD``, 1.88% ``VSS``
+   * - Resets, port to first synchronizer flop at SS (limit 200 ps)
+     - 112.1 ps, 64.8 ps
+     - 166.7 ps, 70.7 ps
+   * - Comparator gate faults latent
+     - 5,035 of 16,238
+     - 112 of 10,382
+
+The revision widens its M5 straps to 0.312 um, so at SS the block's own drop stays
+within 2.25% on each rail with the SoC's grid landing on its M9 straps at 50 um or
+finer (``make supply-feed`` on the revision's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed on the M9 straps, SS
+     - ``VDD`` drop
+     - ``VSS`` rise
+   * - Every M9 pin shape, whole length
+     - 1.62%
+     - 1.65%
+   * - Pad-layer straps at 10.8 um
+     - 1.63%
+     - 1.78%
+   * - Pad-layer straps at 21.6 um
+     - 1.83%
+     - 1.88%
+   * - Pad-layer straps at 50 um
+     - 2.19%
+     - 2.20%
+   * - 16 um bumps at 50 um in x and y
+     - 2.54%
+     - 2.37%
+
+At 21.6 um, the pitch that release 1.1 needs, the revision leaves the SoC 1.17% on
+``VDD`` and 1.12% on ``VSS`` at SS, and at TT on the workload 2.40%. The start-up
+self-test, the injection registers, BIST_CYCLES (1,833) and the alarm latency are the
+grade's. A BIST run after a core reset now also fails on a compare gate stuck at equal
+and on a window mask stuck closed at any static position.
+

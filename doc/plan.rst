@@ -1786,3 +1786,55 @@ parity, whose faults also change the checker's inputs, and the register campaign
 
 The revision's netlist goes through the same campaign, and the goal is no latent
 fault. Any that stays is listed with its reason here and in the README.
+
+Result
+~~~~~~
+
+The revision's first layout (run 20, run record 016) closed with the flow's own repair,
+without a change to its settings beyond the grid, and its record run gave SIGNOFF PASS
+in ``func``, ``mbist`` and ``shift`` at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - Revision B
+   * - Worst setup slack at SS, hold at FF
+     - +35.3 ps, +11.3 ps
+     - +78.6 ps, +11.6 ps
+   * - Cells after synthesis, placed, SLVT share
+     - 82,946, 95,020, 0.9%
+     - 79,728, 92,624, 1.1%
+   * - Power at TT on the workload
+     - 152.4 mW
+     - 152.8 mW
+   * - Drop at TT, sign-off, each rail
+     - 1.13%
+     - 0.60%
+   * - Drop at SS, flow, landing at 21.6 um (goal 2.25%)
+     - 2.90%, 2.94%
+     - 1.83%, 1.88%
+   * - Comparator faults latent, of all
+     - 5,035 of 16,238
+     - 112 of 10,382
+   * - Static compare faults latent
+     - 4,705
+     - 0
+
+The kept compare nets were added after the campaign on the first patch, which left 25
+static compare faults latent where synthesis had folded the compare into AND-OR cells.
+A second derivation, a window held open, is proved for each fault by the campaign from
+the netlist and the cells' functions: the stuck value can only open write windows, only
+where a static difference exists, and changes nothing in the self-test. It selects 313
+mask faults.
+
+The revision does not meet the goal of no latent fault. The 112 that stay are 92 mask
+faults (72 line-decode terms stuck at "line matches", which close an extra window only
+while an insert is in flight and so never in the self-test, 17 terms that join an
+insert flag with part of the line address, whose cause was not traced, and 3 that also
+drive the late line register or are binate), 18 faults in the reduction of the 68 flags
+into ``mismatch`` (design review, V3), one OR-tree fault on dynamic bits 74 and 75 that
+the walk never activates, because it flips them only while they are 0, and one fault
+of the self-test's gating that was not traced. The 107 unmodelled faults change the
+checker's inputs and were not decided in a closed-loop run.

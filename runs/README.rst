@@ -209,13 +209,23 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 14,033
      - 95,020
+   * - 20
+     - a918eeb
+     - revision B, its first layout from synthesis with 0.312 um M5 straps; ``signoff run signoff/dfe_900b.toml --record``: SIGNOFF PASS (31 passed; antenna, levels and record not applicable, the record being written)
+     - +61.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 13,924
+     - 92,624
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
 flow, with the chain limit raised in a private copy of the stitch script, and cannot
 be rebuilt from their commit alone.
 
-``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build), which run 12 met, ECO 1's from run 13 and the speed grade's from run 18. It is written by
+``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build), which run 12 met, ECO 1's from run 13, the speed grade's from run 18 and revision B's from run 20. It is written by
 ``signoff run signoff/dfe.toml --record``, and the sign-off's record check compares
 later runs with it.
 
@@ -237,3 +247,4 @@ Records
 * `013_release11.rst <013_release11.rst>`_: release 1.1, both sign-offs from a clean clone (runs 14 and 15), mutant draws on the ECO and DRC on further windows of its layout.
 * `014_speed_grade.rst <014_speed_grade.rst>`_: the 900 MHz grade, where the period stood, the bench's time precision, the reset synchronizers and the grade's sign-off (runs 16 to 18).
 * `015_release12.rst <015_release12.rst>`_: release 1.2, all three sign-offs from a clean clone (run 19).
+* `016_revision_b.rst <016_revision_b.rst>`_: revision B of the 900 MHz part, the comparator's netlist campaign before and after, the flow against sign-off, the revision's grid and its sign-off (run 20).
