@@ -8,9 +8,24 @@ command queue whose checker copy runs two cycles behind, and returns read data t
 a 128-line read buffer, corrected on its way out. An AHB-Lite slave on the 400 MHz
 fabric clock holds configuration, error logs, error injection and the memory BIST
 control. The block is built flat in ASAP7 at 800 MHz with nineteen 128x64 SRAM macros,
-in a 407 x 102 um strip, and as the speed grade `dfe_900` at 900 MHz in the same strip.
+in a 407 x 102 um strip, and as the speed grade `dfe_900` at 900 MHz and its revision B
+`dfe_900b` in the same strip.
 
-![Routed layout of the 900 MHz grade](doc/img/dfe_900_route.png)
+![Routed layout of revision B of the 900 MHz part](doc/img/dfe_900b_route.png)
+
+**Revision B, run 20, record at commit 34620eb.** Revision B (`dfe_900b`) is the 900 MHz
+part with two changes that an ECO on a routed database cannot carry (specification,
+section Revision `dfe_900b`). The lockstep's self-test flips every static position and
+the last two dynamic ones at the main operand ahead of the compare and the write-window
+mask, so a compare gate stuck at equal or a mask stuck closed fails the BIST, and the
+M5 straps are 0.312 um wide, so the block's drop at SS stays within 2.25% with the SoC's
+grid landing at 21.6 um. Its first layout closed on the flow's own repair, and its
+record run (run 20) gave SIGNOFF PASS for `dfe_900b` (31 checks passed) with +78.6 ps of
+setup at SS ([runs/016_revision_b.rst](runs/016_revision_b.rst)). Its outline, pins,
+pin orders and LEF abstract are release 1.0's, byte for byte. The comparator's netlist
+campaign leaves 112 of 10,382 faults latent on the revision, against 5,035 of 16,238 on
+the grade. The release run of all four levels (release 1.3) has not been recorded here
+yet.
 
 **Release 1.2, commit 180728e, run 19.** Release 1.2 adds `dfe_900`, a 900 MHz speed
 grade for a DDR5-7200 sub-channel (28.8 GB/s at one line every two cycles of a 1.111 ns
@@ -136,6 +151,30 @@ the releases' are from run 15. Run 19 gave the same figures for all three.
 | Resets, port to first synchronizer flop | 200 ps (integration notes) | met | met | 112.1 ps `rst_n`, 64.8 ps `hresetn` at SS |
 | Hand-off views | match the block | 2 ps or 1% | 2 ps or 1% | 2 ps or 1%, resets within 200 ps |
 
+Revision B against the same locked targets, beside the grade. Its figures are from run
+20 (`signoff run signoff/dfe_900b.toml --record` at commit a918eeb), the project's own
+checks on the same build and `make supply-feed` on its layout.
+
+| Target (grade's limits) | Required | Grade `dfe_900` (run 18) | Revision B `dfe_900b` (run 20) |
+|---|---|---|---|
+| Core clock `clk` at SS, 5% OCV, 40 ps uncertainty | 1.111 ns | +35.3 ps | +78.6 ps, no failing endpoint |
+| Hold at FF (SS) | 8 ps uncertainty | +11.3 ps (+33.1) | +11.6 ps (+37.6) |
+| Scan shift at SS | 10 ns | +810.9 ps | +570.9 ps |
+| Port budgets, port skew on `clk` | budgets; 55.6 ps | met; 15.3 ps | met; 25.1 ps |
+| Line rate | at least 28.8 GB/s | 38.9 GB/s | 38.9 GB/s (1.481 cycles a line) |
+| Lockstep alarm, BIST | 6 cycles, 3,000 cycles | 2, 1,847 | 2, 1,847 |
+| Static IR drop at TT | 3% a rail | 1.13% | 0.60% on each rail |
+| Drop at SS, flow, SoC grid landing at 21.6 um | at most 2.25% (the revision's own goal) | 2.90%, 2.94% | 1.83%, 1.88% |
+| Power at TT on the workload | no limit | 152.4 mW | 152.8 mW, 113.7 mW in the macros |
+| SLVT share, scan chains | 32%, 400 flops | 0.9%, longest 373 | 1.1%, longest 373 |
+| Lockstep separation | at least 15 um | 18.04 um | 18.04 um |
+| Outline, pins, pin orders, LEF | release 1.0's | equal | equal (frozen check: 0 changes; pin orders and LEF byte for byte) |
+| Cells after synthesis, placed | size check | 82,946, 95,020 | 79,728, 92,624 |
+| Coverage, mutants (default draw) | 90%; 85% and 70% | 99.5%/99.2%; 93%, 95% | 99.5%/99.2%; 90%, 95% |
+| DRC, LVS, equivalence | pass | pass | pass; 0 judged markers on the default 91 windows |
+| Resets, port to first synchronizer flop | 200 ps | 112.1 ps, 64.8 ps | 166.7 ps, 70.7 ps |
+| Comparator gate faults latent (own campaign) | none (the revision's goal) | 5,035 of 16,238 | 112 of 10,382, none on a compare gate |
+
 The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
 every flop output (15,637 cells, because the kit's scan flop has an inverted output
 only) and came before the whole-state lockstep comparison. The specification's size
@@ -196,18 +235,42 @@ Closed, with the figures above:
   netlist, and SIGNOFF PASS in run 18 ([runs/014_speed_grade.rst](runs/014_speed_grade.rst)).
   H2 is met on the grade (longest chain 373) and H4's path has +84.0 ps there.
 
+* Revision B `dfe_900b`: the campaign on the grade's netlist before the plan, the plan
+  and its review (V1 to V10) committed before the patch and the first layout, the review
+  of release 1.2 (J1 to J6), the patch with kept compare nets, the bench's `mbist` run
+  holding the W beats until the start is pending (J2; six simulator seeds pass), the
+  0.312 um M5 straps (J3: 1.83% and 1.88% at SS with a 21.6 um landing, 0.60% at TT),
+  its layout, views, own checks and SIGNOFF PASS in run 20, and a deliberate bug that
+  removes one static position's flip, which the BIST run catches. J1 was two paths
+  compared as one: path for path the flow is 10 to 23 ps pessimistic on the paths that
+  bind, and optimistic by at most 10.8 ps on port paths that have 80 ps or more at
+  sign-off, so no flow setting was changed ([runs/016_revision_b.rst](runs/016_revision_b.rst)).
+* J6: the grade's plan review rows are T1 to T5, and every citation names them.
+
 Open, or measured only in part:
-* H1: the lockstep's combinational compare and mask gates, OR tree and fail terms are
-  not faulted, and a stuck static compare gate has no diagnostic. The grade keeps
-  release 1.1's comparator, so this holds for it too.
-* The grade's supply margin at SS (design review, T1): the flow's estimate is 2.68% and
-  2.72% with every M9 pin shape fed, so the SoC's grid must land at 10.8 um or finer
-  at SS (2.94% at 21.6 um). Sign-off's 1.13% at TT meets the locked 3%. The grid was
-  not widened for the grade.
+* H1 on the released levels: releases 1.1 and 1.2 keep their comparator, whose static
+  positions are flipped behind the compare. On the grade's netlist the comparator
+  campaign leaves 5,035 of 16,238 faults latent, 4,705 of them on static compare cells.
+  Revision B is the answer.
+* Revision B does not meet its goal of no latent comparator fault: 112 stay latent
+  (92 write-window decode terms that close an extra window only while an insert is in
+  flight, 17 of them not traced, 18 in the reduction of the 68 flags into the alarm,
+  which the self-test drives all at once (V3), one OR-tree fault that the walk never
+  activates and one gating fault not traced), and 107 unmodelled faults that change the
+  checker's inputs were not decided in a closed-loop run. The campaign ran on the
+  synthesized netlist and on cell outputs only, not on the routed netlist or on input
+  pins (specification, Revision `dfe_900b`, Result).
+* The grade's supply margin at SS (design review, T1): the grade keeps its grid, so the
+  SoC's grid must land at 10.8 um or finer at SS for it (2.94% at 21.6 um). Revision B
+  widens its own grid.
 * In the simulator (`make bench DESIGN=grade/design.json`), the grade's `mbist` run
-  fails for four of six seeds on the bench's own precondition that held W beats are
-  still waiting when the BIST start completes. Sign-off's Verilator runs pass. The
-  testbench is locked, so the miss stays listed ([tools/README.rst](tools/README.rst)).
+  fails for four of six seeds on the locked bench's own precondition that held W beats
+  are still waiting when the BIST start completes. Sign-off's Verilator runs pass.
+  Revision B's bench holds the beats until the start is pending and passes on all six
+  ([tools/README.rst](tools/README.rst)).
+* On revision B, DRC ran on the default 91 of 451 windows. Its mutant survivors are
+  worked out in run record 016; one (seed 2, 107) is argued from the release's case
+  without reading which mask line it clears.
 * On the grade, DRC ran on the default 91 of 451 windows, and mutants on the default
   draw only. Its setup margin at SS is +35.3 ps.
 
@@ -257,6 +320,7 @@ Open, or measured only in part:
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and steps |
 | [eco/README.rst](eco/README.rst) | Functional ECO on the routed database of release 1.0: patch, targets, changed registers, the ECO stage, sign-off |
 | [grade/design.json](grade/design.json), [signoff/dfe_900.toml](signoff/dfe_900.toml) | The 900 MHz speed grade's design description and sign-off configuration, whose plan is a section of the specification |
+| [revb/](revb/), [signoff/dfe_900b.toml](signoff/dfe_900b.toml), [flow/dfe_900b.tcl](flow/dfe_900b.tcl) | Revision B: its patch after ECO 1's, design description, deliberate bugs, sign-off configuration and level settings |
 
 ## Build
 
@@ -274,11 +338,13 @@ targets, runs the project's own checks with their bad cases and a sample of the 
 campaign on ECO 1's RTL. Beside these steps, `make ci-grade` runs the speed grade's
 lock, design and bench checks, whose bench runs at 1.111 ns, and takes the grade
 through synthesis and placement with the gate, the proof against the RTL, the early
-sign-off and the floorplan and scan check. It ends with a line of passed and failed
-steps. With an empty home folder it passed 10 of 10 steps on a clean clone of commit
-518f57c in 12.8 minutes, with release 1.2's sign-off run at eight jobs sharing the
-machine; it was not timed on an idle machine. Nothing left CI for the grade, because
-its steps run beside the others. The release's fault sample left CI earlier: `make
+sign-off and the floorplan and scan check, and `make ci-revb` runs revision B's lock,
+design and bench checks (its patched bench at 1.111 ns) and takes the revision through
+synthesis and placement with the gate and the proof against its RTL. It ends with a line
+of passed and failed steps. With an empty home folder it passed 11 of 11 steps on a
+clean clone of commit 34620eb in 13.4 minutes, with release 1.3's sign-off run sharing
+the machine; it was not timed on an idle machine. Nothing left CI for the grade or the
+revision, because their steps run beside the others. The release's fault sample left CI earlier: `make
 fault-sample` runs it, and it fails by design on the release RTL, whose latent
 comparator faults the ECO answers.
 
@@ -287,12 +353,12 @@ holds the routed layout to the floorplan and scan targets (`make check`), runs t
 project's other own checks on the routed netlist, the views' checks and the whole
 sign-off, and then takes ECO 1 to GDS and its views on that database, proves the ECO's
 routed netlist equal to its synthesis (`make eco-equivalence`) and does the same with
-`signoff/dfe_eco1.toml` (`SIGNOFF_FLAGS=--release` for the release bars). Last, it takes
+`signoff/dfe_eco1.toml` (`SIGNOFF_FLAGS=--release` for the release bars). Then it takes
 the speed grade from synthesis to GDS and its views in `build/dfe_900`, holds its routed
 layout to the floorplan and scan targets, proves its routed netlist equal to the RTL,
 runs the own checks and the views' checks on it and signs it off with
 `signoff/dfe_900.toml` (`make grade-signoff`, while `make grade` and `make grade-views`
-stop earlier). `make grade-slack STAGE=4_place` (or `5_cts`, `6_global`, `6_final`) groups
+stop earlier), and last does the same for revision B in `build/dfe_900b`. `make grade-slack STAGE=4_place` (or `5_cts`, `6_global`, `6_final`) groups
 the grade's failing setup endpoints by start and end unit. `make views`
 builds the hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC
 per mode, north and south pin orders, under `build/views`), and `make committed-views`
@@ -303,6 +369,17 @@ windows, and `make drc-windows` counts the windows that the draws have covered.
 `make fault-campaign` and `make eco-fault-campaign` run the whole campaign on either
 RTL (about 30 minutes on four jobs), `make model` the Murphi models and `make bench`
 the testbench in the simulator, all outside CI.
+
+Revision B has the same targets under its own names: `make revb` (to GDS in
+`build/dfe_900b`), `make revb-views`, `make revb-signoff` (own checks and sign-off with
+`signoff/dfe_900b.toml`, the last step of `make signoff`) and `make revb-slack STAGE=...`
+with the comparator's paths watched. `make comparator-campaign` and `make
+revb-comparator-campaign` run the comparator's netlist campaign on the grade's and the
+revision's synthesized netlists (about 10 and 3 minutes on six jobs), and `make
+comparator-campaign-case` and `make revb-comparator-window-case` their bad cases. `make
+flow-against-signoff`, with a level's variables, puts the flow's slack beside sign-off's
+for sign-off's twenty worst endpoints, and `make lockstep-windows`, one of the own
+checks, opens every write window of the lockstep unit alone.
 
 The project needs the machine's EDA tools (see [tools/README.rst](tools/README.rst)),
 the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout, Verilator,
