@@ -1575,21 +1575,22 @@ stays at 1,833 (limit 3,000). The register map and every port keep their behavio
      - Revision B
    * - Cells of ``dfe_lockstep``
      - 11,293
-     - 8,558
+     - 8,411
    * - Cells of the block, flops
      - 82,965, 17,572
-     - 79,825, 17,603
+     - 79,747, 17,603
    * - Logic cell area
      - 11,510.3 um2
-     - 11,420.8 um2
+     - 11,415.5 um2
    * - Worst group flag path at SS, ideal clock, no wires
      - +297.2 ps
-     - +311.6 ps
+     - +319.0 ps
 
-The comparator shrinks because the release's flip behind the mask needed a gate after
-each masked difference, whereas the flip ahead joins the compare in a three-input
-parity and the mask joins the OR tree's AND-OR cells. The 31 new flops are the flip
-register and one check stage. The two scheduler copies keep their lockstep regions,
+The comparator shrinks. With the flip behind the mask, synthesis built each masked
+compare from the state and its inverse in AND-OR cells (3,365 inverters and 1,387
+AO221 cells in the grade's ``dfe_lockstep``). The revision's kept nets give each static
+position two XOR gates ahead of its mask (2,161 XOR2 and 2,112 XNOR2 cells, 859
+inverters). The 31 new flops are the flip register and one check stage. The two scheduler copies keep their lockstep regions,
 35 x 98.55 um each at x 25 to 60 um and 78 to 113 um of the core, 18 um apart (limit
 15 um). The comparator lies in neither region.
 
