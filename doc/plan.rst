@@ -1833,9 +1833,27 @@ mask faults.
 The revision does not meet the goal of no latent fault. The 112 that stay are 92 mask
 faults (72 line-decode terms stuck at "line matches", which close an extra window only
 while an insert is in flight and so never in the self-test, 17 terms that join an
-insert flag with part of the line address, whose cause was not traced, and 3 that also
-drive the late line register or are binate), 18 faults in the reduction of the 68 flags
-into ``mismatch`` (design review, V3), one OR-tree fault on dynamic bits 74 and 75 that
-the walk never activates, because it flips them only while they are 0, and one fault
-of the self-test's gating that was not traced. The 107 unmodelled faults change the
-checker's inputs and were not decided in a closed-loop run.
+insert flag with the low line bits, and 3 that also drive the late line register or are
+binate), 18 faults in the reduction of the 68 flags into ``mismatch`` (design review,
+V3), one OR-tree fault on dynamic bits 74 and 75 that the walk never activates, because
+it flips them only while they are 0, and ``compare_test`` stuck at 0 inside the
+lockstep. The 107 unmodelled faults change the checker's inputs and were not decided in
+a closed-loop run.
+
+Two of these are gaps of the self-test that a later revision can close, as a trace of
+the netlist and of the recorded runs showed:
+
+* Each of the 17 insert terms, stuck at "insert here", closes one mask line whenever
+  bits 6 to 4 of its line register select that line's block, with or without an
+  insert. During the self-test both line registers hold the pattern's last values
+  (lines 4 and 13), whose bits 6 to 4 are 0, so the ``windows_open`` term never sees
+  the closed line. With those bits forced to 6 or 7 in a replay of the BIST run, all 17
+  were caught. Loading bits 6 to 4 of both line registers from a count of self-test
+  cycles would cover all eight blocks in the 40 cycles.
+* ``compare_test`` stuck at 0 inside the lockstep stops the walk, the checks and the
+  end-count term, and since ``pat_fail`` only flags failures, a self-test that never
+  runs reads as a pass. A register that is cleared at the pattern's start and set only
+  by the last late check, reported at COLLECT, would show it.
+
+Neither change was made, because either moves the patch, the layout and the sign-off
+of this revision.

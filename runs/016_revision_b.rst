@@ -324,14 +324,23 @@ smaller. The 112 latent faults are:
   at "line matches". They close an extra line's window only while an insert is in
   flight, which never happens in the self-test, so neither the walk nor the
   ``windows_open`` term sees them.
-* 17 mask faults on terms that join an insert flag with part of the line address,
-  stuck at "insert here". Why the self-test misses them was not traced.
+* 17 mask faults on terms that join an insert flag with the low line bits, stuck at
+  "insert here". Each closes one mask line whenever bits 6 to 4 of its line register
+  select the line's block, with or without an insert. In the self-test both line
+  registers hold the pattern's last lines (4 and 13), whose bits 6 to 4 are 0, so the
+  ``windows_open`` term never sees them. A replay of the BIST run with those bits forced
+  to 6 or 7 caught all 17 (a replay of the recorded inputs, not a bench run).
 * 3 mask faults whose sites also drive ``line_late_q``, or that are binate.
 * 18 alarm faults in the reduction of the 68 flags into ``mismatch`` (V3).
 * One OR-tree fault on dynamic bits 74 and 75 that is never activated, because the walk
   flips those bits only while they are 0.
-* One fail-term fault, the inverter of ``compare_test`` stuck at 1, which no collected
-  BIST result showed. It was not traced cell by cell.
+* One fail-term fault, the only inverter of ``compare_test`` stuck at 1, which is
+  ``compare_test`` stuck at 0 inside the lockstep. It stops the walk, the checks and the
+  end-count term, and a self-test that never runs leaves ``pat_fail`` at pass.
+
+The last two are gaps of the self-test, not of the campaign's stimulus. The
+specification (Revision ``dfe_900b``, Result) gives the changes that would close them;
+neither was made in this revision.
 
 The campaign exits 1, so it is not met. The 107 unmodelled faults sit in cells shared
 with the delay line's flips and parity, and were not decided in a closed-loop run.

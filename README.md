@@ -253,13 +253,17 @@ Open, or measured only in part:
   campaign leaves 5,035 of 16,238 faults latent, 4,705 of them on static compare cells.
   Revision B is the answer.
 * Revision B does not meet its goal of no latent comparator fault: 112 stay latent
-  (92 write-window decode terms that close an extra window only while an insert is in
-  flight, 17 of them not traced, 18 in the reduction of the 68 flags into the alarm,
+  (92 write-window decode terms, 18 in the reduction of the 68 flags into the alarm,
   which the self-test drives all at once (V3), one OR-tree fault that the walk never
-  activates and one gating fault not traced), and 107 unmodelled faults that change the
+  activates, and `compare_test` stuck at 0 inside the lockstep, which stops the
+  self-test while `pat_fail` reads pass), and 107 unmodelled faults that change the
   checker's inputs were not decided in a closed-loop run. The campaign ran on the
   synthesized netlist and on cell outputs only, not on the routed netlist or on input
-  pins (specification, Revision `dfe_900b`, Result).
+  pins (specification, Revision `dfe_900b`, Result). A trace found two gaps of the
+  self-test among them: 17 window terms that close a line only when the line
+  registers point above line 15, which they never do in the self-test, and the
+  `compare_test` fault. The specification gives the changes that would close them; they
+  were not made.
 * The grade's supply margin at SS (design review, T1): the grade keeps its grid, so the
   SoC's grid must land at 10.8 um or finer at SS for it (2.94% at 21.6 um). Revision B
   widens its own grid.
