@@ -363,8 +363,10 @@ release, or the one below:
 * Default 5 and 99, seed 1, 95, 106 and 107, and seed 2, 10: as the release's 0, 5,
   0, 99, 1, 95, 1, 106, 1, 107 and 2, 10.
 * Seed 2, 107 clears one mask line of the main copy in every cycle, as the release's
-  2, 107 did for line 117. Which line it is was not read from the mutated netlist, so
-  the release's argument (a line above the bound) is not confirmed for it.
+  2, 107 did for line 117. Which line it is was not read from the mutated netlist. A
+  line that the bench writes would then differ from the checker's copy outside its
+  window and raise the alarm, which fails the bench, and the ``occupancy`` run writes
+  every line from 0 to 32, so the line lies above the bound, as in the release.
 
 What was not run
 ----------------
@@ -372,7 +374,8 @@ What was not run
 * DRC ran on the sign-off's default 91 of 451 windows.
 * The campaign ran on the synthesized netlist only, not on the routed one, and
   faulted cell outputs only, not input pins.
-* Mutants ran on the default draw in run 20 (27 of 30 and 19 of 20 caught; survivors
-  0, 4, 5 and 99). Seeds 1 and 2 ran on the first patch, before the kept compare nets:
-  seed 1 caught 30 of 30 and 17 of 20 (survivors 95, 106 and 107), seed 2 28 of 30 and
-  19 of 20 (survivors 10, 24 and 107).
+* Mutants: the default draw ran in run 20 (27 of 30 and 19 of 20 caught; survivors 0,
+  4, 5 and 99). ``signoff run --only mutants --seed 1`` and ``--seed 2`` ran on the
+  first patch and again on the final one (34620eb) with the same outcome: seed 1
+  caught 30 of 30 and 17 of 20 (survivors 95, 106 and 107), seed 2 28 of 30 and 19 of
+  20 (survivors 10, 24 and 107).

@@ -272,9 +272,9 @@ Open, or measured only in part:
   are still waiting when the BIST start completes. Sign-off's Verilator runs pass.
   Revision B's bench holds the beats until the start is pending and passes on all six
   ([tools/README.rst](tools/README.rst)).
-* On revision B, DRC ran on the default 91 of 451 windows. Its mutant survivors are
-  worked out in run record 016; one (seed 2, 107) is argued from the release's case
-  without reading which mask line it clears.
+* On revision B, DRC ran on the default 91 of 451 windows. Mutants pass both bars on
+  the default draw and seeds 1 and 2 (J5); the survivors are worked out in run record
+  016, two of them caught by the new write-window bench of the lockstep unit.
 * On the grade, DRC ran on the default 91 of 451 windows, and mutants on the default
   draw only. Its setup margin at SS is +35.3 ps.
 
