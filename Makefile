@@ -432,7 +432,7 @@ flow-against-signoff: $(PD)/6_final.odb
 	@$(PYTHON_EXE) scripts/flow_against_signoff.py $(PD)/analysis/flow_endpoints.tsv $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
 
 # the speed grade
-.PHONY: ci-grade grade grade-synth grade-place grade-route grade-views grade-signoff grade-slack comparator-campaign comparator-campaign-case
+.PHONY: ci-grade grade grade-synth grade-place grade-route grade-views grade-signoff grade-slack comparator-campaign comparator-campaign-case comparator-closed-loop comparator-closed-loop-case
 
 grade-synth: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
@@ -471,6 +471,18 @@ comparator-campaign-case: $(ECO_SRC)/patched
 	@tests/cases/comparator_campaign/run_case.sh $(GRADE_DIR)/synth/$(TOP)_modules.v grade/design.json \
 	  $(BUILD)/comparator_campaign/$(GRADE)_case
 
+# the campaign's unmodelled faults decided in closed loop (after comparator-campaign), with
+# ten faults of each decided class run again as a check, and the decider's own case
+comparator-closed-loop: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory grade-synth
+	@scripts/comparator_closed_loop.py --netlist $(GRADE_DIR)/synth/$(TOP)_modules.v --design grade/design.json \
+	  --campaign $(BUILD)/comparator_campaign/$(GRADE) --check 10 --jobs $(JOBS)
+
+comparator-closed-loop-case: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory grade-synth
+	@tests/cases/comparator_campaign/run_closed_loop_case.sh $(GRADE_DIR)/synth/$(TOP)_modules.v grade/design.json \
+	  $(BUILD)/comparator_campaign/$(GRADE) $(BUILD)/comparator_campaign/$(GRADE)_closed_loop_case
+
 grade-views: grade
 	@$(MAKE) --no-print-directory views $(GRADE_VARS)
 
@@ -500,7 +512,7 @@ REVB_VARS = DESIGN=revb/design.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=sign
   EQ=$(REVB_DIR)/equivalence VIEWS_CHECK=$(REVB_DIR)/views_check HANDOFF_CHECK=$(REVB_DIR)/handoff_sdc \
   SELFTEST_BENCH=$(ECO_DIR)/src/tests/lockstep_selftest_tb.sv BENCH_OUT=$(REVB_DIR)/bench
 
-.PHONY: revb-source revb-synth revb-place revb-route revb revb-views revb-signoff ci-revb revb-comparator-campaign revb-comparator-campaign-case revb-comparator-window-case revb-slack
+.PHONY: revb-source revb-synth revb-place revb-route revb revb-views revb-signoff ci-revb revb-comparator-campaign revb-comparator-campaign-case revb-comparator-closed-loop revb-comparator-closed-loop-case revb-comparator-window-case revb-slack
 
 revb-source: $(REVB_SRC)/patched
 
@@ -565,6 +577,16 @@ revb-comparator-campaign-case: $(REVB_SRC)/patched
 	@$(MAKE) --no-print-directory revb-synth
 	@tests/cases/comparator_campaign/run_case.sh $(REVB_DIR)/synth/$(TOP)_modules.v revb/design.json \
 	  $(BUILD)/comparator_campaign/$(REVB)_case
+
+revb-comparator-closed-loop: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory revb-synth
+	@scripts/comparator_closed_loop.py --netlist $(REVB_DIR)/synth/$(TOP)_modules.v --design revb/design.json \
+	  --campaign $(BUILD)/comparator_campaign/$(REVB) --check 10 --jobs $(JOBS)
+
+revb-comparator-closed-loop-case: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory revb-synth
+	@tests/cases/comparator_campaign/run_closed_loop_case.sh $(REVB_DIR)/synth/$(TOP)_modules.v revb/design.json \
+	  $(BUILD)/comparator_campaign/$(REVB) $(BUILD)/comparator_campaign/$(REVB)_closed_loop_case
 
 # the window derivation must refuse a binate path and a closing value in a planted copy
 revb-comparator-window-case: $(REVB_SRC)/patched
