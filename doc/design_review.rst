@@ -563,8 +563,8 @@ changes and asked for V1 to V3 before the RTL. Nothing was run for the review it
    * - V6
      - Unmodelled should cover every output other than the alarm and ``pat_fail``, and the unmodelled faults are never decided.
      - medium
-     - The campaign already stops following a fault at the first edge at which any output of the lockstep other than ``fault_lockstep`` and ``pat_fail`` differs. The unmodelled faults are not decided in a closed-loop run; they are listed.
-     - The campaign's unmodelled column.
+     - The campaign already stops following a fault at the first edge at which any output of the lockstep other than ``fault_lockstep`` and ``pat_fail`` differs. After the revision's record run, the unmodelled faults were decided in closed loop, the whole bench with the lockstep's netlist and the fault forced: on the revision 99 raise the alarm in traffic and 8 fail the self-test, on the grade 148, 62 and 3 latent.
+     - The campaign's unmodelled column; ``make revb-comparator-closed-loop`` and ``make comparator-closed-loop`` (run record 018).
    * - V7
      - Only cell outputs are faulted, so a mask folded into an AND-OR cell's input is not in the list.
      - medium

@@ -498,10 +498,16 @@ them:
    * - Unmodelled (the fault changes the checker's inputs)
      - 213
      - 107
+   * - Of those, in closed loop: alarm in traffic, self-test, latent
+     - 148, 62, 3
+     - 99, 8, 0
    * - Latent
-     - 5,035, of them 4,705 static compare faults
+     - 5,038, of them 4,707 static compare faults
      - 112, none on a compare gate
 
+The unmodelled faults were run again through the whole bench with the lockstep's
+netlist and the fault forced (``make comparator-closed-loop``,
+``make revb-comparator-closed-loop``), so no fault of either part is left undecided.
 Revision B's 112 latent faults are write-window decode terms that close an extra window
 only while an insert is in flight (92), the reduction of the 68 flags into the alarm
 (18), and two single faults, listed in the specification.
@@ -768,7 +774,7 @@ items below, with figures from its record run (run 20) at a918eeb.
      - 112.1 ps, 64.8 ps
      - 166.7 ps, 70.7 ps
    * - Comparator gate faults latent
-     - 5,035 of 16,238
+     - 5,038 of 16,238
      - 112 of 10,382
 
 The revision widens its M5 straps to 0.312 um, so at SS the block's own drop stays

@@ -1697,6 +1697,23 @@ fault is latent or unmodelled. It is seen to fail on a planted case, a dynamic c
 cell doubled behind an OR gate so that its stuck-at 0 cannot show
 (``make comparator-campaign-case``).
 
+The unmodelled faults are then decided in closed loop (``make comparator-closed-loop``
+and ``make revb-comparator-closed-loop``, ``scripts/comparator_closed_loop.py``). The
+whole bench runs in the simulator with ``dfe_lockstep`` taken from the synthesized
+netlist, each cell by its RVT twin, which has the same function, and the fault's net
+forced to its stuck value from the start, so the schedulers and the bench answer the
+fault. The campaign's traffic runs come first, and a fault is caught by the alarm when
+the bench itself reports ``fault_lockstep`` high with no flip armed. A fault that no
+traffic run catches goes through the BIST and start-up runs, and is caught by the
+self-test when the ``pat_fail`` value at the collect state or the alarm at a start
+request differs from the fault-free netlist's, taken just after each edge, or when the
+run fails. A traffic run that fails with the alarm low, for a fault that the self-test
+then misses, would be an error that no mechanism signals. Ten faults of each class
+that the campaign decided (alarm in traffic, self-test, latent) run again as a check
+and must come out in the same class, and the decider is seen to fail on a fault that
+the campaign found latent (``make comparator-closed-loop-case``,
+``make revb-comparator-closed-loop-case``).
+
 On the grade's netlist (release 1.1's function) the campaign finds 8,119 sites and
 16,238 faults:
 
@@ -1782,8 +1799,10 @@ the faults that the revision's flips ahead of the compare must catch. The 17 lat
 alarm faults lie in the reduction of the 68 flags into ``mismatch``: the self-test
 checks the flags themselves, and the start-up test's two injections reach only some
 groups. The 213 unmodelled faults sit in cells shared with the delay line's flips and
-parity, whose faults also change the checker's inputs, and the register campaign
-(``make fault-campaign``) runs those cones' registers through the whole bench.
+parity, whose faults also change the checker's inputs. In closed loop (run record 018)
+148 of them raise the alarm in traffic, 62 fail the self-test and 3 are latent: two
+static compare terms stuck at 1 and one self-test injection term stuck at 1. The grade
+thus leaves 5,038 of its 16,238 comparator faults latent, with none undecided.
 
 The revision's netlist goes through the same campaign, and the goal is no latent
 fault. Any that stays is listed with its reason here and in the README.
@@ -1816,11 +1835,11 @@ in ``func``, ``mbist`` and ``shift`` at SS, TT and FF.
    * - Drop at SS, flow, landing at 21.6 um (goal 2.25%)
      - 2.90%, 2.94%
      - 1.83%, 1.88%
-   * - Comparator faults latent, of all
-     - 5,035 of 16,238
-     - 112 of 10,382
+   * - Comparator faults latent, of all (campaign, then its unmodelled faults in closed loop)
+     - 5,038 of 16,238 (5,035, then 3 of 213)
+     - 112 of 10,382 (112, then 0 of 107)
    * - Static compare faults latent
-     - 4,705
+     - 4,707
      - 0
 
 The kept compare nets were added after the campaign on the first patch, which left 25
@@ -1837,8 +1856,10 @@ insert flag with the low line bits, and 3 that also drive the late line register
 binate), 18 faults in the reduction of the 68 flags into ``mismatch`` (design review,
 V3), one OR-tree fault on dynamic bits 74 and 75 that the walk never activates, because
 it flips them only while they are 0, and ``compare_test`` stuck at 0 inside the
-lockstep. The 107 unmodelled faults change the checker's inputs and were not decided in
-a closed-loop run.
+lockstep. The 107 unmodelled faults change the checker's inputs. In closed loop (run
+record 018) 99 of them raise the alarm in traffic and 8 fail the self-test, so none is
+latent and none is undecided: the revision leaves 112 of 10,382 comparator faults
+latent, against 5,038 of 16,238 on the grade.
 
 Two of these are gaps of the self-test that a later revision can close, as a trace of
 the netlist and of the recorded runs showed:

@@ -248,3 +248,4 @@ Records
 * `014_speed_grade.rst <014_speed_grade.rst>`_: the 900 MHz grade, where the period stood, the bench's time precision, the reset synchronizers and the grade's sign-off (runs 16 to 18).
 * `015_release12.rst <015_release12.rst>`_: release 1.2, all three sign-offs from a clean clone (run 19).
 * `016_revision_b.rst <016_revision_b.rst>`_: revision B of the 900 MHz part, the comparator's netlist campaign before and after, the flow against sign-off, the revision's grid and its sign-off (run 20).
+* `018_comparator_closed_loop.rst <018_comparator_closed_loop.rst>`_: the comparator campaign's unmodelled faults decided in closed loop on revision B and the grade.

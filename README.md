@@ -173,7 +173,7 @@ checks on the same build and `make supply-feed` on its layout.
 | Coverage, mutants (default draw) | 90%; 85% and 70% | 99.5%/99.2%; 93%, 95% | 99.5%/99.2%; 90%, 95% |
 | DRC, LVS, equivalence | pass | pass | pass; 0 judged markers on the default 91 windows |
 | Resets, port to first synchronizer flop | 200 ps | 112.1 ps, 64.8 ps | 166.7 ps, 70.7 ps |
-| Comparator gate faults latent (own campaign) | none (the revision's goal) | 5,035 of 16,238 | 112 of 10,382, none on a compare gate |
+| Comparator gate faults latent (own campaign, its unmodelled faults in closed loop) | none (the revision's goal) | 5,038 of 16,238 | 112 of 10,382, none on a compare gate, none undecided |
 
 The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
 every flop output (15,637 cells, because the kit's scan flop has an inverted output
@@ -250,16 +250,18 @@ Closed, with the figures above:
 Open, or measured only in part:
 * H1 on the released levels: releases 1.1 and 1.2 keep their comparator, whose static
   positions are flipped behind the compare. On the grade's netlist the comparator
-  campaign leaves 5,035 of 16,238 faults latent, 4,705 of them on static compare cells.
+  campaign, with its 213 unmodelled faults decided in closed loop, leaves 5,038 of
+  16,238 faults latent, 4,707 of them on static compare cells (run record 018).
   Revision B is the answer.
 * Revision B does not meet its goal of no latent comparator fault: 112 stay latent
   (92 write-window decode terms, 18 in the reduction of the 68 flags into the alarm,
   which the self-test drives all at once (V3), one OR-tree fault that the walk never
   activates, and `compare_test` stuck at 0 inside the lockstep, which stops the
-  self-test while `pat_fail` reads pass), and 107 unmodelled faults that change the
-  checker's inputs were not decided in a closed-loop run. The campaign ran on the
-  synthesized netlist and on cell outputs only, not on the routed netlist or on input
-  pins (specification, Revision `dfe_900b`, Result). A trace found two gaps of the
+  self-test while `pat_fail` reads pass). Its 107 unmodelled faults, which change the
+  checker's inputs, were decided in closed loop (`make revb-comparator-closed-loop`,
+  run record 018): 99 raise the alarm in traffic and 8 fail the self-test. The
+  campaign ran on the synthesized netlist and on cell outputs only, not on the routed
+  netlist or on input pins (specification, Revision `dfe_900b`, Result). A trace found two gaps of the
   self-test among them: 17 window terms that close a line only when the line
   registers point above line 15, which they never do in the self-test, and the
   `compare_test` fault. The specification gives the changes that would close them; they
