@@ -348,8 +348,8 @@ sign-off and the floorplan and scan check, and `make ci-revb` runs revision B's 
 design and bench checks (its patched bench at 1.111 ns) and takes the revision through
 synthesis and placement with the gate and the proof against its RTL. It ends with a line
 of passed and failed steps. With an empty home folder it passed 11 of 11 steps on a
-clean clone of commit 34620eb in 13.4 minutes, with release 1.3's sign-off run sharing
-the machine; it was not timed on an idle machine. Nothing left CI for the grade or the
+clean clone of commit 407a12e in 12.7 minutes, with release 1.3's sign-off run (run 22)
+sharing the machine; it was not timed on an idle machine. Nothing left CI for the grade or the
 revision, because their steps run beside the others. The release's fault sample left CI earlier: `make
 fault-sample` runs it, and it fails by design on the release RTL, whose latent
 comparator faults the ECO answers.
@@ -382,7 +382,11 @@ Revision B has the same targets under its own names: `make revb` (to GDS in
 with the comparator's paths watched. `make comparator-campaign` and `make
 revb-comparator-campaign` run the comparator's netlist campaign on the grade's and the
 revision's synthesized netlists (about 10 and 3 minutes on six jobs), and `make
-comparator-campaign-case` and `make revb-comparator-window-case` their bad cases. `make
+comparator-campaign-case` and `make revb-comparator-window-case` their bad cases. After
+a campaign, `make comparator-closed-loop` and `make revb-comparator-closed-loop` decide
+its unmodelled faults through the whole bench with the lockstep's netlist (about 13 and
+5 minutes on four jobs), and `make comparator-closed-loop-case` and `make
+revb-comparator-closed-loop-case` are their bad cases. `make
 flow-against-signoff`, with a level's variables, puts the flow's slack beside sign-off's
 for sign-off's twenty worst endpoints, and `make lockstep-windows`, one of the own
 checks, opens every write window of the lockstep unit alone.
