@@ -219,6 +219,26 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 13,924
      - 92,624
+   * - 21
+     - 34620eb
+     - release 1.3 on a clean clone, cut off by a machine stop during revision B's sign-off, after SIGNOFF PASS for ``dfe``, ``dfe_eco1`` and ``dfe_900``; not counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 22
+     - 407a12e
+     - release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, the same routed DEFs as runs 12, 13, 18 and 20; SIGNOFF PASS for ``dfe`` (31 passed), ``dfe_eco1`` (32), ``dfe_900`` (32) and ``dfe_900b`` (32); figures of revision B
+     - +61.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 13,924
+     - 92,624
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
@@ -248,4 +268,5 @@ Records
 * `014_speed_grade.rst <014_speed_grade.rst>`_: the 900 MHz grade, where the period stood, the bench's time precision, the reset synchronizers and the grade's sign-off (runs 16 to 18).
 * `015_release12.rst <015_release12.rst>`_: release 1.2, all three sign-offs from a clean clone (run 19).
 * `016_revision_b.rst <016_revision_b.rst>`_: revision B of the 900 MHz part, the comparator's netlist campaign before and after, the flow against sign-off, the revision's grid and its sign-off (run 20).
+* `017_release13.rst <017_release13.rst>`_: release 1.3, all four sign-offs from a clean clone (run 22), and run 21, which a machine stop cut off.
 * `018_comparator_closed_loop.rst <018_comparator_closed_loop.rst>`_: the comparator campaign's unmodelled faults decided in closed loop on revision B and the grade.

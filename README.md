@@ -13,19 +13,26 @@ in a 407 x 102 um strip, and as the speed grade `dfe_900` at 900 MHz and its rev
 
 ![Routed layout of revision B of the 900 MHz part](doc/img/dfe_900b_route.png)
 
-**Revision B, run 20, record at commit 34620eb.** Revision B (`dfe_900b`) is the 900 MHz
-part with two changes that an ECO on a routed database cannot carry (specification,
-section Revision `dfe_900b`). The lockstep's self-test flips every static position and
-the last two dynamic ones at the main operand ahead of the compare and the write-window
-mask, so a compare gate stuck at equal or a mask stuck closed fails the BIST, and the
-M5 straps are 0.312 um wide, so the block's drop at SS stays within 2.25% with the SoC's
-grid landing at 21.6 um. Its first layout closed on the flow's own repair, and its
-record run (run 20) gave SIGNOFF PASS for `dfe_900b` (31 checks passed) with +78.6 ps of
-setup at SS ([runs/016_revision_b.rst](runs/016_revision_b.rst)). Its outline, pins,
-pin orders and LEF abstract are release 1.0's, byte for byte. The comparator's netlist
-campaign leaves 112 of 10,382 faults latent on the revision, against 5,035 of 16,238 on
-the grade. The release run of all four levels (release 1.3) has not been recorded here
-yet.
+**Release 1.3, commit 407a12e, run 22.** Release 1.3 adds revision B of the 900 MHz
+part, `dfe_900b`, with two changes that an ECO on a routed database cannot carry
+(specification, section Revision `dfe_900b`). The lockstep's self-test flips every
+static position and the last two dynamic ones at the main operand ahead of the compare
+and the write-window mask, so a compare gate stuck at equal or a mask stuck closed fails
+the BIST, and the M5 straps are 0.312 um wide, so the block's drop at SS stays within
+2.25% with the SoC's grid landing at 21.6 um. Its first layout closed on the flow's own
+repair, and its record run (run 20, record at commit 34620eb) gave SIGNOFF PASS for
+`dfe_900b` with +78.6 ps of setup at SS ([runs/016_revision_b.rst](runs/016_revision_b.rst)).
+Its outline, pins, pin orders and LEF abstract are release 1.0's, byte for byte.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of 407a12e, which holds the
+revision's record, rebuilt all four levels to GDS and their views, with each routed DEF
+byte for byte that of runs 12, 13, 18 and 20, passed the project's own checks on all
+four, and ended in SIGNOFF PASS for `dfe` (31 checks passed), `dfe_eco1` (32),
+`dfe_900` (32) and `dfe_900b` (32) in 175 minutes
+([runs/017_release13.rst](runs/017_release13.rst)). The comparator's netlist campaign,
+with its unmodelled faults decided in closed loop, leaves 112 of 10,382 faults latent
+on the revision, none on a compare gate, against 5,038 of 16,238 on the grade
+([runs/018_comparator_closed_loop.rst](runs/018_comparator_closed_loop.rst)); the
+revision's goal of none latent is not met (see What is closed and what is open).
 
 **Release 1.2, commit 180728e, run 19.** Release 1.2 adds `dfe_900`, a 900 MHz speed
 grade for a DDR5-7200 sub-channel (28.8 GB/s at one line every two cycles of a 1.111 ns
@@ -153,7 +160,9 @@ the releases' are from run 15. Run 19 gave the same figures for all three.
 
 Revision B against the same locked targets, beside the grade. Its figures are from run
 20 (`signoff run signoff/dfe_900b.toml --record` at commit a918eeb), the project's own
-checks on the same build and `make supply-feed` on its layout.
+checks on the same build and `make supply-feed` on its layout; release run 22 rebuilt
+the same routed DEF and its sign-off gave the same slack, skew, power, drop and mutant
+figures.
 
 | Target (grade's limits) | Required | Grade `dfe_900` (run 18) | Revision B `dfe_900b` (run 20) |
 |---|---|---|---|
@@ -240,7 +249,8 @@ Closed, with the figures above:
   of release 1.2 (J1 to J6), the patch with kept compare nets, the bench's `mbist` run
   holding the W beats until the start is pending (J2; six simulator seeds pass), the
   0.312 um M5 straps (J3: 1.83% and 1.88% at SS with a 21.6 um landing, 0.60% at TT),
-  its layout, views, own checks and SIGNOFF PASS in run 20, and a deliberate bug that
+  its layout, views, own checks and SIGNOFF PASS in run 20 and again in release run 22
+  with the other three levels, and a deliberate bug that
   removes one static position's flip, which the BIST run catches. J1 was two paths
   compared as one: path for path the flow is 10 to 23 ps pessimistic on the paths that
   bind, and optimistic by at most 10.8 ps on port paths that have 80 ps or more at
