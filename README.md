@@ -359,7 +359,8 @@ design and bench checks (its patched bench at 1.111 ns) and takes the revision t
 synthesis and placement with the gate and the proof against its RTL. It ends with a line
 of passed and failed steps. With an empty home folder it passed 11 of 11 steps on a
 clean clone of commit 407a12e in 12.7 minutes, with release 1.3's sign-off run (run 22)
-sharing the machine; it was not timed on an idle machine. Nothing left CI for the grade or the
+sharing the machine, and on a clean clone of 3596bca, alone on the machine, in 14.1
+minutes. Nothing left CI for the grade or the
 revision, because their steps run beside the others. The release's fault sample left CI earlier: `make
 fault-sample` runs it, and it fails by design on the release RTL, whose latent
 comparator faults the ECO answers.
