@@ -72,7 +72,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place ci-flow equivalence early check picture bench model signoff ci ci-signoff clean FORCE
 .PHONY: scan-shift reset-x capture-check lockstep-selftest lockstep-windows sram-timing own-checks own-cases route final gds views
-.PHONY: supply-feed clock-arrival handoff-sdc-check views-check view-checks committed-views flow-against-signoff
+.PHONY: supply-feed reset-path clock-arrival handoff-sdc-check views-check view-checks committed-views flow-against-signoff
 .PHONY: fault-campaign fault-sample size-breakdown release-signoff eco-signoff ci-eco eco-fault-campaign eco-fault-sample drc-seed drc-windows
 
 synth: $(NETLIST)
@@ -285,6 +285,15 @@ supply-feed: $(PD)/6_final.odb
 	@DEF_IN=$(PD)/6_final.def SPEF_IN=$(PD)/6_final.spef SDC=$(FUNC_SDC) timeout 1200 $(TIMER) scripts/supply_feed.tcl \
 	  > $(BUILD)/supply_feed/feed.log 2>&1 || { tail -n 20 $(BUILD)/supply_feed/feed.log; exit 1; }
 	@grep -E '^(===|Percentage)' $(BUILD)/supply_feed/feed.log | paste - -
+
+# the core reset's path from its port to the first synchronizer flop at SS, with the cells
+# and wires that make it up
+reset-path:
+	@mkdir -p $(BUILD)/reset_path
+	@NETLIST=$(PD)/6_final.v SPEF_IN=$(PD)/6_final.spef SDC=$(FUNC_SDC) timeout 600 \
+	  sta -no_init -no_splash -exit scripts/reset_path.tcl > $(BUILD)/reset_path/$(notdir $(patsubst %/,%,$(dir $(PD)))).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_path/$(notdir $(patsubst %/,%,$(dir $(PD)))).log; exit 1; }
+	@sed -n '/^Startpoint/,/data arrival time/p;/^reset path:/p' $(BUILD)/reset_path/$(notdir $(patsubst %/,%,$(dir $(PD)))).log
 
 # clock arrival at the registers of the routed netlist, one corner a session
 clock-arrival: $(PD)/6_final.odb
@@ -593,6 +602,30 @@ revb-comparator-window-case: $(REVB_SRC)/patched
 	@$(MAKE) --no-print-directory revb-synth
 	@tests/cases/comparator_campaign/run_window_case.sh $(REVB_DIR)/synth/$(TOP)_modules.v revb/design.json \
 	  $(BUILD)/comparator_campaign/$(REVB)_window_case
+
+# the comparator's campaign on the revision's routed netlist: dfe_lockstep rebuilt from the
+# routed cells and tied to its ports through the synthesized netlists, stuck at 0 and 1 on every
+# output and input pin of the comparator's cells, collapsed by equivalence, then its unmodelled
+# faults in closed loop with a buffer on every faulted pin, and the planted case, a buffer that
+# only the routed netlist has doubled behind an OR2 (after revb-comparator-routed)
+REVB_ROUTED_CAMPAIGN = $(BUILD)/comparator_campaign/$(REVB)_routed
+REVB_NETLISTS = --routed $(REVB_DIR)/pd/6_final.v --synthesized $(REVB_DIR)/synth/$(TOP).v \
+  --modules $(REVB_DIR)/synth/$(TOP)_modules.v --design revb/design.json
+
+.PHONY: revb-comparator-routed revb-comparator-routed-case revb-comparator-routed-closed-loop
+
+revb-comparator-routed: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory revb
+	@scripts/comparator_routed.py $(REVB_NETLISTS) --out $(REVB_ROUTED_CAMPAIGN) --jobs $(JOBS)
+
+revb-comparator-routed-closed-loop: $(REVB_SRC)/patched
+	@scripts/comparator_closed_loop.py --netlist $(REVB_ROUTED_CAMPAIGN)/dfe_lockstep_faults.v --design revb/design.json \
+	  --campaign $(REVB_ROUTED_CAMPAIGN) --check 10 --jobs $(JOBS)
+
+revb-comparator-routed-case: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory revb
+	@tests/cases/comparator_campaign/run_routed_case.sh $(REVB_DIR)/pd/6_final.v $(REVB_DIR)/synth/$(TOP).v \
+	  $(REVB_DIR)/synth/$(TOP)_modules.v revb/design.json $(REVB_ROUTED_CAMPAIGN) $(REVB_ROUTED_CAMPAIGN)_case
 
 # the revision's lock, design and bench checks, then its flow through placement with the
 # gate and the proof of its placed netlist against its RTL

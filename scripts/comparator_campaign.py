@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""usage: comparator_campaign.py --netlist FILE [--design FILE] [--out DIR] [--safe FILE] [--sites REGEX] [--jobs N] [--requests N] [--traces DIR]
+"""usage: comparator_campaign.py --netlist FILE [--design FILE] [--out DIR] [--safe FILE] [--sites REGEX] [--jobs N] [--requests N] [--traces DIR] [--registers LIST] [--outputs LIST]
 
 Stuck-at 0 and 1 on every cell output of the lockstep comparator, in the synthesized
 netlist of module dfe_lockstep. Exit 0 when no fault is latent or unmodelled, 1 when
 some are or the safe list is contradicted, 2 when the campaign cannot run.
+
+--registers adds the D cones of further registers of the module to the fault list, and
+--outputs the cones of module outputs, each a comma-separated list of names.
 """
 
 import argparse
@@ -30,6 +33,7 @@ ME = "scripts/comparator_campaign.py"
 
 # registers whose D cones make up the comparator, alarm register first
 TARGETS = ("fault_q", "group_q", "parity_group_q", "pat_fail_q")
+OUTPUT_TARGETS = ()
 ALARM = "fault_q"
 ALARM_PORT = "fault_lockstep"
 FAIL_PORT = "pat_fail"
@@ -356,9 +360,15 @@ def fault_sites(model):
             readers[net].append(gate)
     target_flops = [f for f in model.flops if f["register"] in TARGETS]
     found = {t: [f for f in target_flops if f["register"] == t] for t in TARGETS}
+    output_nets = {}
+    for name, index in model.outputs:
+        output_nets.setdefault(name, []).append(bit_name(name, index))
     for target, flops in found.items():
-        if not flops:
-            raise CannotRun(f"no register {target} in module {MODULE}")
+        if flops:
+            continue
+        if target not in OUTPUT_TARGETS or target not in output_nets:
+            raise CannotRun(f"no register or output {target} in module {MODULE}")
+        found[target] = [{"register": target, "pins": {"D": net}, "outputs": {}} for net in output_nets[target]]
 
     def cone(nets):
         seen_nets = set()
@@ -661,14 +671,16 @@ def simulate(job):
     fields, samples = read_trace(trace_path)
     began = time.time()
 
-    # field layout against the module ports
+    # field layout against the module ports; a side output has no field of its own and is
+    # checked against the output that it carries, if any
+    sides = CONTEXT.get("sides", {})
     columns = {}
     position = {}
     for column, (field_kind, field_name, width) in enumerate(fields):
         position[field_name] = column
         columns[field_name] = (field_kind, width)
     for port, (direction, msb, lsb) in model.ports.items():
-        if port == "clk":
+        if port == "clk" or port in sides:
             continue
         width = 1 if msb is None else abs(msb - lsb) + 1
         expected = "in" if direction == "input" else "out"
@@ -682,7 +694,16 @@ def simulate(job):
         input_spec.append((position.get(n), 0 if i is None else i - min(model.ports[n][1], model.ports[n][2])))
     output_spec = []
     for n, i in model.outputs:
-        output_spec.append((n, position[n], 0 if i is None else i - min(model.ports[n][1], model.ports[n][2])))
+        if n in sides:
+            carried = sides[n]
+            if carried is None:
+                output_spec.append((n, None, 0, 0))
+            else:
+                port, index, parity = carried
+                msb, lsb = PORT_WIDTHS.get(port, (None, None))
+                output_spec.append((n, position[port], 0 if index is None else index - min(msb, lsb), parity))
+            continue
+        output_spec.append((n, position[n], 0 if i is None else i - min(model.ports[n][1], model.ports[n][2]), 0))
     alarm_index = [k for k, spec in enumerate(output_spec) if spec[0] == ALARM_PORT]
     fail_index = [k for k, spec in enumerate(output_spec) if spec[0] == FAIL_PORT]
     other_index = [k for k, spec in enumerate(output_spec) if spec[0] not in (ALARM_PORT, FAIL_PORT)]
@@ -709,10 +730,10 @@ def simulate(job):
             seen[i] |= 2 if v & 1 else 1
 
         # lane 0 against the RTL
-        for k, (port, column, bit) in enumerate(output_spec):
-            if (outputs[k] & 1) != ((sample[column] >> bit) & 1):
+        for k, (port, column, bit, parity) in enumerate(output_spec):
+            if column is not None and (outputs[k] & 1) != ((sample[column] >> bit) & 1) ^ parity:
                 raise CannotRun(f"{name}: at edge {edge} the netlist gives {port} bit {bit} = {outputs[k] & 1}, "
-                                f"the RTL {(sample[column] >> bit) & 1}")
+                                f"the RTL {((sample[column] >> bit) & 1) ^ parity}")
 
         def differs(k):
             v = outputs[k]
@@ -1029,6 +1050,15 @@ class WindowCheck:
         return {value}, "proved"
 
 
+def add_targets(registers, outputs):
+    """Further registers and module outputs whose cones join the fault list."""
+    global TARGETS, OUTPUT_TARGETS
+    extra = [name for name in registers.split(",") if name]
+    ports = [name for name in outputs.split(",") if name]
+    TARGETS = TARGETS + tuple(name for name in extra + ports if name not in TARGETS)
+    OUTPUT_TARGETS = tuple(ports)
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__.splitlines()[0][7:])
     parser.add_argument("--netlist", required=True)
@@ -1039,7 +1069,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("JOBS", "6")))
     parser.add_argument("--requests", type=int, default=2000)
     parser.add_argument("--traces")
+    parser.add_argument("--registers", default="")
+    parser.add_argument("--outputs", default="")
     args = parser.parse_args()
+    add_targets(args.registers, args.outputs)
     out = os.path.abspath(args.out)
     os.makedirs(os.path.join(out, "traces"), exist_ok=True)
     began = time.time()
