@@ -585,3 +585,160 @@ changes and asked for V1 to V3 before the RTL. Nothing was run for the review it
      - low
      - The other order is a start with no write outstanding, which the ``bist``, ``startup`` and ``bist_refusal`` runs take. The recorder is bound into the bench only by the campaign, never by sign-off's bench.
      - The revision's bench diff (run record 016).
+
+Review of release 1.3
+---------------------
+
+Release 1.3 (revision B ``dfe_900b`` at 407a12e, run 22) was read against the
+requirements: README, run records 016 to 018, the revision's patch, sign-off
+configuration and flow settings, the specification's sections on the revision and its
+result, the comparator campaign's window derivation and the layout picture. Nothing was
+run for the review itself. None of the findings reopens release 1.3. They go to ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - K1
+     - ``compare_test`` stuck at 0 inside the lockstep stops the walk, the checks and the end-count term, and ``pat_fail`` only flags failures, so a self-test that never runs reads as a pass after every BIST.
+     - high
+     - ECO 2 sets ``test_done_q`` only at the walk's last late check after a complete quiet phase, and ``pat_fail`` is high without it.
+     - ``make lockstep-selftest`` on the ECO (self-test end); the ECO's fault entry that holds the self-test off; the campaign on the ECO.
+   * - K2
+     - 17 insert terms stuck at "insert here" close a mask line whenever bits 6 to 4 of the line register select its block, and in the self-test both line registers hold lines 4 and 13.
+     - high
+     - ECO 2's quiet phase steps both line registers through all 128 lines, so every block is selected, and checks the lines they hold against a copy of the count.
+     - ``make lockstep-selftest`` on the ECO (block stepping); the ECO's fault entry that keeps the line registers in block 0; the campaign on the ECO.
+   * - K3
+     - 94 more latent faults: line-decode terms that close a window only while an insert is in flight, 3 binate or late-line terms, 18 in the reduction of the 68 flags into ``mismatch``, and the OR-tree fault on dynamic bits 74 and 75.
+     - high
+     - ECO 2's quiet phase sets the insert flags while it checks the windows, raises each flag alone, and flips bits 74 and 75 in both polarities. The dynamic compares become kept XOR nets.
+     - ``make lockstep-selftest`` on the ECO; the ECO's fault entries for each step; the campaign on the ECO's synthesized and routed netlists.
+   * - K4
+     - The campaign ran on the synthesized netlist and on cell outputs only, while the hand-off netlist is the routed one with its repair buffers, resized cells and scan flops.
+     - medium
+     - The campaign runs on the routed netlist too, cell outputs and input pins, collapsed by equivalence, for revision B (before) and ECO 2 (after), and is seen to fail on a planted latent fault on a cell of the routed netlist alone.
+     - ``make revb-comparator-routed`` and its case; the ECO's routed campaign.
+   * - K5
+     - DRC on revision B ran on the sign-off's default 91 of 451 windows.
+     - medium
+     - Further draws on the ECO's layout until at least 345 windows are judged.
+     - ``make eco2-drc-seed`` and ``make eco2-drc-windows``.
+   * - K6
+     - ``rst_n`` to its first synchronizer flop is 166.7 ps on the revision against 112.1 ps on the grade, and the record does not say why.
+     - low
+     - The path report says why: the flop lies 26 um further from the pin, and the placed reset branch carries two more inverters. The ECO keeps the placement and the branch, and its figure is held to 200 ps by the views' check.
+     - ``make reset-path`` on both levels (run record 019); the ECO's views check.
+
+Review of the ECO 2 plan
+------------------------
+
+The plan of ECO 2 (specification, section ECO 2 on revision B) was reviewed before its
+patch and its ECO stage by a reader who had only the requirements, the locked limits
+and the specification. Nothing was run for the review itself. The plan was changed for
+L1 to L18 before the patch was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - L1
+     - The phase starts only when both copies are empty and ``pat_quiet`` rises only after it. A checker copy that never empties, or a count that never reaches its end, would hold the controller in its drain with no result.
+     - high
+     - The controller's pattern timer (1,400 cycles) already ends the drain and writes result bit 19, and ``test_done_q`` stays clear. The plan now states the bound and the longest BIST (under 2,800 cycles).
+     - ``make lockstep-selftest`` on the ECO (quiet phase start held off).
+   * - L2
+     - The fault list takes only the D cones of four registers, so the OR that forms ``pat_fail``, ``pat_quiet`` and the cones of the new registers are not faulted.
+     - high
+     - The fault list adds the cones of the outputs ``pat_fail`` and ``pat_quiet`` and of every new or changed register.
+     - The campaign on the ECO's netlists.
+   * - L3
+     - The window check passes any even number of closed lines, so a line-register load stuck at the mission input, or a count bit lost on its way to a register, leaves the check passing while the stepping is gone.
+     - medium
+     - A copy of the count, registered apart from the line registers, must equal what they hold at every check, and a second pass with the insert flags clear wants every window open.
+     - ``make lockstep-selftest`` on the ECO (block stepping, insert held); the campaign on the ECO.
+   * - L4
+     - The campaign replays the controller's inputs, so a fault that changes ``pat_quiet`` is judged against a controller that does not answer it.
+     - medium
+     - A difference on ``pat_quiet`` already makes a fault unmodelled, and the closed loop runs the whole bench with the controller. No BIST can hang (L1).
+     - The closed loop on the ECO.
+   * - L5
+     - In the flat routed netlist the repair buffers carry flow names, and the closed loop takes the synthesized module, so routed-only sites could be dropped.
+     - medium
+     - The routed fault list is the same cone query on the flat netlist whatever the names, and the closed loop runs the routed comparator cells.
+     - The routed campaign and its planted case on a cell of the routed netlist alone.
+   * - L6
+     - A flag with its scan enable stuck at 1 copies its scan predecessor. Where that is the next lower flag, the flag still rises in its own step of a one-step walk.
+     - medium
+     - Six of revision B's flags have the next lower flag as scan predecessor. The walking one now holds each stage for two steps, and the scan enable and scan input pins are in the routed list.
+     - ``make lockstep-selftest`` on the ECO (flag scan neighbour); the routed campaign.
+   * - L7
+     - The new mechanisms have no entries with deliberate bugs, and no run resets the core in the middle of the quiet phase.
+     - medium
+     - Five fault entries (self-test held off, line registers in block 0, no insert flags, no flag raised alone, no polarity flips), and a self-test bench item with a core reset in the phase followed by a clean run.
+     - ``signoff/dfe_900b_eco2.toml`` faults; ``make lockstep-selftest`` on the ECO.
+   * - L8
+     - The plan said that the alarm's path gains only one OR input, while the dynamic compares, the flips of bits 74 and 75 and the line registers' load select also change.
+     - low
+     - The plan lists every changed mission path, and the ECO's slack on them is read from its timing report and sign-off.
+     - The ECO's run record.
+   * - L9
+     - Pairing the registers as the count and the count XOR 40h lets a decode term that ignores bit 6 close a line that the other register closes anyway.
+     - low
+     - The second register takes the count XOR 55h, which differs in four bits.
+     - The campaign on the ECO.
+   * - L10
+     - The new flops' reset and clearing were not stated, so a stray stage could survive into the next BIST.
+     - low
+     - Every new register is reset by the core reset and cleared when a pattern starts. An upset of a stage in mission raises the alarm, as any comparator flop's would.
+     - ``make reset-x`` on the ECO.
+   * - L11
+     - The 128-input parity into ``pat_fail_q`` has +202 ps at synthesis only.
+     - low
+     - Its routed slack is read in ``mbist`` and ``func`` at SS. The plan names the register stage that would follow a miss.
+     - The ECO's run record.
+   * - L12
+     - The spill rule for a full chain and the new loads on released clock leaves were not stated.
+     - low
+     - The plan states the rule (next nearest chain under 400) and that every released flop on a loaded leaf is timed by the stage and sign-off.
+     - The ECO's chain report and sign-off.
+   * - L13
+     - ``bist_done`` comes later and BIST_CYCLES reads more, but the interface document and integration notes were not named for change.
+     - low
+     - Both documents give the ECO's BIST length and the new meaning of result bit 19.
+     - ``doc/interface.rst``; ``doc/integration.rst``.
+   * - L14
+     - The cycle figures were not derived (644 less 513 is 131, the phase 130 steps), and the 98-cycle bound does not give the phase length.
+     - low
+     - The phase's length is derived from its two passes of 128 line steps (257 steps, with the 144 steps of the walking one inside them) and the drain's growth from it (258 cycles). The bound only shows that the 40-cycle test is too short.
+     - ``mbist`` in sign-off's bench (BIST_CYCLES 2,091).
+   * - L15
+     - Uncollapsed synthesized counts stand beside collapsed routed counts.
+     - low
+     - Both are given for the routed netlist.
+     - The campaign's summaries.
+   * - L16
+     - The requirements put an ECO's RTL and test changes in a patch under ``eco/``.
+     - low
+     - The patch and its files are under ``eco/``.
+     - ``eco/dfe_900b_eco2.patch``.
+   * - L17
+     - After a run that ends early ``pat_fail`` stays high outside the BIST, and ``test_done_q`` stuck at 1 disables K1 while the old derivation calls it safe.
+     - low
+     - ``pat_fail`` is read only at the collect state. A fault of ``test_done_q`` that only removes K1 matters together with a self-test fault and a divergence of the copies, and the campaign lists it by that derivation.
+     - The campaign on the ECO.
+   * - L18
+     - The flags' exclusion from the pattern's check could mask the very reduction that is tested, or a repair clone of ``mismatch`` could be checked instead of the alarm's.
+     - low
+     - The exclusion is a cycle term on the pattern check, after the reduction, and the flag check reads ``mismatch``, the net that sets ``fault_q``. A clone in the routed netlist is a site of the routed campaign.
+     - The routed campaign on the ECO.

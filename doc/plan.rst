@@ -1878,3 +1878,247 @@ the netlist and of the recorded runs showed:
 
 Neither change was made, because either moves the patch, the layout and the sign-off
 of this revision.
+
+ECO 2 on revision B
+-------------------
+
+ECO 2 mends the self-test of revision B's comparator on the revision's routed database,
+the way a part in production is mended for its next mask set. The revision's campaign
+leaves 112 of its 10,382 comparator faults latent, and the trace in section Revision
+``dfe_900b`` (Result) shows that the self-test's sequencing leaves them, not the compare.
+The level is ``dfe_900b_eco2``. Its sign-off configuration
+``signoff/dfe_900b_eco2.toml`` takes the grade's targets (``signoff/dfe_900.limits.toml``),
+and ``eco/dfe_900b_eco2.patch`` applies after ECO 1's and revision B's patches to copies
+of the files that it touches. Clocks, modes, ports, pins, pin orders, outline and
+placement are revision B's.
+
+The patch changes ``dfe_lockstep``, the testbench's expected BIST length and the
+four-state self-test bench. The MBIST controller keeps its 40-cycle comparator test:
+the new steps run while the controller waits for the pattern to drain, which the
+comparator can lengthen through ``pat_quiet``, so no other unit changes.
+
+Faults before the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The campaign of section Revision ``dfe_900b`` runs on the synthesized netlist, whose
+cells are the comparator's as synthesis built them. The netlist that is handed off is the
+routed one, with the flow's repair and hold buffers, resized cells and scan flops, and a
+stuck input pin of a cell with several loads (one fan-out branch) is a fault of its own.
+The campaign therefore also runs on the routed netlist, on every cell output and every
+input pin of the comparator's logic, with the faults collapsed by equivalence. Its counts
+are the ECO's starting point, given both uncollapsed and collapsed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision B
+     - Faults
+     - Latent
+   * - Synthesized netlist, cell outputs
+     - 10,382
+     - 112
+   * - Routed netlist, cell outputs and input pins, uncollapsed
+     - 38,722
+     - 2,757
+   * - Routed netlist, collapsed
+     - 22,719
+     - 2,666
+
+Most of the routed netlist's latent classes are input pins (run record 019). 1,254 are
+pins of line-decode terms stuck at "line matches" and 184 are pins of the alarm's
+reduction and the OR trees stuck at 1, which the changes below reach. 715 are compare
+input pins stuck at 0 on checker state bits that are 0 in every run. Such a pin is
+activated only when the bit is 1 in both copies, which no step of the comparator's own
+self-test can bring about, so the ECO does not reach them.
+
+Self-test changes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Change
+     - Faults that it reaches
+   * - K1
+     - ``test_done_q`` is cleared when a pattern starts and set only by the walk's last
+       late check, and only if the quiet phase below has reached its end. ``pat_fail``
+       is ``pat_fail_q`` or not ``test_done_q``, so a self-test that does not run to its
+       end fails the BIST through result bit 19.
+     - ``compare_test`` stuck at 0 inside the comparator, and any fault that stops the
+       walk or the quiet phase
+   * - K2
+     - In the quiet phase the first line register loads the step count and the second the
+       count XOR 55h, so each register takes all 128 lines and all eight blocks (bits 6 to
+       4), twice: first with both insert flags set and then with both clear. With the
+       flags clear, every window must be open. A copy of the count, registered apart
+       from the line registers, must equal what they hold at every check.
+     - the 17 insert terms stuck at "insert here", every line term of blocks 1 to 7, and a
+       line register or its load that does not follow the count
+   * - K3, inserts in flight
+     - In the first pass both insert flags are set, so the two line registers and their
+       late copies close four different lines in every cycle: the count, the count less
+       one and both XOR 55h. The check wants an even number of open lines and not every
+       window open. Each line's window is a kept net, and the parity is an XOR tree of
+       those nets.
+     - the 72 line-decode terms stuck at "line matches", the 3 binate or late-line
+       terms, and a window held open for any line and line register
+   * - K3, flags alone
+     - A one walks through a 72-stage register, two steps on each stage. Stages 0 to 63
+       are ORed into the group flags' inputs and stages 64 to 67 into the parity flags',
+       so each of the 68 inputs of the reduction into ``mismatch`` is raised alone. The
+       step count, not the walking one, says when ``mismatch`` must be high: in each of
+       the 144 steps of the walk.
+     - the 18 faults in the reduction, a lost or doubled stage, and a flag that takes its
+       scan predecessor's value (scan enable stuck at 1)
+   * - K3, both polarities
+     - Stages 68 to 71 flip grant valid and grant write (dynamic bits 74 and 75) first
+       at the checker's operand and then at the main copy's operand, so each compare
+       sees the checker high and the main copy low whichever value the bits hold. Each
+       dynamic position is compared by a kept difference net, like the static ones, so
+       synthesis cannot split a compare into two halves by polarity.
+     - the OR-tree fault on bits 74 and 75 that the walk never activates
+
+Without the kept window nets, synthesis merged the line decode into the parity tree and
+split some of its XOR gates by polarity, so that one line's term was seen only while a
+second line, seven apart, was closed with it. The campaign on such a netlist left 10 held
+open windows latent. The pairing with 55h, which differs from the count in four bits, keeps a decode term that
+ignores one bit of a line register from closing a line that another register closes in
+the same cycle, except bit 0 of the count on odd steps. The walking one holds each stage
+for two steps because six of revision B's group flags have the next lower flag as their
+scan predecessor (14 and 15, 1 and 2, 37 and 38, 48 and 49, 60 and 61, 61 and 62). With
+one step per stage, such a flag with its scan enable stuck at 1 copies its neighbour one
+cycle late and still rises in its own step.
+
+No entry or mask line is written once the pattern has drained, so the windows that the
+quiet phase closes are its own, and no static difference exists that a closed window
+could hide. The pattern's mismatch check, which any flag raises in the pattern window,
+is switched off in exactly the steps in which the flag check expects ``mismatch`` high.
+The flag check reads ``mismatch`` itself, the net that also sets ``fault_q``. The alarm
+is held off by the pattern window, as in every self-test cycle. Every new register is
+reset by the core reset and cleared when a pattern starts, so an upset of a stage in
+mission raises the alarm once and is gone at the next BIST.
+
+Sequence and length
+~~~~~~~~~~~~~~~~~~~
+
+The MBIST controller leaves its drain state once the scheduler is empty and
+``pat_quiet`` has been high for four cycles, or when its pattern timer reaches 1,400
+cycles from the first insert. The quiet phase starts in the first drain cycle in which
+both scheduler copies are empty and the pattern environment owes nothing, and runs for
+257 steps: two passes of 128 line steps and one more step that lets the late registers
+follow the last load. The walking one's 144 steps (72 stages of two steps) lie within the
+first passes. The window checks run from the third step of each pass, when both the
+registers and their late copies hold the pass's loads, and skip the step between the
+passes, in which the flags are mixed. ``pat_quiet`` rises when the phase has ended. The
+40-cycle comparator test that follows is revision B's.
+
+A fault that keeps the phase from starting or ending (the checker copy never empty, the
+count stuck) cannot hang the BIST: the pattern timer ends the drain, the controller
+writes its timeout into result bit 19, and ``test_done_q`` stays clear. The longest
+BIST is then 1,280 march cycles, 1,400 pattern cycles, the 16-cycle tail, the 40-cycle
+test and the controller's own steps, under 2,800 cycles (limit 3,000).
+
+The new steps cannot fit in the 40-cycle comparator test. Each of the 68 flags must be
+the only one high in some cycle, and each group must also be high in the 30 cycles in
+which the walk flips its positions, in which every group is high. That takes at least
+68 + 30 = 98 cycles, more than the controller's 40, and lengthening that test would
+change ``dfe_mbist_ctrl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Revision B
+     - ECO 2
+   * - March C-
+     - 1,280 cycles
+     - 1,280 cycles
+   * - Pattern, drain, quiet phase, tail, controller steps
+     - 513 cycles
+     - 771 cycles
+   * - Comparator test
+     - 40 cycles
+     - 40 cycles
+   * - BIST_CYCLES (limit 3,000), in the bench
+     - 1,833
+     - 2,091
+
+The drain grows by 258 cycles: the phase's 257 steps and the cycle in which ``pat_quiet``
+is registered by the controller. The alarm's path in mission mode changes in three places:
+each group flag gains one OR input, the dynamic compares become kept XOR nets with flip
+gates on both operands of bits 74 and 75, and the line registers gain a load select
+ahead of their mission input. The alarm stays a registered flag behind the group flags,
+so it stays at 2 to 3 cycles in the bench (limit 6). The register map and every port keep
+their function. ``bist_done`` rises 258 cycles later, BIST_CYCLES reads 2,091, and a BIST
+failure with result bit 19 now also means that the comparator's self-test did not run to
+its end. ``pat_fail`` is read only by the controller at its collect state. Outside the
+BIST it is high after a run that did not reach the walk's last check, until the next
+pattern or core reset, which nothing reads.
+
+Cells and timing
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis at 1.111 ns, SS, ideal clock, no wires
+     - Revision B
+     - ECO 2
+   * - Cells of ``dfe_lockstep``, flops
+     - 8,411, 1,035
+     - 8,882, 1,127
+   * - Worst slack into the group flags
+     - +319.0 ps
+     - +349.9 ps
+   * - Worst slack into ``pat_fail_q`` (the window parity)
+     - +378.4 ps
+     - +226.6 ps
+   * - Worst slack into the quiet phase's and the line registers
+     - 
+     - +436.7 ps, +576.0 ps
+
+The 92 new flops are the walking one (72), the step count (9), the count's copy (7) and
+the phase, flag-check, last-check and done registers. The window parity is a 128-input
+XOR tree behind the line decode, the longest new path. Placed and routed, the ECO's
+slack of every changed mission path and of the parity into ``pat_fail_q`` is read from
+the ECO's own timing report and sign-off, at SS in ``func`` and ``mbist``. If the
+parity path fails there, the parity and ``windows_open`` are registered one step ahead
+of the fail register, in the BIST alone.
+
+The ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is made as ECO 1 was (section ECO 1, The ECO). The patched copies are
+synthesized with the unchanged synthesis script, ``scripts/eco_cones.py`` compares every
+register's fan-in cone with revision B's synthesis and lists the cells that rebuild the
+changed registers' cones, reusing revision B's routed nets that compute the same signal,
+and the ECO stage brings those cells into revision B's routed database. Revision B's
+cells stay in their places and sizes, cells that the rebuilt cones leave dead are
+removed, new cells are placed legally around them, and the touched nets are routed again
+with revision B's grid. A new scan flop joins the chain of the nearest released register
+of the same clock whose chain holds fewer than 400 flops, and the next nearest otherwise.
+Revision B's 48 chains hold up to 373 flops, so the 92 new flops fit. Setup and hold are
+repaired on the new logic as steps of the stage. A released driver whose net gains new
+loads keeps its size, and the repair buffers the new branch instead. The new flops load
+released clock leaves, whose buffers stay as they are, and the stage's timing report and
+sign-off time every released flop on those leaves in every mode. The routed netlist is
+proved equal to the ECO's synthesized netlist. The frozen check holds ports, pins, pin
+order, outline and placement to revision B's routed DEF, with the removed cells as its
+exceptions.
+
+Campaign
+~~~~~~~~
+
+The campaign runs on the ECO's synthesized netlist and on its routed netlist, cell
+outputs and input pins, collapsed, with the unmodelled faults decided in closed loop.
+Its fault list takes the D cones of ``fault_q``, ``group_q``, ``parity_group_q`` and
+``pat_fail_q`` as before, and adds the cones of the lockstep's outputs ``pat_fail`` and
+``pat_quiet`` and of every register that the ECO adds or changes. A fault that changes
+``pat_quiet`` or any other output to the controller or the checker copy is unmodelled and
+goes to the closed loop, in which the whole bench, controller included, answers it.
+The routed netlist keeps revision B's cells wherever a cone did not change, so its counts
+can differ from the synthesized netlist's. The scan enable and scan input pins of the
+comparator's flops are in the routed list, held in functional mode. The goal is no
+latent fault. A fault that stays latent is listed here and in the README with its
+reason, and a fault claimed safe has a derivation that the campaign checks.
