@@ -22,6 +22,11 @@ ECO_VARS = DESIGN=eco/design.json SYNTH=$(ECO_DIR)/synth PD=$(ECO_PD) VIEWS=$(EC
   VIEWS_CHECK=$(ECO_DIR)/views_check HANDOFF_CHECK=$(ECO_DIR)/handoff_sdc
 VIEWS_CHECK := $(BUILD)/views_check
 
+# ECO 2 changes revision B's routed database in the same way, in a folder of its own
+ECO2 := dfe_900b_eco2
+ECO2_DIR := $(BUILD)/$(ECO2)
+ECO2_PD := $(ECO2_DIR)/pd
+
 # The 900 MHz speed grade takes release 1.1's sources (ECO 1's patched copies) through the
 # whole flow again, at its own constraints, in a folder of its own, with the release's rules.
 GRADE := dfe_900
@@ -36,7 +41,7 @@ HANDOFF_CHECK := $(BUILD)/handoff_sdc
 # its routed netlist is proved against its own synthesized netlist.
 CHECKED := $(PD)/4_place
 EQ_GOLDEN :=
-ifeq ($(PD),$(ECO_PD))
+ifneq ($(filter $(PD),$(ECO_PD) $(ECO2_PD)),)
 CHECKED := $(PD)/6_final
 EQ_GOLDEN = $(NETLIST)
 endif
@@ -164,10 +169,10 @@ view-checks: views
 	@$(MAKE) --no-print-directory views-check handoff-sdc-check
 	@tests/cases/run_cases.sh views
 
-# release 1.0, then ECO 1 on its routed database, then the speed grade and its revision B,
-# each to GDS and its hand-off views, with the floorplan check and the project's other own
-# checks on the routed layout, and its sign-off
-signoff: release-signoff eco-signoff grade-signoff revb-signoff
+# release 1.0, then ECO 1 on its routed database, then the speed grade, its revision B and
+# ECO 2 on the revision's routed database, each to GDS and its hand-off views, with the
+# floorplan check and the project's other own checks on the routed layout, and its sign-off
+signoff: release-signoff eco-signoff grade-signoff revb-signoff eco2-signoff
 
 release-signoff: views
 	$(MAKE) --no-print-directory check CHECKED=$(PD)/6_final
@@ -639,5 +644,143 @@ revb-signoff: revb-views
 	$(MAKE) --no-print-directory own-checks $(REVB_ROUTED)
 	$(MAKE) --no-print-directory views-check handoff-sdc-check $(REVB_VARS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(REVB).toml $(SIGNOFF_FLAGS)
+
+# functional ECO 2 on revision B
+# Its patch applies after the revision's, to copies of the files that it touches, taken from
+# the revision's patched copies where those exist, then from ECO 1's, then from the released
+# files. flow/eco1.tcl changes the revision's routed database with the ECO's own names.
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_STAMPS := $(ECO2_DIR)/stamps
+ECO2_PATCH := eco/$(ECO2).patch
+ECO2_REGISTERS := eco/$(ECO2).registers
+ECO2_SIGNOFF := signoff/$(ECO2).toml
+ECO2_TOUCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO2_PATCH) 2>/dev/null)
+ECO2_COPIES := $(filter $(ECO2_SRC)/%,$(shell python3 -c 'import json; design = json.load(open("eco/dfe_900b_eco2.json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
+ECO2_BASES = $(addprefix $(REVB_SRC)/,$(filter $(REVB_TOUCHED),$(ECO2_TOUCHED))) \
+  $(addprefix $(ECO_SRC)/,$(filter $(ECO_TOUCHED),$(filter-out $(REVB_TOUCHED),$(ECO2_TOUCHED))))
+ECO2_SELFTEST_BENCH = $(if $(filter tests/lockstep_selftest_tb.sv,$(ECO2_TOUCHED)),$(ECO2_SRC),$(ECO_SRC))/tests/lockstep_selftest_tb.sv
+ECO2_VARS = DESIGN=eco/dfe_900b_eco2.json SDC_PREFIX=constraints/$(GRADE) SIGNOFF=$(ECO2_SIGNOFF) LEVEL_SETTINGS=flow/$(REVB).tcl \
+  SYNTH=$(ECO2_DIR)/synth PD=$(ECO2_PD) VIEWS=$(ECO2_DIR)/views STAMPS=$(ECO2_STAMPS) \
+  EQ=$(ECO2_DIR)/equivalence VIEWS_CHECK=$(ECO2_DIR)/views_check HANDOFF_CHECK=$(ECO2_DIR)/handoff_sdc \
+  SELFTEST_BENCH=$(ECO2_SELFTEST_BENCH) BENCH_OUT=$(ECO2_DIR)/bench
+REVB_PD := $(REVB_DIR)/pd
+
+.PHONY: eco2-source eco2-synth eco2-cones eco2 eco2-equivalence eco2-faults eco2-removed eco2-views eco2-signoff \
+  eco2-lockstep-selftest ci-eco2 eco2-drc-seed eco2-drc-windows
+
+eco2-source: $(ECO2_SRC)/patched
+
+$(ECO2_STAMPS)/source: $(ECO2_PATCH) $(wildcard $(ECO2_TOUCHED)) $(REVB_SRC)/patched eco/dfe_900b_eco2.json revb/design.json \
+  scripts/check_eco_design.py FORCE
+	$(call stamp,$(ECO2_PATCH) $(wildcard $(ECO2_TOUCHED)) $(ECO2_BASES) eco/dfe_900b_eco2.json revb/design.json scripts/check_eco_design.py)
+
+$(ECO2_SRC)/patched: $(ECO2_STAMPS)/source
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	@for file in $(ECO2_TOUCHED); do \
+	  source=$$file; \
+	  for base in $(REVB_SRC) $(ECO_SRC); do \
+	    if [ -f $$base/$$file ]; then source=$$base/$$file; break; fi; \
+	  done; \
+	  if [ -f $$source ]; then mkdir -p $(ECO2_SRC)/$$(dirname $$file) && cp $$source $(ECO2_SRC)/$$file; fi; \
+	done
+	@patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) \
+	  || { echo "$(ECO2_PATCH) does not apply to revision B's files"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_eco_design.py $(ECO2_PATCH) revb/design.json eco/dfe_900b_eco2.json $(ECO2_SRC) $(REVB_SRC)
+	@touch $@
+
+ifneq ($(ECO2_COPIES),)
+$(ECO2_COPIES): $(ECO2_SRC)/patched ;
+endif
+
+eco2-synth: $(ECO2_SRC)/patched
+	@$(MAKE) --no-print-directory synth $(ECO2_VARS)
+
+eco2-cones: $(ECO2_SRC)/patched
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/cones.tcl $(ECO2_VARS)
+
+# the revision's routed database as it stands, then the ECO on it
+eco2: $(REVB_SRC)/patched
+	@$(MAKE) --no-print-directory final $(REVB_VARS)
+	@$(MAKE) --no-print-directory gds $(ECO2_VARS)
+
+eco2-equivalence: eco2
+	@$(MAKE) --no-print-directory equivalence $(ECO2_VARS)
+
+eco2-views: eco2
+	@$(MAKE) --no-print-directory views $(ECO2_VARS)
+
+# the revision's deliberate bugs on files that ECO 2 patches, carried over to its copies
+# A bug on lines that the ECO changed does not carry over. It must then be written again in
+# eco/faults/dfe_900b_eco2, and that copy must apply to the ECO's copies.
+eco2-faults: $(ECO2_SRC)/patched
+	@rm -rf $(ECO2_DIR)/faults && mkdir -p $(ECO2_DIR)/faults/carried
+	@for fault in $$(sed -n 's/^patch = "\(.*\)"/\1/p' signoff/$(REVB).toml); do \
+	  sed 's#^\([-+][-+][-+] [ab]/\)$(REVB_SRC)/#\1#' $$fault > $(ECO2_DIR)/faults/$$(basename $$fault); \
+	done
+	@scripts/eco_faults.sh $(ECO2_PATCH) $(ECO2_SRC) $(ECO2_DIR)/faults/carried $(ECO2_DIR)/faults/*.patch \
+	  > $(ECO2_DIR)/faults/carry.log 2>&1; \
+	status=0; \
+	for fault in $(ECO2_DIR)/faults/carried/*.patch; do \
+	  if [ -f $$fault ]; then cp $$fault eco/faults/dfe_900b_eco2/ && echo "$$(basename $$fault): carried over"; fi; \
+	done; \
+	for name in $$(sed -n 's/^FAIL \([^:]*\): .*/\1/p' $(ECO2_DIR)/faults/carry.log); do \
+	  if [ -f eco/faults/dfe_900b_eco2/$$name ] && patch -p$$(($(words $(subst /, ,$(ECO2_SRC))) + 1)) -s -f --dry-run -d $(ECO2_SRC) \
+	    < eco/faults/dfe_900b_eco2/$$name > /dev/null 2>&1; then echo "$$name: written again for the ECO"; \
+	  else echo "FAIL $$name: does not carry over, and eco/faults/dfe_900b_eco2/$$name does not apply to the ECO's copies"; status=1; fi; \
+	done; \
+	exit $$status
+
+eco2-removed: eco2
+	@cp $(ECO2_PD)/reports/eco_removed.toml eco/$(ECO2).removed.toml
+	@git status --short eco
+
+# registers whose fan-in cone differs between the revision's and the new netlist, and the
+# cells that rebuild those cones in the revision's routed database
+# The cones take four times the default patterns. At the default, a released AND of the
+# write windows took the place of a new net that differs from it in one pattern of 73,728,
+# and the proof of the ECO's routed netlist failed at pat_fail_q.
+ECO2_PATTERNS := 73728
+
+$(ECO2_STAMPS)/cones: $(ECO2_DIR)/synth/$(TOP).v scripts/eco_cones.py $(ECO2_REGISTERS) FORCE
+	$(call stamp,$(ECO2_DIR)/synth/$(TOP).v $(REVB_DIR)/synth/$(TOP).v $(REVB_PD)/6_final.v scripts/eco_cones.py \
+	  $(ECO2_REGISTERS),$(ECO2_PATTERNS))
+
+$(ECO2_DIR)/cones.tcl: $(ECO2_STAMPS)/cones
+	@echo "cones: $(ECO2_DIR)/cones.log"
+	@$(PYTHON_EXE) scripts/eco_cones.py --released $(REVB_DIR)/synth/$(TOP).v --new $(ECO2_DIR)/synth/$(TOP).v \
+	  --layout $(REVB_PD)/6_final.v --lefs "$(LEFS)" --libs "$(SLOW_LIBS)" --registers $(ECO2_REGISTERS) \
+	  --prefix eco2 --patterns $(ECO2_PATTERNS) --report $(ECO2_DIR)/cones.txt --out $@ > $(ECO2_DIR)/cones.log 2>&1 \
+	  || { tail -n 20 $(ECO2_DIR)/cones.log; exit 1; }
+	@tail -n 4 $(ECO2_DIR)/cones.log
+
+$(ECO2_STAMPS)/eco: $(ECO2_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+	$(call stamp,$(REVB_PD)/6_final.odb $(REVB_PD)/6_final.spef $(REVB_PD)/reports/scan_chains.rpt \
+	  $(ECO2_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
+
+# the four-state self-test bench on the ECO's RTL, for the deliberate bugs of its sign-off
+eco2-lockstep-selftest:
+	@$(MAKE) --no-print-directory lockstep-selftest $(ECO2_VARS)
+
+# the ECO's lock, design and bench checks, which need only its patched sources
+ci-eco2: $(ECO2_SRC)/patched
+	signoff run -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(ECO2)_ci
+
+# the views' bad cases ran with the release's views; the checks are the same scripts
+eco2-signoff: eco2
+	$(MAKE) --no-print-directory eco2-equivalence
+	$(MAKE) --no-print-directory views $(ECO2_VARS)
+	$(MAKE) --no-print-directory check $(ECO2_VARS)
+	$(MAKE) --no-print-directory own-checks $(ECO2_VARS)
+	$(MAKE) --no-print-directory views-check handoff-sdc-check $(ECO2_VARS)
+	signoff run -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# the deck on a further draw of the ECO layout's windows, and the windows covered so far
+eco2-drc-seed:
+	signoff run -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF) --only drc --seed $(SEED) --out $(BUILD)/drc_eco2_seed$(SEED)
+
+ECO2_DRC_DIRS ?= $(BUILD)/signoff/$(ECO2)/drc $(sort $(wildcard $(BUILD)/drc_eco2_seed*/drc))
+eco2-drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py $(ECO2_DRC_DIRS) --def $(ECO2_PD)/6_final.def
 
 include tools/tools.mk

@@ -138,3 +138,75 @@ The sign-off's deck runs on a draw of 91 of the die's 451 windows. After ``make 
 draw and the seeds run so far. It maps each window's GDS to the die's 41 x 11 grid by
 the via centres it holds, and reports the median route points of the windows drawn and
 of those left.
+
+ECO 2 on revision B
+-------------------
+
+ECO 2 changes the lockstep's self-test of revision B on the revision's routed database
+(``build/dfe_900b/pd/6_final.odb``), by the method and the scripts of ECO 1. Its products go
+under ``build/dfe_900b_eco2``.
+
+====================================== =========================================================
+File                                   Content
+====================================== =========================================================
+``eco/dfe_900b_eco2.patch``            The change of the RTL and tests, applied after revision
+                                       B's
+``eco/dfe_900b_eco2.registers``        The registers whose next state the change alters, and
+                                       the new ones
+``eco/dfe_900b_eco2.json``             Revision B's design description with the patched copies
+                                       under ``build/dfe_900b_eco2/src``
+``eco/dfe_900b_eco2.removed.toml``     The revision's cells that the ECO removes, copied by
+                                       ``make eco2-removed``
+``eco/faults/dfe_900b_eco2/``          Revision B's deliberate bugs on files that the patch
+                                       touches, on the patched copies, and the ECO's own
+``signoff/dfe_900b_eco2.toml``         The sign-off configuration of the ECO
+====================================== =========================================================
+
+The patch applies to copies taken from revision B's patched copies where those exist, then
+from ECO 1's, then from the released files, and ``scripts/check_eco_design.py`` holds
+``eco/dfe_900b_eco2.json`` to ``revb/design.json``. The targets are ECO 1's with the prefix ``eco2``
+(``eco2-source``, ``eco2-synth``, ``eco2-cones``, ``eco2``, ``eco2-equivalence``,
+``eco2-views``, ``eco2-removed``, ``eco2-faults`` and ``eco2-signoff``), with ``ci-eco2`` for
+the lock, design and bench checks. ``ECO2_VARS`` in the Makefile points the release's rules at
+the ECO's folder with the grade's constraints (``constraints/dfe_900_*.sdc``) and revision B's
+level settings, so that ``make check`` holds the ECO to the revision's 0.312 um M5 straps. The
+lockstep self-test bench is the patch's own ``tests/lockstep_selftest_tb.sv`` if it carries
+one, and ECO 1's otherwise.
+
+``scripts/eco_cones.py`` compares revision B's synthesized netlist with the ECO's, reuses nets
+of the revision's routed netlist and names the new cells and nets with ``--prefix eco2``. It
+runs 73,728 random patterns for ECO 2, four times the default. At the default, a released AND
+of the write windows took the place of a new net that differs from it in one pattern of
+73,728, and the proof of the routed netlist failed at ``u_lockstep.pat_fail_q``. The list
+holds all 64 group flags, because the patch ORs a stage of the quiet phase's walking one into
+each of them, although the random patterns show some of them as changed in structure alone.
+
+``flow/eco1.tcl`` takes the prefix of new nets (``ECO_PREFIX``), the label of the base in
+``eco.rpt`` (``ECO_BASE``) and the make target named in the removed list (``ECO_TARGET``) from
+the environment, with ECO 1's values by default. New registers join the chains of revision B,
+whose lengths are held to ``build/dfe_900b/pd/reports/scan_chains.rpt``.
+
+ECO 2 sets ``ECO_ROUTE_REPAIR=1``, which adds two steps that ECO 1 does not take. After the
+incremental global route the new logic is repaired again on the global routes, with the
+released cells and nets held, because the estimate at placement gave the slowest new paths
+(the group flags' OR trees and the window parity into ``pat_fail_q``) about 40 ps more slack
+than extraction after the route. After the detailed route the layout is extracted, and each
+net over a slew or capacitance limit gets a buffer half way between its driver and its loads
+and is routed again, with every other cell held. The router moves released wires aside for
+the new ones, and in the first layouts it took a released two-pin net of about 40 um around
+the new cells to 97 um, past its driver's slew limit (``eco_route_limits.rpt``).
+
+``make eco2-faults`` carries every deliberate bug of ``signoff/dfe_900b.toml`` that falls on a
+file the patch touches over to the patched copies, as ``scripts/eco_faults.sh`` does for ECO 1.
+A bug on lines that the ECO changes does not carry over. It is written again in
+``eco/faults/dfe_900b_eco2``, and the target fails unless that copy applies. Two of them must also switch
+off the part of the quiet phase that would otherwise catch the bug itself:
+``eco1_self_test.patch`` drops the quiet phase's flag and window checks, and
+``eco1_delay_parity.patch`` leaves the parity flags only in its check that each flag can rise.
+
+The sign-off configuration has revision B's modes, limits, macro, inserted scan, crossings and
+allowances, and ECO 1's goals on the alarm and BIST lengths. Its frozen check starts from the
+revision's routed DEF and keeps the ports, pins, pin order, outline and placement, with the
+removed cells as exceptions. ``make signoff`` ends with ``make eco2-signoff``. After ``make
+eco2``, ``make eco2-drc-seed SEED=N`` runs the deck on a further draw of the ECO's windows into
+``build/drc_eco2_seedN``, and ``make eco2-drc-windows`` names the windows covered so far.

@@ -47,7 +47,8 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_IN)
   read_spef -corner ${corner}_shift $::env(SPEF_IN)
 }
-set slack_before [slack_row "release 1.0"]
+set base_label [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "release 1.0"}]
+set slack_before [slack_row $base_label]
 step "released database read"
 
 # released cells, places and sizes
@@ -93,6 +94,7 @@ proc touch {net} {
   }
 }
 
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 proc new_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -122,7 +124,7 @@ proc leaf_net {signal} {
       }
       set iterm [[dict get $::register_of $name] findITerm QN]
       if {[$iterm getNet] eq "NULL"} {
-        $iterm connect [new_net "eco1_[odb_name $name]_qn"]
+        $iterm connect [new_net "${::eco_prefix}_[odb_name $name]_qn"]
       }
       return [$iterm getNet]
     }
@@ -149,7 +151,7 @@ proc leaf_net {signal} {
       }
       set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
       if {[$iterm getNet] eq "NULL"} {
-        $iterm connect [new_net "eco1_[$inst getName]_[[$iterm getMTerm] getName]"]
+        $iterm connect [new_net "${::eco_prefix}_[$inst getName]_[[$iterm getMTerm] getName]"]
       }
       return [$iterm getNet]
     }
@@ -541,7 +543,7 @@ foreach item $new_registers {
   [$inst findITerm SI] connect $previous
   set output [[$inst findITerm QN] getNet]
   if {$output eq "NULL"} {
-    set output [new_net "eco1_[$inst getName]_qn"]
+    set output [new_net "${eco_prefix}_[$inst getName]_qn"]
     [$inst findITerm QN] connect $output
   }
   $head connect $output
@@ -632,32 +634,36 @@ check_placement -verbose
 step "new logic repaired"
 
 # what changed
-set added {}
-set resized {}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $released $name]} {
-    lappend added $name
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
+proc changes {} {
+  global added resized moved removed
+  set added {}
+  set resized {}
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::released $name]} {
+      lappend added $name
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      continue
     }
-    continue
+    lassign [dict get $::released $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized $name
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend moved $name
+    }
   }
-  lassign [dict get $released $name] master location orient
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend resized $name
-  }
-  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    lappend moved $name
+  set removed {}
+  dict for {name state} $::released {
+    if {[$::block findInst $name] eq "NULL"} {
+      lappend removed $name
+    }
   }
 }
-set removed {}
-dict for {name state} $released {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend removed $name
-  }
-}
+changes
 
 # wires of the touched nets go, the rest stay
 set rerouted 0
@@ -674,12 +680,58 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 step "$rerouted nets globally routed"
 
+# repair on the global routes
+# ECO 2 (ECO_ROUTE_REPAIR=1) repairs the new logic again on the global routes, as the release's
+# route stage does, with the released cells and nets held as before. At placement the
+# estimate gave its slowest new paths about 40 ps more than extraction after the route.
+set route_repair [expr {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)}]
+proc touched_nets {} {
+  set count 0
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return $count
+}
+if {$route_repair} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  foreach {inst status} $held {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  repair_design
+  repair_timing -setup -setup_margin 30 -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+  repair_timing -hold -hold_margin 15 -skip_cell_moves
+  legalize $report_dir/eco_route_repair_place.rpt
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  check_placement -verbose
+  changes
+  set rerouted [touched_nets]
+  global_route -end_incremental -congestion_report_file $report_dir/eco_route_repair_congestion.rpt
+  step "new logic repaired on the global routes, $rerouted nets globally routed"
+}
+
 # fill
 # Fillers go in ahead of the router, as in the release, so that it sees their M1 shapes.
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
+proc fill {} {
+  filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+}
+fill
 
 # detailed route
 # The router ends a call once its count stops falling, and a further call goes on from
@@ -695,31 +747,129 @@ proc route_markers {report} {
   close $channel
   return $count
 }
-set_thread_count $::env(ROUTE_THREADS)
-set fewest -1
-set stalled 0
-for {set call 1} {$call <= 8} {incr call} {
-  set later {}
-  if {$call > 1} {
-    set later [list -or_seed $call -droute_time_limit 600]
+proc route {} {
+  set report $::report_dir/eco_drc.rpt
+  set_thread_count $::env(ROUTE_THREADS)
+  set fewest -1
+  set stalled 0
+  for {set call 1} {$call <= 8} {incr call} {
+    set later {}
+    if {$call > 1} {
+      set later [list -or_seed $call -droute_time_limit 600]
+    }
+    detailed_route -output_drc $report \
+      -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] \
+      -droute_end_iter 64 -verbose 1 {*}$later
+    set markers [route_markers $report]
+    step "detailed route call $call, $markers markers"
+    if {$markers == 0} {
+      break
+    }
+    if {$fewest < 0 || $markers < $fewest} {
+      set fewest $markers
+      set stalled 0
+    } elseif {[incr stalled] == 2} {
+      break
+    }
   }
-  detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -droute_end_iter 64 -verbose 1 {*}$later
-  set markers [route_markers $report_dir/eco_drc.rpt]
-  step "detailed route call $call, $markers markers"
-  if {$markers == 0} {
-    break
+  set_thread_count $::env(THREADS)
+  step "detailed route, $markers markers"
+  return $markers
+}
+set markers [route]
+
+# slew after the detailed route
+# The router moves released wires aside to make way for new ones. On ECO 2 it took a released
+# net around the new cells and broke its driver's slew limit, which no repair before the route
+# can see. Each net over a slew or capacitance limit after extraction gets a buffer half way
+# between its driver and its loads, with every other cell held, and is routed again.
+proc limit_nets {report} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::env(SPEF_OUT)
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(SPEF_OUT)
+    read_spef -corner ${corner}_shift $::env(SPEF_OUT)
   }
-  if {$fewest < 0 || $markers < $fewest} {
-    set fewest $markers
-    set stalled 0
-  } elseif {[incr stalled] == 2} {
-    break
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+      set inst [$::block findInst [odb_name $inst_name]]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict values $nets]
+}
+
+if {$route_repair} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set violating [limit_nets $report_dir/eco_route_limits.rpt]
+    step "[llength $violating] nets over a limit after extraction"
+    if {[llength $violating] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+      if {[regexp $fill_pattern [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    set placed {}
+    foreach inst [$block getInsts] {
+      lappend placed $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+    foreach net $violating {
+      set driver [$net getFirstOutput]
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [centre [$iterm getInst]] load_x load_y
+          incr x $load_x
+          incr y $load_y
+          incr count
+        }
+      }
+      if {$driver eq "NULL" || $count == 0} {
+        continue
+      }
+      lassign [centre [$driver getInst]] driver_x driver_y
+      set location [list [expr {($driver_x + $x / $count) / 2.0 / $dbu}] [expr {($driver_y + $y / $count) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location $location \
+        -buffer_name ${eco_prefix}_slew -net_name ${eco_prefix}_slew
+      set input [$driver getNet]
+      foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      foreach split [list $input $output] {
+        touch $split
+        if {[$split getWire] ne "NULL"} {
+          odb::dbWire_destroy [$split getWire]
+        }
+      }
+    }
+    legalize $report_dir/eco_slew_place.rpt
+    foreach {inst status} $placed {
+      $inst setPlacementStatus $status
+    }
+    changes
+    set rerouted [touched_nets]
+    global_route -end_incremental -congestion_report_file $report_dir/eco_slew_congestion.rpt
+    fill
+    set markers [route]
   }
 }
-set_thread_count $::env(THREADS)
-step "detailed route, $markers markers"
 
 # scan chains against the expected lengths, and the report that the scan shift check reads
 set chains [scan_chains]
@@ -750,8 +900,9 @@ write_def $::env(DEF_OUT)
 write_verilog -remove_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*} $::env(VERILOG_OUT)
 
 # cells of the release that the ECO removed, each with its reason, as the frozen check's exceptions
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco"}]
 set report [open $report_dir/eco_removed.toml w]
-puts $report "# written by flow/eco1.tcl (make eco) and copied here by make eco-removed, the released cells"
+puts $report "# written by flow/eco1.tcl (make $target) and copied here by make $target-removed, the released cells"
 puts $report "# that the ECO removes"
 puts $report "\[frozen\]"
 puts $report "except = \["

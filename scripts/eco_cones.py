@@ -2,7 +2,7 @@
 """Registers whose fan-in cone differs between two flat netlists, and the cells that rebuild them.
 
 eco_cones.py --released R.v --new N.v --lefs "A.lef .." --libs "A.lib .." [--report cones.txt]
-             [--layout L.v --registers LIST --out cones.tcl]
+             [--layout L.v --registers LIST --out cones.tcl [--prefix eco1]]
 """
 import argparse
 import gzip
@@ -14,7 +14,6 @@ import threading
 import traceback
 from collections import Counter, defaultdict
 
-PREFIX = "eco1"
 COMMUTATIVE = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|MAJ)\d*$")
 GROUPED = re.compile(r"^(AO|OA|AOI|OAI)\d+$")
 # random words ANDed for a block of patterns, and whether the block is inverted after
@@ -359,7 +358,9 @@ def main():
     parser.add_argument("--patterns", type=int, default=18432)
     parser.add_argument("--report")
     parser.add_argument("--out")
+    parser.add_argument("--prefix", default="eco1", help="start of the new cells' and nets' names")
     options = parser.parse_args()
+    prefix = options.prefix
 
     directions, widths = read_directions(options.lefs.split())
     libs = options.libs.split()
@@ -469,16 +470,16 @@ def main():
             result = f"net:{by_value[(new_values.value(net), new_cones.support(net))]}"
         else:
             cell, _ = new.driver[net]
-            result = f"new:{PREFIX}_net{net}"
+            result = f"new:{prefix}_net{net}"
             signals[net] = result
             master, pins = new.cells[cell]
             connections = []
             for pin, source in sorted(pins.items()):
                 if directions[master].get(pin) == "OUTPUT":
-                    connections += [pin, signal(source) if source == net else f"new:{PREFIX}_net{source}"]
+                    connections += [pin, signal(source) if source == net else f"new:{prefix}_net{source}"]
                 else:
                     connections += [pin, signal(source)]
-            new_cells[cell] = (f"{PREFIX}{cell}" if cell.startswith("_") else f"{PREFIX}_{cell}", master, connections)
+            new_cells[cell] = (f"{prefix}{cell}" if cell.startswith("_") else f"{prefix}_{cell}", master, connections)
         signals[net] = result
         return result
 
@@ -505,7 +506,8 @@ def main():
           f"registers; {len(new_cells)} cells to build, {len(reused)} released nets reused")
     if options.out:
         with open(options.out, "w") as handle:
-            handle.write(f"# written by scripts/eco_cones.py from {options.new} (make eco-cones), do not edit\n")
+            target = "eco" if prefix == "eco1" else prefix
+            handle.write(f"# written by scripts/eco_cones.py from {options.new} (make {target}-cones), do not edit\n")
             handle.write("set eco_registers {\n")
             for record in records:
                 handle.write("  {" + " ".join("{" + field + "}" for field in record) + "}\n")
