@@ -216,14 +216,16 @@ ci-grade: $(ECO_DIR)/src/patched
 	$(MAKE) --no-print-directory ci-flow equivalence early check $(GRADE_VARS)
 
 # every step runs, so that one failure does not hide the next
-# The grade's steps share no build folder with the others, so they run beside them once
-# the patched sources that both read are in place.
+# The grade's, the revision's and ECO 2's steps share no build folder with the others, so
+# they run beside them once the patched sources that they read are in place.
 ci:
 	@$(MAKE) --no-print-directory $(ECO_DIR)/src/patched || true
 	@$(MAKE) --no-print-directory $(REVB_SRC)/patched || true
+	@$(MAKE) --no-print-directory $(ECO2_SRC)/patched || true
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory ci-grade > $(BUILD)/ci_grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-revb > $(BUILD)/ci_revb.log 2>&1 & revision=$$!; \
+	$(MAKE) --no-print-directory ci-eco2 > $(BUILD)/ci_eco2.log 2>&1 & eco2=$$!; \
 	passed=0; failed=0; \
 	for step in ci-signoff ci-eco ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
 	  echo "== $$step"; \
@@ -236,6 +238,9 @@ ci:
 	echo "== ci-revb, beside the steps above"; \
 	if wait $$revision; then passed=$$((passed + 1)); cat $(BUILD)/ci_revb.log; echo "== ci-revb passed"; \
 	else failed=$$((failed + 1)); cat $(BUILD)/ci_revb.log; echo "== ci-revb FAILED"; fi; \
+	echo "== ci-eco2, beside the steps above"; \
+	if wait $$eco2; then passed=$$((passed + 1)); cat $(BUILD)/ci_eco2.log; echo "== ci-eco2 passed"; \
+	else failed=$$((failed + 1)); cat $(BUILD)/ci_eco2.log; echo "== ci-eco2 FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -742,15 +747,20 @@ eco2-removed: eco2
 # and the proof of the ECO's routed netlist failed at pat_fail_q.
 ECO2_PATTERNS := 73728
 
+# Sign-off's proof of the routed netlist against the ECO's synthesis left these two registers
+# undecided, where the layout kept revision B's parity cells and synthesis drew the same
+# parity anew, so their cones are rebuilt whole from the ECO's synthesis.
+ECO2_FRESH := u_axi_write.wr_strobe_check[0],u_axi_write.wr_strobe_check[7]
+
 $(ECO2_STAMPS)/cones: $(ECO2_DIR)/synth/$(TOP).v scripts/eco_cones.py $(ECO2_REGISTERS) FORCE
 	$(call stamp,$(ECO2_DIR)/synth/$(TOP).v $(REVB_DIR)/synth/$(TOP).v $(REVB_PD)/6_final.v scripts/eco_cones.py \
-	  $(ECO2_REGISTERS),$(ECO2_PATTERNS))
+	  $(ECO2_REGISTERS),$(ECO2_PATTERNS) $(ECO2_FRESH))
 
 $(ECO2_DIR)/cones.tcl: $(ECO2_STAMPS)/cones
 	@echo "cones: $(ECO2_DIR)/cones.log"
 	@$(PYTHON_EXE) scripts/eco_cones.py --released $(REVB_DIR)/synth/$(TOP).v --new $(ECO2_DIR)/synth/$(TOP).v \
 	  --layout $(REVB_PD)/6_final.v --lefs "$(LEFS)" --libs "$(SLOW_LIBS)" --registers $(ECO2_REGISTERS) \
-	  --prefix eco2 --patterns $(ECO2_PATTERNS) --report $(ECO2_DIR)/cones.txt --out $@ > $(ECO2_DIR)/cones.log 2>&1 \
+	  --prefix eco2 --patterns $(ECO2_PATTERNS) --fresh "$(ECO2_FRESH)" --report $(ECO2_DIR)/cones.txt --out $@ > $(ECO2_DIR)/cones.log 2>&1 \
 	  || { tail -n 20 $(ECO2_DIR)/cones.log; exit 1; }
 	@tail -n 4 $(ECO2_DIR)/cones.log
 

@@ -2,7 +2,46 @@
 # that the ECO removes
 [frozen]
 except = [
+  "_078823_",  # dead once the changed cones were rebuilt
+  "_078824_",  # dead once the changed cones were rebuilt
+  "_078825_",  # dead once the changed cones were rebuilt
+  "_078828_",  # dead once the changed cones were rebuilt
+  "_078831_",  # dead once the changed cones were rebuilt
+  "_078832_",  # dead once the changed cones were rebuilt
+  "_078833_",  # dead once the changed cones were rebuilt
+  "_078835_",  # dead once the changed cones were rebuilt
+  "_078837_",  # dead once the changed cones were rebuilt
+  "_078838_",  # dead once the changed cones were rebuilt
+  "_078839_",  # dead once the changed cones were rebuilt
+  "_078840_",  # dead once the changed cones were rebuilt
+  "_078841_",  # dead once the changed cones were rebuilt
+  "_078884_",  # dead once the changed cones were rebuilt
   "_089907_",  # dead once the changed cones were rebuilt
+  "_093760_",  # dead once the changed cones were rebuilt
+  "_093762_",  # dead once the changed cones were rebuilt
+  "_093763_",  # dead once the changed cones were rebuilt
+  "_093764_",  # dead once the changed cones were rebuilt
+  "_093771_",  # dead once the changed cones were rebuilt
+  "_093774_",  # dead once the changed cones were rebuilt
+  "_093775_",  # dead once the changed cones were rebuilt
+  "_093776_",  # dead once the changed cones were rebuilt
+  "_093788_",  # dead once the changed cones were rebuilt
+  "_093828_",  # dead once the changed cones were rebuilt
+  "_093829_",  # dead once the changed cones were rebuilt
+  "_099159_",  # dead once the changed cones were rebuilt
+  "_099160_",  # dead once the changed cones were rebuilt
+  "_099161_",  # dead once the changed cones were rebuilt
+  "_099162_",  # dead once the changed cones were rebuilt
+  "_099510_",  # dead once the changed cones were rebuilt
+  "_105080_",  # dead once the changed cones were rebuilt
+  "_109504_",  # dead once the changed cones were rebuilt
+  "_109505_",  # dead once the changed cones were rebuilt
+  "_109517_",  # dead once the changed cones were rebuilt
+  "_109518_",  # dead once the changed cones were rebuilt
+  "_109519_",  # dead once the changed cones were rebuilt
+  "_109540_",  # dead once the changed cones were rebuilt
+  "_109541_",  # dead once the changed cones were rebuilt
+  "_109555_",  # dead once the changed cones were rebuilt
   "_111137_",  # dead once the changed cones were rebuilt
   "_123630_",  # dead once the changed cones were rebuilt
   "_123671_",  # dead once the changed cones were rebuilt

@@ -355,6 +355,7 @@ def main():
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--libs", required=True)
     parser.add_argument("--registers")
+    parser.add_argument("--fresh", default="")
     parser.add_argument("--patterns", type=int, default=18432)
     parser.add_argument("--report")
     parser.add_argument("--out")
@@ -454,6 +455,18 @@ def main():
             if value not in (0, layout_values.mask):
                 by_value.setdefault((value, layout_cones.support(net)), net)
 
+    # Registers named with --fresh take their whole cone from the new netlist, with no
+    # released net inside it, so that the layout holds synthesis's own structure there.
+    new_registers = {base_name(cell): cell for cell, (master, _) in new.cells.items() if kind(master) == "register"}
+    fresh = set()
+    pending = [new.cells[new_registers[name]][1]["D"] for name in options.fresh.split(",") if name]
+    while pending:
+        net = pending.pop()
+        if net in fresh or new_cones.leaf(net) is not None:
+            continue
+        fresh.add(net)
+        pending.extend(source for _, source in new_cones.inputs(new.driver[net][0]))
+
     # cones of the targets in the new netlist, down to leaves and reusable nets
     new_cells = {}
     signals = {}
@@ -464,11 +477,15 @@ def main():
         leaf = new_cones.leaf(net)
         if leaf is not None:
             result = leaf
+        elif net in fresh:
+            result = None
         elif new_cones.signature(net) in reusable:
             result = f"net:{reusable[new_cones.signature(net)]}"
         elif (new_values.value(net), new_cones.support(net)) in by_value:
             result = f"net:{by_value[(new_values.value(net), new_cones.support(net))]}"
         else:
+            result = None
+        if result is None:
             cell, _ = new.driver[net]
             result = f"new:{prefix}_net{net}"
             signals[net] = result
@@ -483,7 +500,6 @@ def main():
         signals[net] = result
         return result
 
-    new_registers = {base_name(cell): cell for cell, (master, _) in new.cells.items() if kind(master) == "register"}
     released_registers = {base_name(cell): cell for cell, (master, _) in released.cells.items()
                           if kind(master) == "register"}
     records = []
