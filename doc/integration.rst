@@ -315,7 +315,7 @@ Safety mechanisms
      - ``fault_lockstep`` within 4 ``clk`` edges of the first divergent state. The requirement is 6.
    * - Comparator self-test (BIST, after the pattern)
      - The 1,878 compared bit positions in 64 groups, their group flags and the alarm's input. From release 1.1 also both stages of the main copy's state delay for the 180 bits of groups 0 to 5, the first stage of the checker's delay line and its parity, both walking registers and every write window.
-     - A stuck compare bit, group flag or alarm input. From release 1.1 also a delay stage stuck at the value it holds, a window stuck closed and a lost or doubled walking one
+     - A stuck compare bit, group flag or alarm input. From release 1.1 also a delay stage stuck at the value it holds, a window stuck closed and a lost or doubled walking one. From ECO 2 also each input of the alarm's reduction alone, grant valid and grant write compared in either polarity, every window line held open or closed with and without an insert, and a self-test that does not run to its end
      - On request, with the march. BIST_RESULT bit 19.
    * - SEC-DED, (72,64) per word
      - Write data from the encoders after the W slice (``u_axi_write``) to the decoders of the read path (``u_axi_read``) and of the merge (``u_merge``): the write-buffer and read-buffer macros and their launch and capture data registers, the strobe word with its check byte in flops, the back-end link's write-data FIFO and read-data register, and the DRAM. The write buffer's capture registers load a macro's output only in the cycle after that macro's own read.
@@ -334,8 +334,9 @@ Safety mechanisms
      - Latent faults of the mechanisms above
      - At start-up, by software (see below)
 
-The march, the pattern and the comparator self-test take 1,833 ``clk`` cycles
-(BIST_CYCLES, bench run ``mbist``), against a limit of 3,000.
+The march, the pattern and the comparator self-test take 1,833 ``clk`` cycles up to
+revision B and 2,091 on ECO 2 (BIST_CYCLES, bench run ``mbist``), against a limit of
+3,000.
 
 Registers without a diagnostic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -809,3 +810,65 @@ self-test, the injection registers, BIST_CYCLES (1,833) and the alarm latency ar
 grade's. A BIST run after a core reset now also fails on a compare gate stuck at equal
 and on a window mask stuck closed at any static position.
 
+
+ECO 2, ``dfe_900b_eco2``
+------------------------
+
+ECO 2 (level ``dfe_900b_eco2``) is revision B with its comparator's self-test mended by a
+functional ECO on the revision's routed database (specification, section ECO 2 on
+revision B). Its outline, pins, pin orders, LEF abstract, placement of every kept cell,
+grid, ports, register map, modes, clocks and constraints are revision B's, so it drops
+into the same place. The SoC takes from it the items below, with figures from its record
+run (run 24) at f34e91d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B ``dfe_900b``
+     - ECO 2 ``dfe_900b_eco2``
+   * - Netlist, parasitics, GDS
+     - ``build/dfe_900b/views``, ``build/dfe_900b/pd/6_final.gds``
+     - ``build/dfe_900b_eco2/views``, ``build/dfe_900b_eco2/pd/6_final.gds``, its own
+   * - Timing models at SS and FF
+     - ``build/dfe_900b/views/dfe_SS.lib``, ``dfe_FF.lib``
+     - ``build/dfe_900b_eco2/views/dfe_SS.lib``, ``dfe_FF.lib``, its own
+   * - Hand-off SDCs
+     - at 1.111 ns
+     - revision B's
+   * - Power at TT on the bench workload
+     - 152.8 mW, 113.7 mW in the macros
+     - 153.0 mW
+   * - Block's static drop at TT (sign-off), each rail
+     - 0.60%
+     - 0.60%
+   * - Block's drop at SS, flow estimate, SoC grid landing at 21.6 um
+     - 1.83% ``VDD``, 1.88% ``VSS``
+     - 1.84% ``VDD``, 1.88% ``VSS``
+   * - Resets, port to first synchronizer flop at SS (limit 200 ps)
+     - 166.7 ps, 70.7 ps
+     - 167.2 ps, 70.7 ps
+   * - BIST run, BIST_CYCLES (limit 3,000)
+     - 1,833 cycles
+     - 2,091 cycles
+   * - Comparator self-test
+     - the 40-cycle test after the pattern
+     - a 257-cycle quiet phase in the pattern's drain, then the same 40-cycle test
+   * - Comparator faults latent, synthesized netlist
+     - 112 of 10,382
+     - 28 of 11,438 (the list also takes the new registers' and the outputs' cones)
+   * - Comparator faults latent, routed netlist, collapsed
+     - 2,666 of 22,719
+     - not run to its end
+
+``bist_done`` rises 258 cycles later than on revision B. The longest run, with the
+pattern cut off by its timer, stays under 2,800 cycles, so software that waits for
+``bist_done`` allows the limit of 3,000 ``clk`` cycles. A BIST failure with result bit 19
+now also means that the comparator's self-test did not run to its end: its flag check,
+its window checks or its walk were not reached, or the pattern's drain ran into its
+timer. The reaction is the same as for any bit 19 after an alarm: the part has a hard
+fault in the lockstep.
+
+The start-up self-test is unchanged. Its fifth step, BIST with a persistent injection,
+still sets bit 19, and its sixth, a clean BIST, reads 0. The alarm latency is revision
+B's (2 to 3 cycles in the bench, limit 6).

@@ -454,8 +454,9 @@ address, backgrounds all zeros and all ones), then drives a fixed pattern of req
 through both scheduler copies while the back-end link is held, compares them, and
 tests the comparator itself.
 ``bist_done`` and BIST_STATUS.done rise at the end, at most 3,000 ``clk`` cycles after
-the run took effect (a run of this design takes exactly 1,833, which BIST_CYCLES
-reports), and stay high until the next accepted start or a core reset.
+the run took effect (a run takes exactly 1,833 cycles up to revision B and 2,091 on
+ECO 2, ``dfe_900b_eco2``, which BIST_CYCLES reports), and stay high until the next
+accepted start or a core reset.
 ``bist_fail`` and BIST_STATUS.fail are the OR of the 20 result bits while
 ``bist_done`` is high, and 0 otherwise. AW and AR are accepted again after
 ``bist_done`` rises. Buffer contents are not preserved, which is harmless because no
@@ -483,7 +484,8 @@ A lockstep alarm is classified as follows. Software reads the logs, resets the c
 (``rst_n``) together with its NoC port and back-end link, and then starts BIST. A
 soft fault leaves no trace and the run passes. A hard fault in a scheduler copy
 repeats in the pattern, and a hard fault in the comparator fails its self-test. Either
-sets bit 19. An alarm that rises while the run is under way, from the start taking
+sets bit 19. On ECO 2 bit 19 is also set when the comparator's self-test did not run
+to its end. An alarm that rises while the run is under way, from the start taking
 effect to ``bist_done``, also marks a hard fault. After such a run the copies can still
 differ, so ``fault_lockstep`` may rise again once the run ends. The start is refused while ``fault_lockstep`` is high,
 because the copies cannot realign without a core reset.

@@ -239,6 +239,26 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 13,924
      - 92,624
+   * - 23
+     - 205c802
+     - ECO 2 on revision B's routed database, first layout (1,320 cells added, 707 removed); ``signoff run signoff/dfe_900b_eco2.toml --record``: SIGNOFF FAIL, 30 passed, ``equiv`` left two registers of ``u_axi_write`` undecided; its record was not kept
+     - +46.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - 24
+     - f34e91d
+     - ECO 2 with the two registers' cones rebuilt from its synthesis (1,646 cells added, 746 removed); ``signoff run signoff/dfe_900b_eco2.toml --record``: SIGNOFF PASS (31 passed; antenna, levels and record not applicable, the record being written)
+     - +57.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 14,010
+     - 93,524
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
@@ -270,3 +290,5 @@ Records
 * `016_revision_b.rst <016_revision_b.rst>`_: revision B of the 900 MHz part, the comparator's netlist campaign before and after, the flow against sign-off, the revision's grid and its sign-off (run 20).
 * `017_release13.rst <017_release13.rst>`_: release 1.3, all four sign-offs from a clean clone (run 22), and run 21, which a machine stop cut off.
 * `018_comparator_closed_loop.rst <018_comparator_closed_loop.rst>`_: the comparator campaign's unmodelled faults decided in closed loop on revision B and the grade.
+* `019_eco2_before.rst <019_eco2_before.rst>`_: the comparator campaign on revision B's routed netlist and the core reset's path, before ECO 2's plan.
+* `020_eco2.rst <020_eco2.rst>`_: ECO 2, its patch's campaigns, the ECO stage, the failed proof of run 23 and the record run 24.

@@ -13,6 +13,24 @@ in a 407 x 102 um strip, and as the speed grade `dfe_900` at 900 MHz and its rev
 
 ![Routed layout of revision B of the 900 MHz part](doc/img/dfe_900b_route.png)
 
+**ECO 2, `dfe_900b_eco2`, record run 24 at commit f34e91d; release 1.4 not cut yet.**
+ECO 2 is a functional ECO on revision B's routed database that mends the comparator's
+self-test (specification, section ECO 2 on revision B): a quiet phase in the BIST
+pattern's drain raises each of the 68 comparator flags alone, steps both window line
+registers through every line with and without inserts, and flips grant valid and grant
+write in both polarities, and a run flag fails the BIST when the self-test does not reach
+its end. The register map, ports, outline, pins, pin orders, LEF abstract and every kept
+cell's place are revision B's. The ECO added 1,646 cells, removed 746 and moved or resized
+none, and its routed netlist is proved equal to its synthesis. Its record run (run 24, `signoff run signoff/dfe_900b_eco2.toml --record` at f34e91d) gave SIGNOFF PASS for `dfe_900b_eco2` (31 checks passed) with +78.6 ps of setup at SS and +10.4 ps of hold at FF. BIST_CYCLES
+grows from 1,833 to 2,091 (limit 3,000). On the synthesized netlist the comparator
+campaign, with its unmodelled faults in closed loop, leaves 28 of 11,438 faults latent
+against revision B's 112 of 10,382, none on a compare gate, OR tree or the alarm's
+reduction ([runs/020_eco2.rst](runs/020_eco2.rst)). On revision B's routed netlist, every
+cell output and input pin collapsed, 2,666 of 22,719 classes are latent
+([runs/019_eco2_before.rst](runs/019_eco2_before.rst)); the ECO's routed campaign is not
+finished. `make signoff` now builds and signs off all five levels; its release run on a
+clean clone, which would be release 1.4, has not run.
+
 **Release 1.3, commit 407a12e, run 22.** Release 1.3 adds revision B of the 900 MHz
 part, `dfe_900b`, with two changes that an ECO on a routed database cannot carry
 (specification, section Revision `dfe_900b`). The lockstep's self-test flips every
@@ -184,6 +202,27 @@ figures.
 | Resets, port to first synchronizer flop | 200 ps | 112.1 ps, 64.8 ps | 166.7 ps, 70.7 ps |
 | Comparator gate faults latent (own campaign, its unmodelled faults in closed loop) | none (the revision's goal) | 5,038 of 16,238 | 112 of 10,382, none on a compare gate, none undecided |
 
+ECO 2 against the same locked targets, beside revision B. Its figures are from run 24
+(`signoff run signoff/dfe_900b_eco2.toml --record` at commit f34e91d), the project's own
+checks on the same build and `make supply-feed` on its layout.
+
+| Target (grade's limits) | Required | Revision B `dfe_900b` (run 20) | ECO 2 `dfe_900b_eco2` (run 24) |
+|---|---|---|---|
+| Core clock `clk` at SS, 5% OCV, 40 ps uncertainty | 1.111 ns | +78.6 ps | +78.6 ps, no failing endpoint |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +10.4 ps |
+| Lockstep alarm, BIST | 6 cycles, 3,000 cycles | 2, 1,847 | 2, 2,105 (BIST_CYCLES 2,091) |
+| Static IR drop at TT | 3% a rail | 0.60% on each rail | 0.60% on each rail |
+| Drop at SS, flow, SoC grid landing at 21.6 um | at most 2.25% | 1.83%, 1.88% | 1.84%, 1.88% |
+| Power at TT on the workload | no limit | 152.8 mW | 153.0 mW |
+| Scan chains | 400 flops | longest 373 | longest 400 |
+| Outline, pins, pin orders, LEF, placement of kept cells | revision B's | | equal (frozen check with the 746 removed cells as exceptions; pin orders and LEF byte for byte) |
+| Cells added, removed, resized, moved | | | 1,646, 746, 0, 0 |
+| Coverage, mutants (default draw) | 90%; 85% and 70% | 99.5%/99.2%; 90%, 95% | 99.5%/99.2%; 93%, 95% |
+| DRC, LVS, equivalence | pass | pass | pass; DRC on the default 91 windows |
+| Resets, port to first synchronizer flop | 200 ps | 166.7 ps, 70.7 ps | 167.2 ps, 70.7 ps |
+| Comparator faults latent, synthesized netlist (own campaign, closed loop) | none (the ECO's goal) | 112 of 10,382 | 28 of 11,438 (wider list: new registers' and outputs' cones) |
+| Comparator faults latent, routed netlist, collapsed | none (the ECO's goal) | 2,666 of 22,719 | not run to its end |
+
 The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
 every flop output (15,637 cells, because the kit's scan flop has an inverted output
 only) and came before the whole-state lockstep comparison. The specification's size
@@ -257,7 +296,33 @@ Closed, with the figures above:
   sign-off, so no flow setting was changed ([runs/016_revision_b.rst](runs/016_revision_b.rst)).
 * J6: the grade's plan review rows are T1 to T5, and every citation names them.
 
+* ECO 2 `dfe_900b_eco2` (record run 24): the campaign on revision B's routed netlist and
+  the reset path measured before the plan (run record 019; K4, K6: the synchronizer flop
+  sits 27 um further from the pin and its branch carries two more inverters), the plan
+  and its review (L1 to L18) committed before the patch, the patch with its tests and
+  five deliberate bugs of the new steps, the ECO stage on the routed database, the proof
+  of its routed netlist, its own checks, views and sign-off (run record 020). K1 to K3
+  are met on the synthesized netlist as far as the list below says.
+
 Open, or measured only in part:
+* ECO 2's goal of no latent comparator fault is not met. On its synthesized netlist 28 of
+  11,438 faults stay latent, none on a compare gate, OR tree or the alarm's reduction:
+  13 in the multiplexer of the merge FIFO's head ahead of the line registers, 7 in the
+  quiet phase's own control, 2 on the pattern-start term, 1 on the core reset's inverter,
+  3 window and parity terms and 2 from the closed loop, each with its reason in run
+  record 020. None has a derivation that the campaign checks. 16 faults of the insert
+  path make the bench fail with the alarm low.
+* The campaign on ECO 2's routed netlist did not run to its end: the routed rebuild of
+  the lockstep assumes the synthesized netlist's cell names, which the ECO's mixed
+  netlist breaks. On revision B's routed netlist 2,666 of 22,719 collapsed classes are
+  latent, 715 of them compare pins on state bits that are 0 in every run, which no step
+  of the comparator's own self-test can reach.
+* K5: DRC on ECO 2's layout has run on the default 91 of 451 windows only; the further
+  draws (`make eco2-drc-seed`) have not run.
+* Mutant draws of seeds 1 and 2 on ECO 2 have not run; the default draw passed in run 24.
+* Release 1.4, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with all five
+  levels, has not run, and CI with ECO 2's steps has not been timed; the routed
+  campaign's bad case is not in CI.
 * H1 on the released levels: releases 1.1 and 1.2 keep their comparator, whose static
   positions are flipped behind the compare. On the grade's netlist the comparator
   campaign, with its 213 unmodelled faults decided in closed loop, leaves 5,038 of
