@@ -321,8 +321,10 @@ Open, or measured only in part:
   draws (`make eco2-drc-seed`) have not run.
 * Mutant draws of seeds 1 and 2 on ECO 2 have not run; the default draw passed in run 24.
 * Release 1.4, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with all five
-  levels, has not run, and CI with ECO 2's steps has not been timed; the routed
-  campaign's bad case is not in CI.
+  levels, has not run. CI with ECO 2's lock, design and bench checks passed 12 of 12 in
+  13.1 minutes on a clean clone of 92e11e4 with an empty HOME; the routed campaign's bad
+  case (`make revb-comparator-routed-case`) is not in CI, because it needs the routed
+  campaign first.
 * H1 on the released levels: releases 1.1 and 1.2 keep their comparator, whose static
   positions are flipped behind the compare. On the grade's netlist the comparator
   campaign, with its 213 unmodelled faults decided in closed loop, leaves 5,038 of
