@@ -31,6 +31,9 @@ Every valid and ready output of the core domain (``axi_awready``, ``axi_wready``
 ``be_rready``) is low while ``rst_n`` is low, from the moment it falls. No handshake
 completes at a ``clk`` edge while ``rst_n`` is low.
 
+The core does not need ``hclk``. ``hclk`` may stop while ``hresetn`` is low or while
+no AHB-Lite transfer is in progress, and may restart at any phase.
+
 Ports
 -----
 
@@ -164,22 +167,24 @@ A legal request is a single line: ``len`` = 1, ``size`` = 5, burst INCR (1) or W
 B responses come in AW order, legal and illegal writes alike. With ``axi_bready``
 held low, at most 15 writes are accepted: 5 in the B FIFO and its output register, 4
 complete writes waiting for it, 1 in the insert register, 4 in the write-address FIFO
-and 1 in the AW register slice. W beats are accepted
-only for an accepted AW, in AW order. The AXI rule that W may arrive before its AW
-is not supported: the NoC sends AW first.
+and 1 in the AW register slice. W may be valid from the cycle in which its AW is
+valid, and its beats are accepted only after that AW, in AW order. The NoC never
+presents W before its AW.
 
 Writes
 ~~~~~~
 
-An AW is accepted when the write-address FIFO (4 entries) has room, a write-buffer
-line is free (legal writes only) and no BIST start is pending or running. An
-accepted AW does not take a queue entry. The write enters the command queue once
-both beats have been written into the write buffer, and B is sent after that. B is
-posted: a read accepted after B always sees the write's data, because the queue
-keeps same-line order from insertion on.
+An AW is taken into the AW register slice when the slice is empty and no BIST start
+is pending or running. It moves into the write-address FIFO (4 entries) when that
+has room and, for a legal write, a write-buffer line is free. An accepted AW does
+not take a queue entry. The write enters the command queue once both beats have
+been written into the write buffer, and B is sent after that. B is posted: a read
+accepted after B always sees the write's data, because the queue keeps same-line
+order from insertion on.
 
 A sector whose 16 strobes are all set is written. A sector with no strobe set is
-left as it is. A line with a sector that is partly strobed becomes a read-modify-write:
+left as it is. A legal write with no strobe set is sent as a write command with mask
+0000. A line with a sector that is partly strobed becomes a read-modify-write:
 the old line is read from the back end, corrected, merged by byte, re-encoded and
 written back as a whole line. A read-modify-write costs two DRAM line transfers.
 
@@ -227,7 +232,7 @@ Where requests meet
    * - Write-buffer and read-buffer slots
      - Fixed slot schedule. No access contends. Full-rate traffic in any mix keeps one line every two cycles.
    * - Read-modify-write under full-rate writes
-     - Once the old line has returned, the merge takes the write buffer for one line time. ``axi_wready`` and back-end write data wait for it, so the read-modify-write completes in bounded time: its final write command is issued within 256 cycles of its last W beat while the back end takes every command and beat at once.
+     - Once the old line has returned, the merge takes the write buffer for one line time. ``axi_wready`` and back-end write data wait for it, so the read-modify-write completes in bounded time: its final write command is issued within 256 cycles of its last W beat while the back end takes every command and beat at once and returns each line within 16 cycles of its command.
    * - BIST start against traffic
      - New AW and AR are refused at once. W beats of accepted writes, B and R go on. The run starts when the block is idle.
    * - Illegal among legal requests
@@ -249,7 +254,7 @@ in the order in which it accepts them.
    * - ``be_cmd_addr``
      - Line address.
    * - ``be_cmd_tag``
-     - Bits 6:0 are the buffer line. Bit 7 is set on the read of a read-modify-write.
+     - Bits 6:0 are the buffer line, the write-buffer line on both commands of a read-modify-write. Bit 7 is set on the read of a read-modify-write.
    * - ``be_cmd_mask``
      - Sectors to write. 1111 on every read and on the final write of a read-modify-write.
    * - ``be_wdata``, ``be_wcheck``, ``be_wlast``
@@ -350,8 +355,8 @@ and ``ahb_hreadyout`` stays low until it completes.
      - RO
      - [11:0] cycles of the last run.
 
-Unlisted bits read 0 and ignore writes. A legal write to a read-only register gets
-OKAY and has no effect.
+Unlisted bits read 0 and ignore writes. Fields without a listed reset value reset
+to 0. A legal write to a read-only register gets OKAY and has no effect.
 
 Error logs and fault outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,12 +366,13 @@ and each decoded word that is uncorrectable counts once in ECC_UE_COUNT and sets
 flag. On the read path these are the eight words of each legal line read (an illegal
 read is not decoded). In a read-modify-write they are the eight old words, the eight
 new words and the strobe word, each decoded once, whether or not the merge uses its
-bytes. A poisoned word adds no event of its own, since its uncorrectable source was
-already counted. The log
+bytes. A poisoned word adds no event in the merge that writes it. A later read of it
+counts as an uncorrectable word of the read path. The log
 (ERR_ADDR_LO, ERR_ADDR_HI, ERR_INFO) holds the most recent event, but a corrected
 event never overwrites a logged uncorrectable one until the UE flag is cleared. When
 several events come in one cycle, an uncorrectable one is logged first, then the read
-path before the merge, then the lowest word. The strobe word is logged as word 0.
+path before the merge, then the lowest word. The two beats of a line read are decoded
+in successive cycles, beat 0 first. The strobe word is logged as word 0.
 
 ``fault_ecc_ce`` and ``fault_ecc_ue`` follow the CE and UE flags one cycle late. They
 stay high until cleared through FAULT_CLEAR or by a core reset, and a core reset
@@ -379,11 +385,10 @@ Read-modify-write and poisoned words
 
 In a read-modify-write the old line, the new data and the strobe word are each
 decoded. Single errors are corrected and logged. A merged word is written with a
-poisoned check byte, and logged and flagged as uncorrectable, when it keeps any byte
-of an uncorrectable old word or takes any byte of an uncorrectable new word. If the
-strobe word is uncorrectable, all eight words are poisoned. A word whose eight
-strobes are all set takes the new data, and is poisoned only if the new word is
-uncorrectable. A later read of a poisoned word gets SLVERR.
+poisoned check byte when it keeps any byte of an uncorrectable old word or takes
+any byte of an uncorrectable new word. If the strobe word is uncorrectable, all
+eight words are poisoned. A word whose eight strobes are all set takes the new
+data, and is poisoned only if the new word is uncorrectable. A later read of a poisoned word gets SLVERR.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -434,9 +439,10 @@ Lockstep alarm timing
 A legal read whose AR handshake completes at ``clk`` edge T, with no write being
 inserted and a free queue entry, is written into the main copy of the queue at edge
 T+2, and into the checker copy at edge T+4. A flip with ``target`` 0 makes the checker
-copy's state diverge at T+4. A flip with ``target`` 1 makes the main copy's delayed
-state diverge at T+3. ``fault_lockstep`` rises at most 6 edges after the first
-divergent state.
+copy's state diverge at T+4, except on a sector-mask bit (51 to 54), which a read
+does not store, so that flip raises no alarm. A flip with ``target`` 1 makes the
+main copy's delayed state diverge at T+3. ``fault_lockstep`` rises at most 6 edges
+after the first divergent state.
 
 BIST
 ----
@@ -447,7 +453,9 @@ effect. An accepted start sets ``pending`` at a ``clk`` edge. From that edge unt
 ``bist_done`` rises, ``axi_awready`` and ``axi_arready`` are low and no AW or AR
 handshake completes. W beats of accepted writes, B and R go on. The run takes effect
 once the block is idle: queue and write-address FIFO empty, no buffer line allocated,
-and no B, R or back-end write data waiting. ``pending`` then falls and ``busy`` rises.
+and no B, R or back-end write data waiting. On an idle block the run takes effect
+within 16 ``clk`` cycles of the start write's data phase. ``pending`` then falls
+and ``busy`` rises.
 
 A run performs March C- on all 19 buffer macros in parallel (10 operations per
 address, backgrounds all zeros and all ones), then drives a fixed pattern of requests
@@ -499,7 +507,7 @@ Resets
    * - Event
      - Effect
    * - ``rst_n`` low, ``hresetn`` high
-     - Every core register returns to its reset value: configuration, logs, counters, flags, injection, BIST result, queue and buffers. Transactions in flight are discarded, and the NoC and back end must not hold transfers open across the reset. Every AHB transfer that starts while the core is in reset gets ERROR. A transfer waiting when ``rst_n`` falls is described below.
+     - Every core register returns to its reset value: configuration, logs, counters, flags, injection, BIST result, queue and buffers. Transactions in flight are discarded, and the NoC and back end must not hold transfers open across the reset. Every AHB transfer that starts while the core is in reset gets ERROR. A transfer whose address phase ends within two ``clk`` cycles and three ``hclk`` cycles after ``rst_n`` rises can still get ERROR. A transfer waiting when ``rst_n`` falls is described below.
    * - ``hresetn`` low, ``rst_n`` high
      - The core keeps running with its configuration, logs and traffic. An AHB transfer in flight is dropped and changes no register partly: a write has taken effect completely or not at all. The AHB slave answers a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
    * - Both low
@@ -532,3 +540,6 @@ in DRAM line transfers (a read-modify-write is two). That is the sub-channel's 2
 GB/s at 800 MHz, and 28.8 GB/s in the 900 MHz grade (``dfe_900``), whose ports and
 cycle behaviour are the same. The queue holds ``QUEUE_DEPTH`` requests, which sets the reorder window, not the
 peak rate.
+
+The latency from AW or AR to the back-end command is not specified. A write's latency
+varies by one cycle with the write buffer's slot phase.
