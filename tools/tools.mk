@@ -43,7 +43,7 @@ $(PD)/6_route.odb: $(STAMPS)/route
 	@echo "routing: $(PD)/6_route.log"
 	@$(call layout,THREADS=$(ROUTE_THREADS) ODB_IN=$(PD)/5_cts.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_route.def VERILOG_OUT=$(PD)/6_route.v GRT_ODB_OUT=$(PD)/6_global.odb,flow/route.tcl,$(PD)/6_route.log)
 
-ifeq ($(filter $(PD),$(ECO_PD) $(ECO2_PD)),)
+ifneq ($(PD),$(ECO_PD))
 $(PD)/6_final.odb: $(STAMPS)/final
 	@echo "final: $(PD)/6_final.log"
 	@$(call layout,ODB_IN=$(PD)/6_route.odb ODB_OUT=$@ DEF_OUT=$(PD)/6_final.def VERILOG_OUT=$(PD)/6_final.v SPEF_OUT=$(PD)/6_final.spef,flow/final.tcl,$(PD)/6_final.log)
@@ -56,14 +56,6 @@ $(ECO_PD)/6_final.odb: $(ECO_STAMPS)/eco
 	@$(call layout,REPORT_DIR=$(ECO_PD)/reports ROUTE_THREADS=$(ROUTE_THREADS) ODB_IN=$(RELEASE_PD)/6_final.odb \
 	  SPEF_IN=$(RELEASE_PD)/6_final.spef CHAINS_IN=$(RELEASE_PD)/reports/scan_chains.rpt CONES=$(ECO_DIR)/cones.tcl \
 	  ODB_OUT=$@ DEF_OUT=$(ECO_PD)/6_final.def VERILOG_OUT=$(ECO_PD)/6_final.v SPEF_OUT=$(ECO_PD)/6_final.spef,flow/eco1.tcl,$(ECO_PD)/6_final.log)
-
-# ECO 2 on revision B's routed database, by the same script under its own names
-$(ECO2_PD)/6_final.odb: $(ECO2_STAMPS)/eco
-	@mkdir -p $(ECO2_PD)/reports
-	@echo "eco2: $(ECO2_PD)/6_final.log"
-	@$(call layout,REPORT_DIR=$(ECO2_PD)/reports ROUTE_THREADS=$(ROUTE_THREADS) ECO_PREFIX=eco2 ECO_BASE="revision B" ECO_TARGET=eco2 ECO_ROUTE_REPAIR=1 \
-	  ODB_IN=$(REVB_PD)/6_final.odb SPEF_IN=$(REVB_PD)/6_final.spef CHAINS_IN=$(REVB_PD)/reports/scan_chains.rpt CONES=$(ECO2_DIR)/cones.tcl \
-	  ODB_OUT=$@ DEF_OUT=$(ECO2_PD)/6_final.def VERILOG_OUT=$(ECO2_PD)/6_final.v SPEF_OUT=$(ECO2_PD)/6_final.spef,flow/eco1.tcl,$(ECO2_PD)/6_final.log)
 
 # timing views, one corner a session, so that the fast view keeps fast delays
 # laypnr starts the abstract with a "# generated-by:" line that names itself, so that line
