@@ -41,7 +41,7 @@ HANDOFF_CHECK := $(BUILD)/handoff_sdc
 # its routed netlist is proved against its own synthesized netlist.
 CHECKED := $(PD)/4_place
 EQ_GOLDEN :=
-ifneq ($(filter $(PD),$(ECO_PD) $(ECO2_PD)),)
+ifeq ($(PD),$(ECO_PD))
 CHECKED := $(PD)/6_final
 EQ_GOLDEN = $(NETLIST)
 endif
@@ -227,7 +227,7 @@ ci:
 	$(MAKE) --no-print-directory ci-revb > $(BUILD)/ci_revb.log 2>&1 & revision=$$!; \
 	$(MAKE) --no-print-directory ci-eco2 > $(BUILD)/ci_eco2.log 2>&1 & eco2=$$!; \
 	passed=0; failed=0; \
-	for step in ci-signoff ci-eco ci-flow equivalence early check own-checks own-cases eco-fault-sample; do \
+	for step in ci-signoff ci-eco ci-flow equivalence early check own-checks own-cases eco-fault-sample throughput-mixes; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
@@ -650,14 +650,13 @@ revb-signoff: revb-views
 	$(MAKE) --no-print-directory views-check handoff-sdc-check $(REVB_VARS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(REVB).toml $(SIGNOFF_FLAGS)
 
-# functional ECO 2 on revision B
+# ECO 2 of revision B
 # Its patch applies after the revision's, to copies of the files that it touches, taken from
 # the revision's patched copies where those exist, then from ECO 1's, then from the released
-# files. flow/eco1.tcl changes the revision's routed database with the ECO's own names.
+# files. The patched copies go through the whole flow with the revision's floorplan settings.
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_STAMPS := $(ECO2_DIR)/stamps
 ECO2_PATCH := eco/$(ECO2).patch
-ECO2_REGISTERS := eco/$(ECO2).registers
 ECO2_SIGNOFF := signoff/$(ECO2).toml
 ECO2_TOUCHED = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO2_PATCH) 2>/dev/null)
 ECO2_COPIES := $(filter $(ECO2_SRC)/%,$(shell python3 -c 'import json; design = json.load(open("eco/dfe_900b_eco2.json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
@@ -668,9 +667,9 @@ ECO2_VARS = DESIGN=eco/dfe_900b_eco2.json SDC_PREFIX=constraints/$(GRADE) SIGNOF
   SYNTH=$(ECO2_DIR)/synth PD=$(ECO2_PD) VIEWS=$(ECO2_DIR)/views STAMPS=$(ECO2_STAMPS) \
   EQ=$(ECO2_DIR)/equivalence VIEWS_CHECK=$(ECO2_DIR)/views_check HANDOFF_CHECK=$(ECO2_DIR)/handoff_sdc \
   SELFTEST_BENCH=$(ECO2_SELFTEST_BENCH) BENCH_OUT=$(ECO2_DIR)/bench
-REVB_PD := $(REVB_DIR)/pd
+ECO2_ROUTED = $(ECO2_VARS) CHECKED=$(ECO2_PD)/6_final
 
-.PHONY: eco2-source eco2-synth eco2-cones eco2 eco2-equivalence eco2-faults eco2-removed eco2-views eco2-signoff \
+.PHONY: eco2-source eco2-synth eco2-place eco2-route eco2 eco2-equivalence eco2-faults eco2-views eco2-signoff \
   eco2-lockstep-selftest ci-eco2 eco2-drc-seed eco2-drc-windows
 
 eco2-source: $(ECO2_SRC)/patched
@@ -701,16 +700,17 @@ endif
 eco2-synth: $(ECO2_SRC)/patched
 	@$(MAKE) --no-print-directory synth $(ECO2_VARS)
 
-eco2-cones: $(ECO2_SRC)/patched
-	@$(MAKE) --no-print-directory $(ECO2_DIR)/cones.tcl $(ECO2_VARS)
+eco2-place: $(ECO2_SRC)/patched
+	@$(MAKE) --no-print-directory place $(ECO2_VARS)
 
-# the revision's routed database as it stands, then the ECO on it
-eco2: $(REVB_SRC)/patched
-	@$(MAKE) --no-print-directory final $(REVB_VARS)
+eco2-route: $(ECO2_SRC)/patched
+	@$(MAKE) --no-print-directory route $(ECO2_VARS)
+
+eco2: $(ECO2_SRC)/patched
 	@$(MAKE) --no-print-directory gds $(ECO2_VARS)
 
 eco2-equivalence: eco2
-	@$(MAKE) --no-print-directory equivalence $(ECO2_VARS)
+	@$(MAKE) --no-print-directory equivalence $(ECO2_ROUTED)
 
 eco2-views: eco2
 	@$(MAKE) --no-print-directory views $(ECO2_VARS)
@@ -736,52 +736,23 @@ eco2-faults: $(ECO2_SRC)/patched
 	done; \
 	exit $$status
 
-eco2-removed: eco2
-	@cp $(ECO2_PD)/reports/eco_removed.toml eco/$(ECO2).removed.toml
-	@git status --short eco
-
-# registers whose fan-in cone differs between the revision's and the new netlist, and the
-# cells that rebuild those cones in the revision's routed database
-# The cones take four times the default patterns. At the default, a released AND of the
-# write windows took the place of a new net that differs from it in one pattern of 73,728,
-# and the proof of the ECO's routed netlist failed at pat_fail_q.
-ECO2_PATTERNS := 73728
-
-# Sign-off's proof of the routed netlist against the ECO's synthesis left these two registers
-# undecided, where the layout kept revision B's parity cells and synthesis drew the same
-# parity anew, so their cones are rebuilt whole from the ECO's synthesis.
-ECO2_FRESH := u_axi_write.wr_strobe_check[0],u_axi_write.wr_strobe_check[7]
-
-$(ECO2_STAMPS)/cones: $(ECO2_DIR)/synth/$(TOP).v scripts/eco_cones.py $(ECO2_REGISTERS) FORCE
-	$(call stamp,$(ECO2_DIR)/synth/$(TOP).v $(REVB_DIR)/synth/$(TOP).v $(REVB_PD)/6_final.v scripts/eco_cones.py \
-	  $(ECO2_REGISTERS),$(ECO2_PATTERNS) $(ECO2_FRESH))
-
-$(ECO2_DIR)/cones.tcl: $(ECO2_STAMPS)/cones
-	@echo "cones: $(ECO2_DIR)/cones.log"
-	@$(PYTHON_EXE) scripts/eco_cones.py --released $(REVB_DIR)/synth/$(TOP).v --new $(ECO2_DIR)/synth/$(TOP).v \
-	  --layout $(REVB_PD)/6_final.v --lefs "$(LEFS)" --libs "$(SLOW_LIBS)" --registers $(ECO2_REGISTERS) \
-	  --prefix eco2 --patterns $(ECO2_PATTERNS) --fresh "$(ECO2_FRESH)" --report $(ECO2_DIR)/cones.txt --out $@ > $(ECO2_DIR)/cones.log 2>&1 \
-	  || { tail -n 20 $(ECO2_DIR)/cones.log; exit 1; }
-	@tail -n 4 $(ECO2_DIR)/cones.log
-
-$(ECO2_STAMPS)/eco: $(ECO2_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC) FORCE
-	$(call stamp,$(REVB_PD)/6_final.odb $(REVB_PD)/6_final.spef $(REVB_PD)/reports/scan_chains.rpt \
-	  $(ECO2_DIR)/cones.tcl flow/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(SHIFT_SDC))
-
 # the four-state self-test bench on the ECO's RTL, for the deliberate bugs of its sign-off
 eco2-lockstep-selftest:
 	@$(MAKE) --no-print-directory lockstep-selftest $(ECO2_VARS)
 
-# the ECO's lock, design and bench checks, which need only its patched sources
+# the ECO's lock, design and bench checks, then its flow through placement with the gate and
+# the proof of its placed netlist against its RTL
 ci-eco2: $(ECO2_SRC)/patched
 	signoff run -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(ECO2)_ci
+	$(MAKE) --no-print-directory ci-flow equivalence $(ECO2_VARS)
 
 # the views' bad cases ran with the release's views; the checks are the same scripts
-eco2-signoff: eco2
-	$(MAKE) --no-print-directory eco2-equivalence
-	$(MAKE) --no-print-directory views $(ECO2_VARS)
-	$(MAKE) --no-print-directory check $(ECO2_VARS)
-	$(MAKE) --no-print-directory own-checks $(ECO2_VARS)
+# The frozen check reads revision B's routed DEF.
+eco2-signoff: eco2-views
+	$(MAKE) --no-print-directory final $(REVB_VARS)
+	$(MAKE) --no-print-directory check $(ECO2_ROUTED)
+	$(MAKE) --no-print-directory equivalence $(ECO2_ROUTED)
+	$(MAKE) --no-print-directory own-checks $(ECO2_ROUTED)
 	$(MAKE) --no-print-directory views-check handoff-sdc-check $(ECO2_VARS)
 	signoff run -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS)
 
@@ -792,5 +763,14 @@ eco2-drc-seed:
 ECO2_DRC_DIRS ?= $(BUILD)/signoff/$(ECO2)/drc $(sort $(wildcard $(BUILD)/drc_eco2_seed*/drc))
 eco2-drc-windows:
 	@$(PYTHON_EXE) scripts/drc_windows.py $(ECO2_DRC_DIRS) --def $(ECO2_PD)/6_final.def
+
+# cycles per back-end line transfer of every level's RTL under ECO 2's throughput runs, with
+# the level's own clocks, in build/throughput/mixes.txt
+THROUGHPUT_BENCH ?= eco/$(ECO2).json
+
+.PHONY: throughput-mixes
+
+throughput-mixes: eco-source revb-source eco2-source
+	@$(PYTHON_EXE) scripts/throughput_mixes.py --bench-design $(THROUGHPUT_BENCH) --out $(BUILD)/throughput
 
 include tools/tools.mk

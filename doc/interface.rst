@@ -230,7 +230,7 @@ Where requests meet
    * - Commands to one bank
      - A bank is not granted again within ``holdoff`` cycles (CONFIG) of its last grant, and only while ``be_bank_ready`` for it is high. With ``bank_hint`` clear, ``be_bank_ready`` is ignored and the hold-off still applies.
    * - Write-buffer and read-buffer slots
-     - Fixed slot schedule. No access contends. Full-rate traffic in any mix keeps one line every two cycles.
+     - Fixed slot schedule. No access contends.
    * - Read-modify-write under full-rate writes
      - Once the old line has returned, the merge takes the write buffer for one line time. ``axi_wready`` and back-end write data wait for it, so the read-modify-write completes in bounded time: its final write command is issued within 256 cycles of its last W beat while the back end takes every command and beat at once and returns each line within 16 cycles of its command.
    * - BIST start against traffic
@@ -536,9 +536,13 @@ Performance
 -----------
 
 Throughput is one line every two ``clk`` cycles, reads and writes combined, counted
-in DRAM line transfers (a read-modify-write is two). That is the sub-channel's 25.6
-GB/s at 800 MHz, and 28.8 GB/s in the 900 MHz grade (``dfe_900``), whose ports and
-cycle behaviour are the same. The queue holds ``QUEUE_DEPTH`` requests, which sets the reorder window, not the
+in DRAM line transfers (a read-modify-write is two), while the back end takes every
+command and beat at once. That is the sub-channel's 25.6 GB/s at 800 MHz, and 28.8
+GB/s in the 900 MHz grade (``dfe_900``), whose ports and cycle behaviour are the same.
+``dfe_900b_eco2`` keeps it in any mix. The released levels (``dfe``, ``dfe_eco1``,
+``dfe_900`` and ``dfe_900b``) keep it for reads alone and for the testbench's mixed
+workload (half reads, 3% partial writes), and miss it for write-heavy traffic. Their
+figures per mix are in the integration notes (section Throughput by level). The queue holds ``QUEUE_DEPTH`` requests, which sets the reorder window, not the
 peak rate.
 
 The latency from AW or AR to the back-end command is not specified. A write's latency

@@ -1882,20 +1882,24 @@ of this revision.
 ECO 2 on revision B
 -------------------
 
-ECO 2 mends the self-test of revision B's comparator on the revision's routed database,
-the way a part in production is mended for its next mask set. The revision's campaign
-leaves 112 of its 10,382 comparator faults latent, and the trace in section Revision
-``dfe_900b`` (Result) shows that the self-test's sequencing leaves them, not the compare.
-The level is ``dfe_900b_eco2``. Its sign-off configuration
-``signoff/dfe_900b_eco2.toml`` takes the grade's targets (``signoff/dfe_900.limits.toml``),
-and ``eco/dfe_900b_eco2.patch`` applies after ECO 1's and revision B's patches to copies
-of the files that it touches. Clocks, modes, ports, pins, pin orders, outline and
-placement are revision B's.
+ECO 2 mends two things of revision B: the self-test of its comparator and the write
+path's throughput. The revision's campaign leaves 112 of its 10,382 comparator faults
+latent, and the trace in section Revision ``dfe_900b`` (Result) shows that the
+self-test's sequencing leaves them, not the compare. Its write streams miss one line
+every two cycles (subsection Write-path throughput). The level is ``dfe_900b_eco2``. Its
+sign-off configuration ``signoff/dfe_900b_eco2.toml`` takes the grade's targets
+(``signoff/dfe_900.limits.toml``), and ``eco/dfe_900b_eco2.patch`` applies after ECO 1's
+and revision B's patches to copies of the files that it touches. Clocks, modes, ports,
+pins, pin orders and outline are revision B's, and the level is laid out again on the
+revision's floorplan (subsection Layout).
 
-The patch changes ``dfe_lockstep``, the testbench's expected BIST length and the
-four-state self-test bench. The MBIST controller keeps its 40-cycle comparator test:
-the new steps run while the controller waits for the pattern to drain, which the
-comparator can lengthen through ``pat_quiet``, so no other unit changes.
+For the self-test the patch changes ``dfe_lockstep``, the testbench's expected BIST
+length and the four-state self-test bench. The MBIST controller keeps its 40-cycle
+comparator test: the new steps run while the controller waits for the pattern to drain,
+which the comparator can lengthen through ``pat_quiet``. For the throughput it changes
+``dfe_be_link``, ``dfe_merge`` and the one net between them in ``dfe``, and the
+testbench gains four throughput runs. To stay within twelve runs, the bench runs six of
+its other tests in pairs in one simulation each, with both resets between them.
 
 Faults before the change
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2082,30 +2086,104 @@ The 92 new flops are the walking one (72), the step count (9), the count's copy 
 the phase, flag-check, last-check and done registers. The window parity is a 128-input
 XOR tree behind the line decode, the longest new path. Placed and routed, the ECO's
 slack of every changed mission path and of the parity into ``pat_fail_q`` is read from
-the ECO's own timing report and sign-off, at SS in ``func`` and ``mbist``. If the
+the flow's final timing report and sign-off, at SS in ``func`` and ``mbist``. If the
 parity path fails there, the parity and ``windows_open`` are registered one step ahead
 of the fail register, in the BIST alone.
 
-The ECO on the routed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Write-path throughput
+~~~~~~~~~~~~~~~~~~~~~
 
-The ECO is made as ECO 1 was (section ECO 1, The ECO). The patched copies are
-synthesized with the unchanged synthesis script, ``scripts/eco_cones.py`` compares every
-register's fan-in cone with revision B's synthesis and lists the cells that rebuild the
-changed registers' cones, reusing revision B's routed nets that compute the same signal,
-and the ECO stage brings those cells into revision B's routed database. Revision B's
-cells stay in their places and sizes, cells that the rebuilt cones leave dead are
-removed, new cells are placed legally around them, and the touched nets are routed again
-with revision B's grid. A new scan flop joins the chain of the nearest released register
-of the same clock whose chain holds fewer than 400 flops, and the next nearest otherwise.
-Revision B's 48 chains hold up to 373 flops, so the 92 new flops fit. Setup and hold are
-repaired on the new logic as steps of the stage. A released driver whose net gains new
-loads keeps its size, and the repair buffers the new branch instead. The new flops load
-released clock leaves, whose buffers stay as they are, and the stage's timing report and
-sign-off time every released flop on those leaves in every mode. The routed netlist is
-proved equal to the ECO's synthesized netlist. The frozen check holds ports, pins, pin
-order, outline and placement to revision B's routed DEF, with the removed cells as its
-exceptions.
+The block must carry one line every two cycles in any mix, counted in back-end line
+transfers. Revision B and every earlier level reach it for reads alone and for the
+bench's mixed workload, but not for write streams, which the bench's throughput runs
+measure with a back end that takes every command and beat at once and returns each read
+line 20 cycles after its command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix, cycles per back-end line transfer (limit 2.0)
+     - Revision B
+     - ECO 2
+   * - Reads alone
+     - 2.000
+     - 2.000
+   * - Full-line writes alone
+     - 3.000
+     - 2.000
+   * - Partial-line writes alone (a read-modify-write is two transfers)
+     - 6.000
+     - 2.000
+   * - Three full writes to one read
+     - 2.250
+     - 1.500
+   * - Mixed workload (50% reads, 3% partial writes)
+     - 1.481
+     - 1.035
+
+Two limits stop the write path. The write-data FIFO of ``dfe_be_link`` held five beats,
+and a write-buffer line was read only while at most three of them were reserved. A read
+taken in cycle ``t`` puts its beats on ``be_w`` in cycles ``t+5`` and ``t+6``, and its
+reservation ends as each beat is taken. When the next read is due, the reads of the
+three slots before it still hold two, two and one beats, so five beats must be reserved
+at once to read in every slot, and a five-beat FIFO reads two lines in six cycles. ECO 2's
+FIFO holds seven beats (the output register and six entries), and a read is taken while
+at most five are reserved.
+
+The merge held one read-modify-write at a time: it took no old line from its last beat
+until step 7 of that line's merge, and the link's read-data register dropped ``be_rready``
+after each old beat until the beat had left, so the two old beats were two cycles apart.
+A read-modify-write took 12 cycles. ECO 2's merge has two old-line buffers, so that the
+next old line arrives while a merge runs, and reads the new data from the write buffer
+in the cycle of the old line's last beat when the read slot allows, or in the next read
+slot. Its merge reads stay four cycles apart, so that the steps of two merges never meet.
+The merge's single decoder serves the new beats at steps 5 and 6, so the intake takes no
+old beat then. A strobe word with an error reports its event at step 8, so the intake
+also pauses at step 7 in that case. A buffer takes the next beat 0 from step 7 of its
+merge, when its line has been written back. The merge tells the link one cycle ahead
+whether it will take an old beat (``old_ready_next``), and ``be_rready`` stays high
+while the held beat leaves in that cycle. In steady state the old beats arrive in
+cycles ``r+3`` and ``r+4`` of the previous merge's read ``r``, and one read-modify-write
+completes every four cycles, which takes exactly the write buffer's two read slots and
+two write slots of those four cycles.
+
+The write and read credits (8 and 32), the lines held at once (33 and 50), the bound on
+a read-modify-write's final command, the BIST length and the alarm latency stay as they
+are. A merged word is still poisoned by the same rule, every decoded word still counts
+once, and the merge still reports at most one event per cycle. Its events come in the
+order in which the words are decoded, so the old words of a line can now be logged
+after the new words of the line before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis at 1.111 ns, SS
+     - ECO 2 without the mend
+     - ECO 2
+   * - Cells
+     - 79,738
+     - 84,712
+   * - Flops on ``clk``
+     - 17,620
+     - 18,774
+
+The link gains 578 flops (two beats of data, check bytes and last flag) and the merge 576
+(the second old-line buffer and its line and address). The 18,774 ``clk`` flops need 47
+scan chains of at most 400 beside the ``hclk`` chain, which the 48 scan ports allow, and
+the longest chain holds 400 flops. The merge's read request now depends on the link's
+old-beat valid in the same cycle, through the write buffer's read select into the link's
+write-data reservation. Sign-off times that path with the rest.
+
+Layout
+~~~~~~
+
+Because the throughput mend changes the fan-in cones of over 4,000 registers of the link,
+the merge and the write buffer, against 206 for the self-test alone, ECO 2 is not made on
+revision B's routed database. The patched copies go through the whole flow with revision
+B's floorplan settings (``flow/dfe_900b.tcl``): the same outline, pins, pin orders, macro
+places and grid with 0.312 um M5 straps, and its own placement, clock tree and routing.
+The frozen check holds ports, pins, pin order and outline to revision B's routed DEF, and
+the routed netlist is proved equal to the RTL.
 
 Campaign
 ~~~~~~~~
@@ -2117,8 +2195,8 @@ Its fault list takes the D cones of ``fault_q``, ``group_q``, ``parity_group_q``
 ``pat_quiet`` and of every register that the ECO adds or changes. A fault that changes
 ``pat_quiet`` or any other output to the controller or the checker copy is unmodelled and
 goes to the closed loop, in which the whole bench, controller included, answers it.
-The routed netlist keeps revision B's cells wherever a cone did not change, so its counts
-can differ from the synthesized netlist's. The scan enable and scan input pins of the
+The routed netlist carries the flow's repair and hold buffers and resized cells, so its
+counts can differ from the synthesized netlist's. The scan enable and scan input pins of the
 comparator's flops are in the routed list, held in functional mode. The goal is no
 latent fault. A fault that stays latent is listed here and in the README with its
 reason, and a fault claimed safe has a derivation that the campaign checks.

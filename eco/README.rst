@@ -142,59 +142,38 @@ of those left.
 ECO 2 on revision B
 -------------------
 
-ECO 2 changes the lockstep's self-test of revision B on the revision's routed database
-(``build/dfe_900b/pd/6_final.odb``), by the method and the scripts of ECO 1. Its products go
-under ``build/dfe_900b_eco2``.
+ECO 2 changes the lockstep's self-test and the write path of revision B. The write path's
+change alters the fan-in cones of over 4,000 registers, so the level is not made on the
+revision's routed database: its patched copies go through the whole flow with revision B's
+floorplan settings, and its products go under ``build/dfe_900b_eco2``.
 
 ====================================== =========================================================
 File                                   Content
 ====================================== =========================================================
 ``eco/dfe_900b_eco2.patch``            The change of the RTL and tests, applied after revision
                                        B's
-``eco/dfe_900b_eco2.registers``        The registers whose next state the change alters, and
-                                       the new ones
 ``eco/dfe_900b_eco2.json``             Revision B's design description with the patched copies
-                                       under ``build/dfe_900b_eco2/src``
-``eco/dfe_900b_eco2.removed.toml``     The revision's cells that the ECO removes, copied by
-                                       ``make eco2-removed``
+                                       under ``build/dfe_900b_eco2/src`` and the bench's own runs
 ``eco/faults/dfe_900b_eco2/``          Revision B's deliberate bugs on files that the patch
                                        touches, on the patched copies, and the ECO's own
-``signoff/dfe_900b_eco2.toml``         The sign-off configuration of the ECO
+``signoff/dfe_900b_eco2.toml``         The sign-off configuration of the level
 ====================================== =========================================================
 
 The patch applies to copies taken from revision B's patched copies where those exist, then
 from ECO 1's, then from the released files, and ``scripts/check_eco_design.py`` holds
-``eco/dfe_900b_eco2.json`` to ``revb/design.json``. The targets are ECO 1's with the prefix ``eco2``
-(``eco2-source``, ``eco2-synth``, ``eco2-cones``, ``eco2``, ``eco2-equivalence``,
-``eco2-views``, ``eco2-removed``, ``eco2-faults`` and ``eco2-signoff``), with ``ci-eco2`` for
-the lock, design and bench checks. ``ECO2_VARS`` in the Makefile points the release's rules at
-the ECO's folder with the grade's constraints (``constraints/dfe_900_*.sdc``) and revision B's
-level settings, so that ``make check`` holds the ECO to the revision's 0.312 um M5 straps. The
-lockstep self-test bench is the patch's own ``tests/lockstep_selftest_tb.sv`` if it carries
-one, and ECO 1's otherwise.
+``eco/dfe_900b_eco2.json`` to ``revb/design.json``, except for the bench's runs. The targets
+are revision B's with the prefix ``eco2`` (``eco2-source``, ``eco2-synth``, ``eco2-place``,
+``eco2-route``, ``eco2``, ``eco2-equivalence``, ``eco2-views``, ``eco2-faults`` and
+``eco2-signoff``), with ``ci-eco2`` for the lock, design and bench checks and the flow through
+placement. ``ECO2_VARS`` in the Makefile points the release's rules at the level's folder with
+the grade's constraints (``constraints/dfe_900_*.sdc``) and revision B's level settings, so that
+the layout and ``make check`` keep the revision's 0.312 um M5 straps. The lockstep self-test
+bench is the patch's own ``tests/lockstep_selftest_tb.sv``.
 
-``scripts/eco_cones.py`` compares revision B's synthesized netlist with the ECO's, reuses nets
-of the revision's routed netlist and names the new cells and nets with ``--prefix eco2``. It
-runs 73,728 random patterns for ECO 2, four times the default. At the default, a released AND
-of the write windows took the place of a new net that differs from it in one pattern of
-73,728, and the proof of the routed netlist failed at ``u_lockstep.pat_fail_q``. The list
-holds all 64 group flags, because the patch ORs a stage of the quiet phase's walking one into
-each of them, although the random patterns show some of them as changed in structure alone.
-
-``flow/eco1.tcl`` takes the prefix of new nets (``ECO_PREFIX``), the label of the base in
-``eco.rpt`` (``ECO_BASE``) and the make target named in the removed list (``ECO_TARGET``) from
-the environment, with ECO 1's values by default. New registers join the chains of revision B,
-whose lengths are held to ``build/dfe_900b/pd/reports/scan_chains.rpt``.
-
-ECO 2 sets ``ECO_ROUTE_REPAIR=1``, which adds two steps that ECO 1 does not take. After the
-incremental global route the new logic is repaired again on the global routes, with the
-released cells and nets held, because the estimate at placement gave the slowest new paths
-(the group flags' OR trees and the window parity into ``pat_fail_q``) about 40 ps more slack
-than extraction after the route. After the detailed route the layout is extracted, and each
-net over a slew or capacitance limit gets a buffer half way between its driver and its loads
-and is routed again, with every other cell held. The router moves released wires aside for
-the new ones, and in the first layouts it took a released two-pin net of about 40 um around
-the new cells to 97 um, past its driver's slew limit (``eco_route_limits.rpt``).
+The ECO stage on revision B's routed database that built this level before the write path's
+change (``make eco2`` with ``eco/dfe_900b_eco2.registers``, ``ECO_PREFIX=eco2`` and
+``ECO_ROUTE_REPAIR=1`` of ``flow/eco1.tcl``) runs at commit f34e91d. Its options stay in
+``flow/eco1.tcl`` and ``scripts/eco_cones.py``, and no target of the build uses them.
 
 ``make eco2-faults`` carries every deliberate bug of ``signoff/dfe_900b.toml`` that falls on a
 file the patch touches over to the patched copies, as ``scripts/eco_faults.sh`` does for ECO 1.
@@ -206,7 +185,7 @@ off the part of the quiet phase that would otherwise catch the bug itself:
 
 The sign-off configuration has revision B's modes, limits, macro, inserted scan, crossings and
 allowances, and ECO 1's goals on the alarm and BIST lengths. Its frozen check starts from the
-revision's routed DEF and keeps the ports, pins, pin order, outline and placement, with the
-removed cells as exceptions. ``make signoff`` ends with ``make eco2-signoff``. After ``make
-eco2``, ``make eco2-drc-seed SEED=N`` runs the deck on a further draw of the ECO's windows into
-``build/drc_eco2_seedN``, and ``make eco2-drc-windows`` names the windows covered so far.
+revision's routed DEF and keeps the ports, pins, pin order and outline. ``make signoff`` ends
+with ``make eco2-signoff``. After ``make eco2``, ``make eco2-drc-seed SEED=N`` runs the deck on
+a further draw of the level's windows into ``build/drc_eco2_seedN``, and ``make
+eco2-drc-windows`` names the windows covered so far.

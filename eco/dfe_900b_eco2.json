@@ -17,9 +17,9 @@
     "rtl/dfe_axi_read.sv",
     "rtl/dfe_wbuf.sv",
     "rtl/dfe_rbuf.sv",
-    "rtl/dfe_merge.sv",
-    "rtl/dfe_be_link.sv",
-    "rtl/dfe.sv"
+    "build/dfe_900b_eco2/src/rtl/dfe_merge.sv",
+    "build/dfe_900b_eco2/src/rtl/dfe_be_link.sv",
+    "build/dfe_900b_eco2/src/rtl/dfe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -61,17 +61,17 @@
     "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload",
-      "+test=order",
-      "+test=backpressure",
+      "+test=throughput +mix=reads",
+      "+test=throughput +mix=full_writes",
+      "+test=throughput +mix=partial_writes",
+      "+test=throughput +mix=three_writes_one_read",
+      "+test=order +then=backpressure",
       "+test=ecc",
       "+test=lockstep",
       "+test=mbist",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=illegal",
-      "+test=regs",
-      "+test=bist_refusal",
-      "+test=occupancy"
+      "+test=reset_core +then=reset_fabric",
+      "+test=illegal +then=regs",
+      "+test=bist_refusal +then=occupancy"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,3 +1,92 @@
+--- a/rtl/dfe.sv
++++ b/rtl/dfe.sv
+@@ -256,6 +256,7 @@
+   // merge
+   logic         old_valid;
+   logic         old_ready;
++  logic         old_ready_next;
+   logic [255:0] old_data;
+   logic [31:0]  old_check;
+   logic         old_last;
+@@ -657,6 +658,7 @@
+     .rst_n                (rst_core_n),
+     .old_valid            (old_valid),
+     .old_ready            (old_ready),
++    .old_ready_next       (old_ready_next),
+     .old_data             (old_data),
+     .old_check            (old_check),
+     .old_last             (old_last),
+@@ -736,6 +738,7 @@
+     .old_line       (old_line),
+     .old_addr       (old_addr),
+     .old_ready      (old_ready),
++    .old_ready_next (old_ready_next),
+     .fill_valid     (fill_valid),
+     .fill_last      (fill_last),
+     .fill_line      (fill_line),
+--- a/rtl/dfe_be_link.sv
++++ b/rtl/dfe_be_link.sv
+@@ -56,6 +56,7 @@
+   output logic [6:0]   old_line,
+   output logic [33:0]  old_addr,
+   input  logic         old_ready,
++  input  logic         old_ready_next,
+ 
+   output logic         fill_valid,
+   output logic         fill_last,
+@@ -77,7 +78,7 @@
+   localparam int COMMANDS = 3;
+   localparam int RETURNS = 32;
+   localparam int WRITES = 8;
+-  localparam int BEATS = 5;
++  localparam int BEATS = 7;
+ 
+   // bank state, registered on entry
+   always_ff @(posedge clk) begin
+@@ -216,8 +217,8 @@
+   end
+ 
+   // read data register
+-  // an old line for the merge holds be_rready low until it has left, so the
+-  // register needs no skid
++  // an old line for the merge holds be_rready low unless the merge takes it in the
++  // next cycle, so the register needs no skid
+   logic [255:0] main_data;
+   logic [31:0]  main_check;
+   logic         main_next;
+@@ -234,7 +235,7 @@
+       rready_q <= 1'b0;
+       main_valid <= 1'b0;
+     end else begin
+-      rready_q <= !(main_next && old_next);
++      rready_q <= !(main_next && old_next) || old_ready_next;
+       main_valid <= main_next;
+     end
+   end
+@@ -284,8 +285,8 @@
+   logic         out_valid;
+   logic         out_load;
+   logic [2:0]   held;
+-  logic [1:0]   held_read;
+-  logic [1:0]   held_write;
++  logic [2:0]   held_read;
++  logic [2:0]   held_write;
+   logic [255:0] held_data [BEATS - 1];
+   logic [31:0]  held_check [BEATS - 1];
+   logic         held_last [BEATS - 1];
+@@ -321,8 +322,10 @@
+       if (out_load)
+         out_valid <= held != 3'd0 || wb_beat_valid;
+       held <= held + 3'(wb_beat_valid && !to_out) - 3'(out_load && held != 3'd0);
+-      held_write <= held_write + 2'(wb_beat_valid && !to_out);
+-      held_read <= held_read + 2'(out_load && held != 3'd0);
++      if (wb_beat_valid && !to_out)
++        held_write <= held_write == 3'(BEATS - 2) ? 3'd0 : held_write + 3'd1;
++      if (out_load && held != 3'd0)
++        held_read <= held_read == 3'(BEATS - 2) ? 3'd0 : held_read + 3'd1;
+       wb_free_valid <= w_free;
+       wcredit_return <= w_free;
+     end
 --- a/rtl/dfe_lockstep.sv
 +++ b/rtl/dfe_lockstep.sv
 @@ -122,6 +122,12 @@
@@ -213,9 +302,386 @@
 +  assign pat_fail = pat_fail_q || !test_done_q;
  
  endmodule
+--- a/rtl/dfe_merge.sv
++++ b/rtl/dfe_merge.sv
+@@ -4,6 +4,7 @@
+ 
+   input  logic         old_valid,
+   output logic         old_ready,
++  output logic         old_ready_next,
+   input  logic [255:0] old_data,
+   input  logic [31:0]  old_check,
+   input  logic         old_last,
+@@ -41,51 +42,81 @@
+   localparam logic [1:0] SOURCE_NEW = 2'd2;
+   localparam logic [1:0] SOURCE_STROBE = 2'd3;
+ 
+-  // old line intake
+-  logic        busy;
+-  logic        collecting;
+-  logic        old_take;
+-  logic [33:0] line_addr;
+-  logic [9:1]  step;
+-  logic        read_take;
++  // old line intake into two buffers, so that the next old line arrives while a merge runs
++  logic             old_take;
++  logic             first_take;
++  logic             last_take;
++  logic             read_take;
++  logic             collecting;
++  logic             collecting_next;
++  logic             fill_buf;
++  logic             fill_next;
++  logic             read_buf;
++  logic [1:0]       held;
++  logic [1:0]       held_next;
++  logic [1:0]       full;
++  logic [1:0][6:0]  buf_line;
++  logic [1:0][33:0] buf_addr;
++  logic [9:1]       step;
++  logic [9:1]       step_buf;
++  logic             strobe_event;
+ 
+-  assign old_ready = ~busy;
+   assign old_take = old_valid & old_ready;
++  assign first_take = old_take & ~old_last;
++  assign last_take = old_take & old_last;
+   assign read_take = merge_read_valid & merge_read_ready;
+ 
+-  always_ff @(posedge clk) begin
+-    if (old_take && !old_last) begin
+-      line_addr <= old_addr;
+-      merge_read_line <= old_line;
++  // a buffer takes the next beat 0 once its line has been merged, at step 7
++  always_comb begin
++    collecting_next = first_take | (collecting & ~last_take);
++    fill_next = fill_buf ^ last_take;
++    for (int b = 0; b < 2; b++) begin
++      held_next[b] = (held[b] & ~(step[7] & step_buf[7] == 1'(b))) | (first_take & fill_buf == 1'(b));
+     end
+   end
+ 
+-  // step k is high k cycles after the write buffer took the read
++  // The decoder serves the new beats at steps 5 and 6, and an erroneous strobe word takes
++  // the event slot at step 8, so the intake pauses in the cycles before them.
++  assign old_ready_next = ~step[4] & ~step[5] & ~(step[6] & strobe_event)
++                          & (collecting_next | ~held_next[fill_next] | (step[6] & step_buf[6] == fill_next));
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      busy <= 1'b0;
++      old_ready <= 1'b0;
+       collecting <= 1'b0;
+-      merge_read_valid <= 1'b0;
++      fill_buf <= 1'b0;
++      read_buf <= 1'b0;
++      held <= '0;
++      full <= '0;
+       step <= '0;
+     end else begin
+-      step <= {step[8:1], read_take};
+-      if (old_take) begin
+-        collecting <= ~old_last;
+-      end
+-      if (old_take && old_last) begin
+-        busy <= 1'b1;
+-        merge_read_valid <= 1'b1;
+-      end else begin
+-        if (read_take) begin
+-          merge_read_valid <= 1'b0;
+-        end
+-        if (step[7]) begin
+-          busy <= 1'b0;
+-        end
++      old_ready <= old_ready_next;
++      collecting <= collecting_next;
++      fill_buf <= fill_next;
++      held <= held_next;
++      if (last_take)
++        full[fill_buf] <= 1'b1;
++      if (read_take) begin
++        full[read_buf] <= 1'b0;
++        read_buf <= ~read_buf;
+       end
++      step <= {step[8:1], read_take};
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    step_buf <= {step_buf[8:1], read_buf};
++    if (first_take) begin
++      buf_line[fill_buf] <= old_line;
++      buf_addr[fill_buf] <= old_addr;
++    end
++  end
++
++  // The write buffer is read in the cycle of the last old beat where its slot allows, and
++  // reads stay four cycles apart, so that the steps of two merges never meet.
++  assign merge_read_valid = ~step[2] & (full[read_buf] | (last_take & fill_buf == read_buf));
++  assign merge_read_line = buf_line[read_buf];
++
+   // check bytes of new beat 1, which the next read replaces
+   logic [31:0] new_check;
+ 
+@@ -127,16 +158,16 @@
+     );
+   end
+ 
+-  logic [7:0][63:0] old_word;
+-  logic [7:0]       old_ue;
+-  logic [3:0][63:0] new_word;
+-  logic [3:0]       new_ue;
++  logic [1:0][7:0][63:0] old_word;
++  logic [1:0][7:0]       old_ue;
++  logic [3:0][63:0]      new_word;
++  logic [3:0]            new_ue;
+ 
+   always_ff @(posedge clk) begin
+     for (int j = 0; j < 4; j++) begin
+       if (old_take) begin
+-        old_word[j + (old_last ? 4 : 0)] <= decode_out[64 * j +: 64];
+-        old_ue[j + (old_last ? 4 : 0)] <= decode_ue[j];
++        old_word[fill_buf][j + (old_last ? 4 : 0)] <= decode_out[64 * j +: 64];
++        old_ue[fill_buf][j + (old_last ? 4 : 0)] <= decode_ue[j];
+       end
+     end
+     if (step[5] || step[6]) begin
+@@ -170,11 +201,14 @@
+   end
+ 
+   // merge by byte and encode, beat 0 at step 6 and beat 1 at step 7
++  logic             merge_buf;
+   logic [3:0][63:0] merged;
+   logic [3:0][7:0]  merged_check;
+   logic [3:0]       poison;
+   logic [31:0]      held_check;
+ 
++  assign merge_buf = step[7] ? step_buf[7] : step_buf[6];
++
+   always_comb begin
+     for (int j = 0; j < 4; j++) begin
+       logic [2:0] word;
+@@ -182,10 +216,10 @@
+       word = 3'(j + (step[7] ? 4 : 0));
+       strobes = strobe_word[8 * word +: 8];
+       for (int b = 0; b < 8; b++) begin
+-        merged[j][8 * b +: 8] = strobes[b] ? new_word[j][8 * b +: 8] : old_word[word][8 * b +: 8];
++        merged[j][8 * b +: 8] = strobes[b] ? new_word[j][8 * b +: 8] : old_word[merge_buf][word][8 * b +: 8];
+       end
+       poison[j] = strobe_ue
+-                  || (!(&strobes) && old_ue[word])
++                  || (!(&strobes) && old_ue[merge_buf][word])
+                   || ((|strobes) && new_ue[j]);
+     end
+   end
+@@ -211,7 +245,7 @@
+   assign merge_claim = step[5] | step[6];
+   assign merge_write_valid = step[6] | step[7];
+   assign merge_write_second = step[7];
+-  assign merge_write_line = merge_read_line;
++  assign merge_write_line = buf_line[merge_buf];
+   assign merge_write_data = merged;
+   assign merge_write_check = {merged_check, held_check};
+ 
+@@ -226,7 +260,7 @@
+ 
+   always_ff @(posedge clk) begin
+     if (step[7]) begin
+-      rmw_done_buf <= merge_read_line;
++      rmw_done_buf <= buf_line[step_buf[7]];
+     end
+   end
+ 
+@@ -234,10 +268,11 @@
+   logic            flags_valid;
+   logic [1:0]      flags_source;
+   logic [2:0]      flags_base;
++  logic            flags_buf;
+   logic [3:0]      flags_ce;
+   logic [3:0]      flags_ue;
+   logic [3:0][7:0] flags_syndrome;
+-  logic            strobe_pending;
++  logic            strobe_slot;
+   logic            strobe_ce;
+   logic            strobe_flag_ue;
+   logic [7:0]      strobe_flag_syndrome;
+@@ -245,20 +280,15 @@
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       flags_valid <= 1'b0;
+-      strobe_pending <= 1'b0;
+     end else begin
+       flags_valid <= old_take | step[5] | step[6];
+-      if (step[4]) begin
+-        strobe_pending <= 1'b1;
+-      end else if (!flags_valid) begin
+-        strobe_pending <= 1'b0;
+-      end
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+     flags_source <= old_take ? SOURCE_OLD : SOURCE_NEW;
+     flags_base <= (old_take ? old_last : step[6]) ? 3'd4 : 3'd0;
++    flags_buf <= old_take ? fill_buf : (step[5] ? step_buf[5] : step_buf[6]);
+     flags_ce <= decode_ce;
+     flags_ue <= decode_ue;
+     flags_syndrome <= decode_syndrome;
+@@ -269,11 +299,15 @@
+     end
+   end
+ 
++  assign strobe_event = strobe_ce | strobe_flag_ue;
++  assign strobe_slot = step[8] & strobe_event;
++
+   logic [3:0]      event_ce;
+   logic [3:0]      event_ue;
+   logic [3:0][7:0] event_syndrome;
+   logic [2:0]      event_base;
+   logic [1:0]      event_source;
++  logic            event_buf;
+   logic [1:0]      pick;
+   logic            pick_ue;
+ 
+@@ -284,12 +318,14 @@
+       event_syndrome = flags_syndrome;
+       event_base = flags_base;
+       event_source = flags_source;
++      event_buf = flags_buf;
+     end else begin
+-      event_ce = {3'd0, strobe_pending & strobe_ce};
+-      event_ue = {3'd0, strobe_pending & strobe_flag_ue};
++      event_ce = {3'd0, strobe_slot & strobe_ce};
++      event_ue = {3'd0, strobe_slot & strobe_flag_ue};
+       event_syndrome = {24'd0, strobe_flag_syndrome};
+       event_base = 3'd0;
+       event_source = SOURCE_STROBE;
++      event_buf = step_buf[8];
+     end
+   end
+ 
+@@ -316,14 +352,14 @@
+     merge_event_ce_count <= 3'(event_ce[0]) + 3'(event_ce[1]) + 3'(event_ce[2]) + 3'(event_ce[3]);
+     merge_event_ue_count <= 3'(event_ue[0]) + 3'(event_ue[1]) + 3'(event_ue[2]) + 3'(event_ue[3]);
+     merge_event_log <= {pick_ue, event_base + 3'(pick), event_syndrome[pick], event_source};
+-    merge_event_addr <= line_addr;
++    merge_event_addr <= buf_addr[event_buf];
+   end
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       merge_idle <= 1'b0;
+     end else begin
+-      merge_idle <= ~busy & ~collecting & ~old_take & ~(|step) & ~flags_valid & ~strobe_pending;
++      merge_idle <= ~(|held) & ~(|full) & ~collecting & ~old_take & ~(|step) & ~flags_valid;
+     end
+   end
+ 
 --- a/tb/dfe_tb.sv
 +++ b/tb/dfe_tb.sv
-@@ -1589,7 +1589,7 @@
+@@ -276,6 +276,12 @@
+   longint   address_handshakes;
+   axi_stream   stream;
+   dfe_traffic  traffic;
++  string    then_name;
++  bit       w_after_aw;
++  bit       throughput_on;
++  longint   ready_low_cycles;
++  bit       line_measured;
++  real      line_cycles;
+ 
+   initial begin
+     rst_n = 0;
+@@ -297,6 +303,11 @@
+     address_handshakes = 0;
+     trace = $test$plusargs("trace");
+     passed = 0;
++    w_after_aw = 0;
++    throughput_on = 0;
++    ready_low_cycles = 0;
++    line_measured = 0;
++    line_cycles = 0.0;
+   end
+ 
+   // port monitor, which takes each handshake from the values just before the edge
+@@ -671,6 +682,9 @@
+     return text;
+   endfunction
+ 
++  // throughput bound
++  localparam real LINE_CYCLES_MAX = 2.0;
++
+   task automatic finish_run(bit lockstep_allowed = 0);
+     wait_idle("drain at the end of the run");
+     check_memory("end of run");
+@@ -679,30 +693,28 @@
+       mismatch("fault_lockstep", "0 with no injection", $sformatf("%b", fault_lockstep));
+     $display("run %s: %0d AW, %0d AR, %0d back-end commands, %0d core cycles", test_name, model.aw_count, model.ar_count,
+              model.cmd_count, cycle);
++    if (line_measured && line_cycles > LINE_CYCLES_MAX)
++      mismatch("cycles_per_line", $sformatf("at most %0.3f core cycles per back-end line transfer", LINE_CYCLES_MAX),
++               $sformatf("%0.3f", line_cycles));
++    if (then_name != "")
++      return;
+     passed = 1;
+     $finish;
+   endtask
+ 
+   // runs
+ 
+-  task automatic test_workload();
+-    int requests;
++  // cycles per back-end command between the 10th and the 90th percentile of a run's commands
++  task automatic measure_lines(string what, int transfers);
+     int first;
+     int last;
+     longint start_cycle;
+     longint end_cycle;
+     int start_count;
+     int end_count;
+-    real per_line;
+-    requests = 8000;
+-    void'($value$plusargs("requests=%d", requests));
+-    watchdog_limit = cycle + 12 * requests + 20000;
+-    u_backend.read_latency = 16;
+-    u_backend.bank_busy = 3;
+-    model.holdoff_check = 3;
+-    traffic.random_traffic(requests, 50, 3, 64, 16);
+-    first = requests / 10;
+-    last = requests - requests / 10;
++    first = transfers / 10;
++    last = transfers - transfers / 10;
++    step = {what, " measurement"};
+     while (model.cmd_count < first)
+       @(negedge clk);
+     start_cycle = cycle;
+@@ -711,9 +723,22 @@
+       @(negedge clk);
+     end_cycle = cycle;
+     end_count = model.cmd_count;
+-    per_line = real'(end_cycle - start_cycle) / real'(end_count - start_count);
+-    $display("workload: %0d back-end line transfers in %0d core cycles", end_count - start_count, end_cycle - start_cycle);
+-    $display("FIGURE cycles_per_line %0.3f", per_line);
++    line_cycles = real'(end_cycle - start_cycle) / real'(end_count - start_count);
++    line_measured = 1;
++    $display("%s: %0d back-end line transfers in %0d core cycles", what, end_count - start_count, end_cycle - start_cycle);
++    $display("FIGURE cycles_per_line %0.3f", line_cycles);
++  endtask
++
++  task automatic test_workload();
++    int requests;
++    requests = 8000;
++    void'($value$plusargs("requests=%d", requests));
++    watchdog_limit = cycle + 12 * requests + 20000;
++    u_backend.read_latency = 16;
++    u_backend.bank_busy = 3;
++    model.holdoff_check = 3;
++    traffic.random_traffic(requests, 50, 3, 64, 16);
++    measure_lines("workload", requests);
+     wait_idle("workload drain");
+     check_ecc_state("workload");
+     reg_expect(REG_STATUS, 32'h0);
+@@ -1589,7 +1614,7 @@
    endtask
  
    // the march and the scheduler pattern are fixed and the back-end link is held, so every run takes the same time
@@ -224,6 +690,197 @@
  
    task automatic bist_figure(longint effect_bound, string what);
      logic [31:0] cycles_value;
+@@ -2569,16 +2594,7 @@
+ 
+   // run selection
+ 
+-  initial begin
+-    model = new();
+-    void'($value$plusargs("write_limit=%d", model.write_limit));
+-    void'($value$plusargs("read_limit=%d", model.read_limit));
+-    stream = new();
+-    u_axi.stream = stream;
+-    traffic = new(stream, model);
+-    if (!$value$plusargs("test=%s", test_name))
+-      test_name = "workload";
+-    power_on_reset();
++  task automatic run_test();
+     case (test_name)
+       "workload":     test_workload();
+       "order":        test_order();
+@@ -2594,10 +2610,172 @@
+       "regs":         test_regs();
+       "bist_refusal": test_bist_refusal();
+       "occupancy":    test_occupancy();
++      "throughput":   test_throughput();
+       default: mismatch("plusargs", "a known +test", test_name);
+     endcase
++  endtask
++
++  function automatic void new_bench();
++    model = new();
++    void'($value$plusargs("write_limit=%d", model.write_limit));
++    void'($value$plusargs("read_limit=%d", model.read_limit));
++    stream = new();
++    u_axi.stream = stream;
++    traffic = new(stream, model);
++  endfunction
++
++  // both resets, an empty back-end memory and the bench's starting state, as at time 0
++  task automatic restart_bench();
++    @(negedge clk);
++    rst_n = 0;
++    hresetn = 0;
++    monitor_on = 0;
++    reset_check_on = 0;
++    cycles(2);
++    set_traffic_knobs(0, 0);
++    u_axi.hold_aw = 0;
++    u_axi.hold_w = 0;
++    u_axi.hold_ar = 0;
++    u_axi.hold_b = 0;
++    u_axi.hold_r = 0;
++    u_axi.reset_drive = 0;
++    u_axi.go_on_release = 0;
++    u_backend.read_latency = 12;
++    u_backend.rmw_latency = 0;
++    u_backend.bank_busy = 0;
++    u_backend.w_beats_allowed = -1;
++    u_backend.hold_cmd = 0;
++    u_backend.hold_w = 0;
++    u_backend.hold_r = 0;
++    u_backend.reset_drive = 0;
++    u_backend.bank_forced_low = '0;
++    u_backend.bank_random = 0;
++    u_backend.flush();
++    u_backend.memory.delete();
++    u_backend.checks.delete();
++    u_ahb.go_on_release = 0;
++    fakeram7_faults::stuck_bit = -1;
++    hclk_period = 2.49;
++    hclk_stretch = 0.0;
++    watchdog_limit = cycle + 200000;
++    lockstep_previous = 0;
++    lockstep_armed = 0;
++    lockstep_rise = -1;
++    bist_done_previous = 0;
++    bist_done_rise = -1;
++    last_response_cycle = 0;
++    north_handshakes = 0;
++    address_handshakes = 0;
++    refusal_watch = 0;
++    refusal_edge = -1;
++    refusal_last_ar = -1;
++    refusal_late_ars = 0;
++    refusal_offered = 0;
++    write_lines_peak = 0;
++    read_lines_peak = 0;
++    line_measured = 0;
++    ready_low_cycles = 0;
++    new_bench();
++    power_on_reset();
++  endtask
++
++  initial begin
++    new_bench();
++    if (!$value$plusargs("test=%s", test_name))
++      test_name = "workload";
++    void'($value$plusargs("then=%s", then_name));
++    power_on_reset();
++    run_test();
++
++    // a joined run
++    $display("run %s done, %s follows", test_name, then_name);
++    test_name = then_name;
++    then_name = "";
++    restart_bench();
++    run_test();
++  end
++
++  // throughput of one request mix in steady state
++
++  localparam int THROUGHPUT_REQUESTS = 1200;
++
++  // the master presents a W item with hold 0 at once and one with hold N only from N cycles after
++  // its AW handshake, so its hold_w is set here instead, half a cycle ahead of the edge at which it
++  // takes its next beat
++  always @(negedge clk) begin
++    if (w_after_aw)
++      u_axi.hold_w = stream.w.size() > 0 && stream.aw_done <= stream.w[0].aw_index
++                     && !(stream.aw_done == stream.w[0].aw_index && axi_awvalid && axi_awready);
++  end
++
++  // stimulus readies
++  always @(posedge clk) begin
++    if (throughput_on && rst_n && !(axi_bready && axi_rready && be_cmd_ready && be_wready && &be_bank_ready))
++      ready_low_cycles++;
+   end
+ 
++  function automatic line_data_t preload_line(logic [33:0] line);
++    line_data_t data;
++    data = traffic.random_line();
++    u_backend.poke(line, data, encode_line(data));
++    return data;
++  endfunction
++
++  // writes go to new lines from row 0 and reads to preloaded lines, each bank in turn
++  task automatic test_throughput();
++    string mix;
++    logic [33:0] read_lines[$];
++    line_data_t read_data[$];
++    int reads;
++    int writes;
++    int transfers;
++    watchdog_limit = cycle + 16 * THROUGHPUT_REQUESTS + 20000;
++    u_backend.read_latency = 20;
++    model.holdoff_check = 3;
++    void'($value$plusargs("mix=%s", mix));
++    case (mix)
++      "reads":                 reads = THROUGHPUT_REQUESTS;
++      "full_writes":           reads = 0;
++      "partial_writes":        reads = 0;
++      "three_writes_one_read": reads = THROUGHPUT_REQUESTS / 4;
++      default: mismatch("plusargs", "a known +mix", mix);
++    endcase
++    writes = THROUGHPUT_REQUESTS - reads;
++    transfers = mix == "partial_writes" ? 2 * writes : writes + reads;
++
++    // beside writes, a read takes the bank half a turn away from its three writes, so that the
++    // hold-off never falls between them
++    for (int j = 0; j < reads; j++) begin
++      if (writes > 0)
++        read_lines.push_back(traffic.make_line(32 + j / 32, (3 * j + 16) % 32));
++      else
++        read_lines.push_back(traffic.make_line(j / 32, j % 32));
++      read_data.push_back(preload_line(read_lines[j]));
++    end
++    u_backend.load_model(model);
++
++    // the process above may already have run at this edge, so the first beat is held here
++    u_axi.hold_w = 1;
++    w_after_aw = 1;
++    throughput_on = 1;
++    for (int i = 0; i < writes; i++)
++      void'(traffic.write_line(8'(i % 16), traffic.make_line(i / 32, i % 32), traffic.random_line(),
++                               mix == "partial_writes" ? traffic.partial_strobe() : '1));
++
++    // each read after the AWs of its three writes
++    for (int j = 0; j < reads; j++)
++      model.expect_reads[traffic.read_line(8'(j % 16), read_lines[j], 0, 0, writes > 0 ? 3 * j + 3 : 0)] = read_data[j];
++    measure_lines($sformatf("throughput %s, %0d reads and %0d writes", mix, reads, writes), transfers);
++    throughput_on = 0;
++    if (ready_low_cycles != 0)
++      mismatch("stimulus", "bready, rready, be_cmd_ready, be_wready and every be_bank_ready bit high",
++               $sformatf("a ready low in %0d cycles", ready_low_cycles));
++    wait_idle("throughput drain");
++    w_after_aw = 0;
++    u_axi.hold_w = 0;
++    finish_run();
++  endtask
++
+   final begin
+     if (passed && mismatches == 0)
+       $display("BENCH PASS");
 --- a/tests/lockstep_selftest_tb.sv
 +++ b/tests/lockstep_selftest_tb.sv
 @@ -4,7 +4,7 @@

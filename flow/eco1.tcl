@@ -681,9 +681,9 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 step "$rerouted nets globally routed"
 
 # repair on the global routes
-# ECO 2 (ECO_ROUTE_REPAIR=1) repairs the new logic again on the global routes, as the release's
+# With ECO_ROUTE_REPAIR=1 the new logic is repaired again on the global routes, as the release's
 # route stage does, with the released cells and nets held as before. At placement the
-# estimate gave its slowest new paths about 40 ps more than extraction after the route.
+# estimate can give the slowest new paths about 40 ps more than extraction after the route.
 set route_repair [expr {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)}]
 proc touched_nets {} {
   set count 0
@@ -779,8 +779,8 @@ proc route {} {
 set markers [route]
 
 # slew after the detailed route
-# The router moves released wires aside to make way for new ones. On ECO 2 it took a released
-# net around the new cells and broke its driver's slew limit, which no repair before the route
+# The router moves released wires aside to make way for new ones, and can take a released
+# net around the new cells past its driver's slew limit, which no repair before the route
 # can see. Each net over a slew or capacitance limit after extraction gets a buffer half way
 # between its driver and its loads, with every other cell held, and is routed again.
 proc limit_nets {report} {

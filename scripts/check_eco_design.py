@@ -36,10 +36,11 @@ for key, files, eco_files in [
     if eco_files != want:
         problems.append(f"{key} should be {json.dumps(want)}")
 
+# a level may run its bench with runs of its own
 rest = {key: value for key, value in released.items() if key != "files"}
-rest["bench"] = {key: value for key, value in released["bench"].items() if key != "files"}
+rest["bench"] = {key: value for key, value in released["bench"].items() if key not in ("files", "plusargs")}
 eco_rest = {key: value for key, value in eco.items() if key != "files"}
-eco_rest["bench"] = {key: value for key, value in eco["bench"].items() if key != "files"}
+eco_rest["bench"] = {key: value for key, value in eco["bench"].items() if key not in ("files", "plusargs")}
 if rest != eco_rest:
     changed = sorted(key for key in set(rest) | set(eco_rest) if rest.get(key) != eco_rest.get(key))
     problems.append(f"keys other than the file lists differ from {released_path}: {', '.join(changed)}")

@@ -1,4 +1,4 @@
-include = ["signoff/dfe_900.limits.toml", "eco/dfe_900b_eco2.removed.toml"]
+include = "signoff/dfe_900.limits.toml"
 design = "eco/dfe_900b_eco2.json"
 
 [files]
@@ -6,11 +6,11 @@ synth = "build/dfe_900b_eco2/synth/dfe.v"
 def = "build/dfe_900b_eco2/pd/6_final.def"
 gds = "build/dfe_900b_eco2/pd/6_final.gds"
 
-# revision B's layout, which the ECO changes only where its cones are rebuilt
+# revision B's layout, whose place in the SoC the ECO takes
 [frozen]
 start = "build/dfe_900b/pd/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the routed database of revision B: its cells keep their places, and only cells that the rebuilt cones leave dead are removed"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "ECO 2 of revision B, laid out again from its synthesis on the revision's floorplan because the write path's mend changes the cones of over 4,000 registers: the same ports, pins, pin orders and outline, with its own netlist, placement and grid"
 
 [[mode]]
 name = "func"
@@ -119,11 +119,6 @@ built = "build/dfe_900b_eco2/views/dfe_*_pins.txt"
 committed = "views/dfe.lef"
 built = "build/dfe_900b_eco2/views/dfe.lef"
 
-# the exceptions of the frozen check, as the ECO wrote them
-[[rebuilt]]
-committed = "eco/dfe_900b_eco2.removed.toml"
-built = "build/dfe_900b_eco2/pd/reports/eco_removed.toml"
-
 # safety mechanisms, each disabled by a deliberate bug; the revision's bugs on files that the
 # ECO patches are carried over to its copies (make eco2-faults)
 [[fault]]
@@ -139,11 +134,11 @@ patch = "tests/faults/read_correction.patch"
 fails = "bench:run/test=ecc"
 
 [[fault]]
-patch = "tests/faults/merge_poison.patch"
+patch = "eco/faults/dfe_900b_eco2/merge_poison.patch"
 fails = "bench:run/test=ecc"
 
 [[fault]]
-patch = "tests/faults/merge_buffer_correction.patch"
+patch = "eco/faults/dfe_900b_eco2/merge_buffer_correction.patch"
 fails = "bench:run/test=ecc"
 
 [[fault]]

@@ -3,7 +3,7 @@ self-test, so its compare and mask gates go unchecked at start-up
 
 --- a/build/dfe_900b_eco2/src/rtl/dfe_lockstep.sv
 +++ b/build/dfe_900b_eco2/src/rtl/dfe_lockstep.sv
-@@ -527,7 +527,7 @@
+@@ -533,7 +533,7 @@
      dynamic_late_flip[GRANT_VALID_BIT] = quiet_polarity[2];
      dynamic_late_flip[GRANT_VALID_BIT + 1] = quiet_polarity[3];
      for (int i = 0; i < STATIC_BITS; i++) begin
