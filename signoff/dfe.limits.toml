@@ -86,9 +86,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# sustained mixed traffic: one 64-byte line every two core cycles
+# one 64-byte line every two core cycles, reads and writes combined, in any mix: the worst of the
+# bench's throughput runs, which measure reads alone, full-line writes alone, partial-line writes alone
+# (counted in back-end line transfers, a read-modify-write as two) and mixed traffic
 [[goal]]
-figure = "bench_cycles_per_line"
+figure = "bench_max_cycles_per_line"
 max = 2.0
 
 # lockstep divergence to fault_lockstep, in core cycles
