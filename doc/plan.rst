@@ -2140,10 +2140,9 @@ slot. Its merge reads stay four cycles apart, so that the steps of two merges ne
 The merge's single decoder serves the new beats at steps 5 and 6, so the intake takes no
 old beat then. A strobe word with an error reports its event at step 8, so the intake
 also pauses at step 7 in that case. A buffer takes the next beat 0 from step 7 of its
-merge, when its line has been written back. The merge tells the link one cycle ahead
+merge, the cycle in which its last merged beat is written. The merge tells the link one cycle ahead
 whether it will take an old beat (``old_ready_next``), and ``be_rready`` stays high
-while the held beat leaves in that cycle. In steady state the old beats arrive in
-cycles ``r+3`` and ``r+4`` of the previous merge's read ``r``, and one read-modify-write
+while the held beat leaves in that cycle. In steady state one read-modify-write
 completes every four cycles, which takes exactly the write buffer's two read slots and
 two write slots of those four cycles.
 
@@ -2167,8 +2166,9 @@ after the new words of the line before it.
      - 17,620
      - 18,774
 
-The link gains 578 flops (two beats of data, check bytes and last flag) and the merge 576
-(the second old-line buffer and its line and address). The 18,774 ``clk`` flops need 47
+The link gains 580 flops (two beats of data, check bytes and last flags, and a bit more in
+each pointer) and the merge 574 net (the second old-line buffer, its line and address and
+the buffers' control, less the single buffer's line, address and busy registers). The 18,774 ``clk`` flops need 47
 scan chains of at most 400 beside the ``hclk`` chain, which the 48 scan ports allow, and
 the longest chain holds 400 flops. The merge's read request now depends on the link's
 old-beat valid in the same cycle, through the write buffer's read select into the link's
@@ -2177,8 +2177,8 @@ write-data reservation. Sign-off times that path with the rest.
 Layout
 ~~~~~~
 
-Because the throughput mend changes the fan-in cones of over 4,000 registers of the link,
-the merge and the write buffer, against 206 for the self-test alone, ECO 2 is not made on
+Because the throughput mend changes the fan-in cones of over 3,600 registers of the link,
+the merge and the write buffer, against 181 for the self-test alone, ECO 2 is not made on
 revision B's routed database. The patched copies go through the whole flow with revision
 B's floorplan settings (``flow/dfe_900b.tcl``): the same outline, pins, pin orders, macro
 places and grid with 0.312 um M5 straps, and its own placement, clock tree and routing.

@@ -143,7 +143,7 @@ ECO 2 on revision B
 -------------------
 
 ECO 2 changes the lockstep's self-test and the write path of revision B. The write path's
-change alters the fan-in cones of over 4,000 registers, so the level is not made on the
+change alters the fan-in cones of over 3,600 registers, so the level is not made on the
 revision's routed database: its patched copies go through the whole flow with revision B's
 floorplan settings, and its products go under ``build/dfe_900b_eco2``.
 

@@ -10,7 +10,7 @@ gds = "build/dfe_900b_eco2/pd/6_final.gds"
 [frozen]
 start = "build/dfe_900b/pd/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "ECO 2 of revision B, laid out again from its synthesis on the revision's floorplan because the write path's mend changes the cones of over 4,000 registers: the same ports, pins, pin orders and outline, with its own netlist, placement and grid"
+reason = "ECO 2 of revision B, laid out again from its synthesis on the revision's floorplan because the write path's mend changes the cones of over 3,600 registers: the same ports, pins, pin orders and outline, with its own netlist, placement and grid"
 
 [[mode]]
 name = "func"
