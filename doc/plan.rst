@@ -1899,7 +1899,12 @@ comparator test: the new steps run while the controller waits for the pattern to
 which the comparator can lengthen through ``pat_quiet``. For the throughput it changes
 ``dfe_be_link``, ``dfe_merge`` and the one net between them in ``dfe``, and the
 testbench gains four throughput runs. To stay within twelve runs, the bench runs six of
-its other tests in pairs in one simulation each, with both resets between them.
+its other tests in pairs in one simulation each, with both resets between them. Its
+reference model logs each ECC group as decoded at some time between the group's first
+back-end beat and the port beat that shows it (R for a read, ``be_w`` for a merge), and a
+group whose interval overlaps a later one can be the one left in the log. With old lines
+taken while a merge runs, a read's decode and a merge's decode of one line can come in
+either order within those intervals.
 
 Faults before the change
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2128,7 +2133,9 @@ reservation ends as each beat is taken. When the next read is due, the reads of 
 three slots before it still hold two, two and one beats, so five beats must be reserved
 at once to read in every slot, and a five-beat FIFO reads two lines in six cycles. ECO 2's
 FIFO holds seven beats (the output register and six entries), and a read is taken while
-at most five are reserved.
+at most five are reserved. Its pointers count to five and wrap. A pointer value of six or
+seven, which only a state outside reset can hold, writes no entry and reads entry 0, so that
+no read of the FIFO is undefined.
 
 The merge held one read-modify-write at a time: it took no old line from its last beat
 until step 7 of that line's merge, and the link's read-data register dropped ``be_rready``

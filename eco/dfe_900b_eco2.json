@@ -49,7 +49,7 @@
   "bench": {
     "top": "dfe_tb",
     "files": [
-      "tb/dfe_ref.sv",
+      "build/dfe_900b_eco2/src/tb/dfe_ref.sv",
       "tb/dfe_tb_axi_master.sv",
       "tb/dfe_tb_backend.sv",
       "tb/dfe_tb_ahb_master.sv",

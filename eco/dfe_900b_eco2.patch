@@ -63,7 +63,7 @@
        main_valid <= main_next;
      end
    end
-@@ -284,8 +285,8 @@
+@@ -284,12 +285,14 @@
    logic         out_valid;
    logic         out_load;
    logic [2:0]   held;
@@ -74,7 +74,25 @@
    logic [255:0] held_data [BEATS - 1];
    logic [31:0]  held_check [BEATS - 1];
    logic         held_last [BEATS - 1];
-@@ -321,8 +322,10 @@
+   logic         to_out;
++  logic         held_push;
++  logic [2:0]   held_pick;
+ 
+   assign wb_read_valid = wline_request != wline_push && reserved <= 4'(BEATS - 2);
+   assign wb_read_line = wline[wline_request[2:0]];
+@@ -301,6 +304,11 @@
+   assign out_load = !out_valid || w_take;
+   assign to_out = wb_beat_valid && out_load && held == 3'd0;
+ 
++  // The entries are not a power of two, so a pointer value past the last entry writes
++  // nothing and reads entry 0, rather than leaving the read undefined.
++  assign held_push = wb_beat_valid && !to_out && held_write < 3'(BEATS - 1);
++  assign held_pick = held_read < 3'(BEATS - 1) ? held_read : 3'd0;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       wline_push <= '0;
+@@ -321,8 +329,10 @@
        if (out_load)
          out_valid <= held != 3'd0 || wb_beat_valid;
        held <= held + 3'(wb_beat_valid && !to_out) - 3'(out_load && held != 3'd0);
@@ -87,6 +105,28 @@
        wb_free_valid <= w_free;
        wcredit_return <= w_free;
      end
+@@ -334,7 +344,7 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (wb_beat_valid && !to_out) begin
++    if (held_push) begin
+       held_data[held_write] <= wb_beat_data;
+       held_check[held_write] <= wb_beat_check;
+       held_last[held_write] <= wb_beat_last;
+@@ -344,9 +354,9 @@
+   always_ff @(posedge clk) begin
+     if (out_load) begin
+       if (held != 3'd0) begin
+-        be_wdata <= held_data[held_read];
+-        be_wcheck <= held_check[held_read];
+-        be_wlast <= held_last[held_read];
++        be_wdata <= held_data[held_pick];
++        be_wcheck <= held_check[held_pick];
++        be_wlast <= held_last[held_pick];
+       end else begin
+         be_wdata <= wb_beat_data;
+         be_wcheck <= wb_beat_check;
 --- a/rtl/dfe_lockstep.sv
 +++ b/rtl/dfe_lockstep.sv
 @@ -122,6 +122,12 @@
@@ -577,6 +617,170 @@
      end
    end
  
+--- a/tb/dfe_ref.sv
++++ b/tb/dfe_ref.sv
+@@ -329,6 +329,7 @@
+     longint      t_wlast;
+     longint      t_b;
+     longint      t_rmw_read;
++    longint      t_old;
+     longint      t_final;
+   endclass
+ 
+@@ -349,9 +350,20 @@
+     logic [7:0]  tag;
+     longint      t_ar;
+     longint      t_cmd;
++    longint      t_fill;
+     longint      t_done;
+   endclass
+ 
++  // An ECC group that the block decoded at some time between its first back-end beat and the
++  // port beat that shows it. Groups whose times overlap can reach the log in either order.
++  class ecc_window;
++    longint   earliest;
++    longint   latest;
++    int       key;
++    bit       uncorrectable;
++    ecc_log_t candidates[$];
++  endclass
++
+   class line_state;
+     write_rec writes[$];
+     read_rec  reads[$];
+@@ -438,6 +450,8 @@
+     bit ue_flag;
+     bit ue_locked;
+     ecc_log_t log_options[$];
++    ecc_window windows[$];
++    longint ber_first;
+     int read_events;
+     int merge_events;
+ 
+@@ -461,6 +475,7 @@
+       ue_flag = 0;
+       ue_locked = 0;
+       log_options.delete();
++      windows.delete();
+     endfunction
+ 
+     function line_state line_of(logic [33:0] line);
+@@ -556,13 +571,12 @@
+     endfunction
+ 
+     // ECC event bookkeeping
+-    function void ecc_event(ecc_log_t event_log);
+-      ecc_group('{event_log});
+-    endfunction
+-
+-    // events in an unknown order leave any one of the most severe in the log
+-    function void ecc_group(ecc_log_t events[$]);
+-      ecc_log_t severe[$];
++    // Events of one group come in an unknown order and leave any one of the most severe in
++    // the log. A group can be the last one only if no other group began after it ended, and
++    // a later group of the same key (the next beat of one read) follows it.
++    function void ecc_group(ecc_log_t events[$], ecc_log_t logged[$], longint earliest, int key);
++      ecc_window window;
++      longint after;
+       foreach (events[i]) begin
+         if (events[i].ue) begin
+           ue_count++;
+@@ -572,17 +586,38 @@
+           ce_flag = 1;
+         end
+       end
+-      severe = events.find(e) with (e.ue);
+-      if (severe.size() > 0) begin
++      if (events.size() == 0)
++        return;
++      window = new();
++      window.earliest = earliest;
++      window.latest = now;
++      window.key = key;
++      window.candidates = logged.find(e) with (e.ue);
++      window.uncorrectable = window.candidates.size() > 0;
++      if (!window.uncorrectable)
++        window.candidates = logged;
++      windows = windows.find(w) with (w.key != key);
++      windows.push_back(window);
++      after = earliest;
++      foreach (windows[i])
++        if (windows[i].earliest > after)
++          after = windows[i].earliest;
++      windows = windows.find(w) with (w.latest >= after);
++      if (window.uncorrectable) begin
+         ue_locked = 1;
+-        log_options = severe;
+-      end else if (events.size() > 0 && !ue_locked) begin
+-        log_options = events;
++        log_options.delete();
++        foreach (windows[i])
++          if (windows[i].uncorrectable)
++            log_options = {log_options, windows[i].candidates};
++      end else if (!ue_locked) begin
++        log_options.delete();
++        foreach (windows[i])
++          log_options = {log_options, windows[i].candidates};
+       end
+     endfunction
+ 
+     // of events decoded in one cycle, an uncorrectable one is logged, then the lowest word
+-    function void ecc_same_cycle(ecc_log_t events[$]);
++    function void ecc_same_cycle(ecc_log_t events[$], longint earliest, int key);
+       ecc_log_t ordered[$];
+       ecc_log_t winner[$];
+       if (events.size() == 0)
+@@ -590,9 +625,7 @@
+       ordered = events;
+       ordered.sort(e) with ({!e.ue, e.word});
+       winner.push_back(ordered[0]);
+-      ecc_group(events);
+-      if (ordered[0].ue || !ue_locked)
+-        log_options = winner;
++      ecc_group(events, winner, earliest, key);
+     endfunction
+ 
+     function void clear_flags(logic [31:0] value);
+@@ -757,7 +790,7 @@
+           else
+             compare_mask[64*j +: 64] = '1;
+         end
+-        ecc_same_cycle(events);
++        ecc_same_cycle(events, rec.t_fill, rec.index);
+         if (resp != (any_ue ? RESP_SLVERR : RESP_OKAY) || (data & compare_mask) != (expected & compare_mask))
+           mismatch("axi_r", $sformatf("rresp %0d rdata %h on beat %0d of AR %0d (line 0x%09h)", any_ue ? RESP_SLVERR : RESP_OKAY,
+                    expected, r_beat, rec.index, rec.line),
+@@ -926,7 +959,7 @@
+             merge_events++;
+           end
+         end
+-        ecc_group(events);
++        ecc_group(events, events, rec.t_old, -1 - rec.index);
+         if (merged.poison != 0)
+           axi_unknown[rec.line] = 1;
+       end else begin
+@@ -952,6 +985,8 @@
+         mismatch("be_r", "no read data without a read command", "a be_r beat");
+         return;
+       end
++      if (ber_beat == 0)
++        ber_first = now;
+       ber_data[256*ber_beat +: 256] = data;
+       ber_check[32*ber_beat +: 32] = check;
+       ber_beat++;
+@@ -961,10 +996,12 @@
+       entry = be_reads.pop_front();
+       if (entry.rmw) begin
+         entry.write.old_valid = 1;
++        entry.write.t_old = ber_first;
+         entry.write.old_data = ber_data;
+         entry.write.old_check = ber_check;
+       end else begin
+         entry.read.raw_valid = 1;
++        entry.read.t_fill = ber_first;
+         entry.read.raw_data = ber_data;
+         entry.read.raw_check = ber_check;
+         rtag_busy[entry.read.tag[6:0]] = 0;
 --- a/tb/dfe_tb.sv
 +++ b/tb/dfe_tb.sv
 @@ -276,6 +276,12 @@
