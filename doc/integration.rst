@@ -655,6 +655,43 @@ launches it, clock latency not counted, and the integrator checks this with a
 be met. ``hresetn`` is otherwise an ordinary ``hclk``
 input, and the model's ``hclk`` arcs time its release exactly.
 
+Throughput by level
+-------------------
+
+The requirement is one line every two ``clk`` cycles in any mix, counted in back-end line
+transfers, with a read-modify-write as two. Only ``dfe_900b_eco2`` meets it for every mix.
+The released levels miss it for write-heavy traffic: a stream of full-line writes takes
+three cycles a line, and a stream of partial-line writes twelve cycles a write (six a
+transfer), and ``axi_wready`` falls to hold such a stream to that rate.
+
+The figures are cycles per back-end line transfer in steady state, from ``make
+throughput-mixes`` at commit a691dd8: ECO 2's bench runs on each level's RTL in the
+simulator, with a back end that takes every command and beat at once and returns each read
+line 20 cycles after its command (16 cycles and bank hold-offs in the workload). The
+figures are the same at 1.25 ns and 1.111 ns, since they count cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix (limit 2.0)
+     - ``dfe``, ``dfe_eco1``, ``dfe_900``, ``dfe_900b``
+     - ``dfe_900b_eco2``
+   * - Reads alone
+     - 2.000
+     - 2.000
+   * - Full-line writes alone
+     - 3.000, missed
+     - 2.000
+   * - Partial-line writes alone
+     - 6.000, missed
+     - 2.000
+   * - Three full writes to one read
+     - 2.250, missed
+     - 1.500
+   * - Mixed workload (50% reads, 3% partial writes)
+     - 1.481
+     - 1.035
+
 Speed grade ``dfe_900``
 -----------------------
 
@@ -814,12 +851,13 @@ and on a window mask stuck closed at any static position.
 ECO 2, ``dfe_900b_eco2``
 ------------------------
 
-ECO 2 (level ``dfe_900b_eco2``) is revision B with its comparator's self-test mended by a
-functional ECO on the revision's routed database (specification, section ECO 2 on
-revision B). Its outline, pins, pin orders, LEF abstract, placement of every kept cell,
-grid, ports, register map, modes, clocks and constraints are revision B's, so it drops
-into the same place. The SoC takes from it the items below, with figures from its record
-run (run 24) at f34e91d.
+ECO 2 (level ``dfe_900b_eco2``) is revision B with its comparator's self-test mended and
+its write path carrying one line every two cycles in any mix (specification, section ECO 2
+on revision B). It is laid out again from its synthesis with revision B's floorplan
+settings. Its outline, pins, pin orders, LEF abstract, macro places, grid, ports, register
+map, modes, clocks and constraints are revision B's, so it drops into the same place, and
+its netlist, placement and routing are its own. The SoC takes from it the items below, with
+figures from its record run (run 26) at a691dd8.
 
 .. list-table::
    :header-rows: 1
@@ -836,18 +874,21 @@ run (run 24) at f34e91d.
    * - Hand-off SDCs
      - at 1.111 ns
      - revision B's
+   * - Throughput, worst mix (limit 2.0 cycles per transfer)
+     - 6.000 (partial-line writes alone)
+     - 2.000
    * - Power at TT on the bench workload
      - 152.8 mW, 113.7 mW in the macros
-     - 153.0 mW
+     - 158.4 mW, 113.6 mW in the macros
    * - Block's static drop at TT (sign-off), each rail
      - 0.60%
-     - 0.60%
+     - 0.61% ``VDD``, 0.60% ``VSS``
    * - Block's drop at SS, flow estimate, SoC grid landing at 21.6 um
      - 1.83% ``VDD``, 1.88% ``VSS``
-     - 1.84% ``VDD``, 1.88% ``VSS``
+     - 1.94% ``VDD``, 2.13% ``VSS``
    * - Resets, port to first synchronizer flop at SS (limit 200 ps)
      - 166.7 ps, 70.7 ps
-     - 167.2 ps, 70.7 ps
+     - 71.9 ps, 62.1 ps
    * - BIST run, BIST_CYCLES (limit 3,000)
      - 1,833 cycles
      - 2,091 cycles
@@ -856,10 +897,15 @@ run (run 24) at f34e91d.
      - a 257-cycle quiet phase in the pattern's drain, then the same 40-cycle test
    * - Comparator faults latent, synthesized netlist
      - 112 of 10,382
-     - 28 of 11,438 (the list also takes the new registers' and the outputs' cones)
+     - 28 of 11,438 on the synthesis of commit f34e91d (run record 020), not run again on this synthesis
    * - Comparator faults latent, routed netlist, collapsed
      - 2,666 of 22,719
-     - not run to its end
+     - not run
+
+The write path's mend changes no port's protocol. The two old beats of a read-modify-write
+can be taken in successive cycles, and an old line can be taken while the line before it is
+still being merged. The merge's ECC events keep their rules, but the old words of one
+read-modify-write can be logged after the new words of the one before it.
 
 ``bist_done`` rises 258 cycles later than on revision B. The longest run, with the
 pattern cut off by its timer, stays under 2,800 cycles, so software that waits for

@@ -2071,7 +2071,7 @@ Cells and timing
 .. list-table::
    :header-rows: 1
 
-   * - Synthesis at 1.111 ns, SS, ideal clock, no wires
+   * - Synthesis at 1.111 ns, SS, ideal clock, no wires (ECO 2 at f34e91d)
      - Revision B
      - ECO 2
    * - Cells of ``dfe_lockstep``, flops
@@ -2163,12 +2163,12 @@ after the new words of the line before it.
 .. list-table::
    :header-rows: 1
 
-   * - Synthesis at 1.111 ns, SS
-     - ECO 2 without the mend
-     - ECO 2
+   * - Synthesis at 1.111 ns, SS (sign-off's count)
+     - ECO 2 without the mend (run 24)
+     - ECO 2 (run 26)
    * - Cells
      - 79,738
-     - 84,712
+     - 84,170
    * - Flops on ``clk``
      - 17,620
      - 18,774

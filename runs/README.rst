@@ -259,13 +259,33 @@ global-route overflow and router DRC markers. Area is the standard-cell area. Ce
      - 0
      - 14,010
      - 93,524
+   * - 25
+     - 029dbdd
+     - ECO 2 with the write path's mend, laid out again from its synthesis on revision B's floorplan; ``signoff run signoff/dfe_900b_eco2.toml --record``: SIGNOFF PASS (31 passed), then replaced for the bench's model and the FIFO pointers (run record 021); its record was not kept
+     - +3.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 14,797
+     - 97,619
+   * - 26
+     - a691dd8
+     - ECO 2 with the FIFO pointers defined past the last entry and the bench's event windows; ``signoff run signoff/dfe_900b_eco2.toml --record``: SIGNOFF PASS (31 passed; antenna, levels and record not applicable, the record being written)
+     - +33.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 14,749
+     - 96,807
 
 Hold before the clock tree is the macro address pins' requirement with ideal clocks;
 hold is repaired after the tree. Runs 1 and 2 were made from working copies of the
 flow, with the chain limit raised in a private copy of the stitch script, and cannot
 be rebuilt from their commit alone.
 
-``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build), which run 12 met, ECO 1's from run 13, the speed grade's from run 18 and revision B's from run 20. It is written by
+``runs/signoff.csv`` holds the main figures of runs 10 and 11 (the timed endpoints from a constrained run on run 11's build), which run 12 met, ECO 1's from run 13, the speed grade's from run 18, revision B's from run 20 and ECO 2's from run 26. It is written by
 ``signoff run signoff/dfe.toml --record``, and the sign-off's record check compares
 later runs with it.
 
@@ -292,3 +312,4 @@ Records
 * `018_comparator_closed_loop.rst <018_comparator_closed_loop.rst>`_: the comparator campaign's unmodelled faults decided in closed loop on revision B and the grade.
 * `019_eco2_before.rst <019_eco2_before.rst>`_: the comparator campaign on revision B's routed netlist and the core reset's path, before ECO 2's plan.
 * `020_eco2.rst <020_eco2.rst>`_: ECO 2, its patch's campaigns, the ECO stage, the failed proof of run 23 and the record run 24.
+* `021_eco2_throughput.rst <021_eco2_throughput.rst>`_: ECO 2's write-path throughput, the mixes before and after, the layout on revision B's floorplan, run 25 and the record run 26.

@@ -49,20 +49,20 @@ dfe_900b,timed_endpoints,111708
 dfe_900b,wire_length_um,834583
 dfe_900b_eco2,bench_alarm_cycles,2
 dfe_900b_eco2,bench_bist_cycles,2105
-dfe_900b_eco2,bench_cycles_per_line,1.481
-dfe_900b_eco2,cell_area_um2,14038.6
+dfe_900b_eco2,bench_cycles_per_line,1.035
+dfe_900b_eco2,cell_area_um2,14749.1
 dfe_900b_eco2,core_area_um2,39806.3
 dfe_900b_eco2,die_area_um2,41444.8
 dfe_900b_eco2,excepted_endpoints,378
 dfe_900b_eco2,exceptions,16
-dfe_900b_eco2,hold_slack_ns,0.010412
+dfe_900b_eco2,hold_slack_ns,0.010905
 dfe_900b_eco2,max_delays_ns,3.611
 dfe_900b_eco2,period_ns,1.111
-dfe_900b_eco2,power_mw,153.023
-dfe_900b_eco2,setup_slack_ns,0.07859
-dfe_900b_eco2,synth_cells,79738
-dfe_900b_eco2,timed_endpoints,112260
-dfe_900b_eco2,wire_length_um,850503
+dfe_900b_eco2,power_mw,158.395
+dfe_900b_eco2,setup_slack_ns,0.051831
+dfe_900b_eco2,synth_cells,84170
+dfe_900b_eco2,timed_endpoints,119184
+dfe_900b_eco2,wire_length_um,888914
 dfe_eco1,bench_alarm_cycles,2
 dfe_eco1,bench_bist_cycles,1847
 dfe_eco1,bench_cycles_per_line,1.481

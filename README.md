@@ -13,23 +13,31 @@ in a 407 x 102 um strip, and as the speed grade `dfe_900` at 900 MHz and its rev
 
 ![Routed layout of revision B of the 900 MHz part](doc/img/dfe_900b_route.png)
 
-**ECO 2, `dfe_900b_eco2`, record run 24 at commit f34e91d; release 1.4 not cut yet.**
-ECO 2 is a functional ECO on revision B's routed database that mends the comparator's
-self-test (specification, section ECO 2 on revision B): a quiet phase in the BIST
-pattern's drain raises each of the 68 comparator flags alone, steps both window line
-registers through every line with and without inserts, and flips grant valid and grant
-write in both polarities, and a run flag fails the BIST when the self-test does not reach
-its end. The register map, ports, outline, pins, pin orders, LEF abstract and every kept
-cell's place are revision B's. The ECO added 1,646 cells, removed 746 and moved or resized
-none, and its routed netlist is proved equal to its synthesis. Its record run (run 24, `signoff run signoff/dfe_900b_eco2.toml --record` at f34e91d) gave SIGNOFF PASS for `dfe_900b_eco2` (31 checks passed) with +78.6 ps of setup at SS and +10.4 ps of hold at FF. BIST_CYCLES
-grows from 1,833 to 2,091 (limit 3,000). On the synthesized netlist the comparator
-campaign, with its unmodelled faults in closed loop, leaves 28 of 11,438 faults latent
-against revision B's 112 of 10,382, none on a compare gate, OR tree or the alarm's
-reduction ([runs/020_eco2.rst](runs/020_eco2.rst)). On revision B's routed netlist, every
-cell output and input pin collapsed, 2,666 of 22,719 classes are latent
-([runs/019_eco2_before.rst](runs/019_eco2_before.rst)); the ECO's routed campaign is not
-finished. `make signoff` now builds and signs off all five levels; its release run on a
-clean clone, which would be release 1.4, has not run.
+**ECO 2, `dfe_900b_eco2`, record run 26 at commit a691dd8; release 1.4 not cut yet.**
+ECO 2 is revision B with two mends (specification, section ECO 2 on revision B). Its
+comparator's self-test gains a quiet phase in the BIST pattern's drain, which raises each
+of the 68 comparator flags alone, steps both window line registers through every line with
+and without inserts and flips grant valid and grant write in both polarities, and a run
+flag fails the BIST when the self-test does not reach its end. Its write path carries one
+line every two cycles in any mix: the back-end link's write-data FIFO holds seven beats
+instead of five, and the merge takes the next old line while a merge runs. The released
+levels miss that requirement for write-heavy traffic (full-line writes alone take 3.000
+cycles a line, partial-line writes alone 6.000 cycles a transfer, three writes to one read
+2.250), and ECO 2 reaches 2.000, 2.000 and 1.500 (table below). The write path's mend
+changes the cones of over 3,600 registers, so ECO 2 is laid out again from its synthesis
+on revision B's floorplan rather than changed on revision B's routed database. Its
+register map, ports, outline, pins, pin orders and LEF abstract are revision B's, and its
+placement and routing are its own. Its record run (run 26, `signoff run
+signoff/dfe_900b_eco2.toml --record` at a691dd8) gave SIGNOFF PASS for `dfe_900b_eco2`
+(31 checks passed) with +51.8 ps of setup at SS and +10.9 ps of hold at FF. BIST_CYCLES
+grows from 1,833 to 2,091 (limit 3,000). The ECO stage on revision B's routed database
+that carried the self-test alone (run 24) runs at commit f34e91d and is no longer part of
+the build ([eco/README.rst](eco/README.rst)). On that stage's synthesized netlist the
+comparator campaign, with its unmodelled faults in closed loop, left 28 of 11,438 faults
+latent against revision B's 112 of 10,382 ([runs/020_eco2.rst](runs/020_eco2.rst)); it has
+not run on the new synthesis or on ECO 2's routed netlist. `make signoff` builds and signs
+off all five levels; its release run on a clean clone, which would be release 1.4, has not
+run.
 
 **Release 1.3, commit 407a12e, run 22.** Release 1.3 adds revision B of the 900 MHz
 part, `dfe_900b`, with two changes that an ECO on a routed database cannot carry
@@ -112,7 +120,7 @@ typical-only timing view, so every path that touches it is an estimate.
 | Lockstep separation | at least 15 um | 18.04 um between the copies' cells | `scripts/check_floorplan.tcl` |
 | Lockstep alarm | at most 6 cycles | 2 cycles in the bench; at most 4 edges after any upset in the fault campaign | bench `lockstep`, sign-off `goals`, `make fault-campaign` |
 | Lockstep coverage | a divergence raises the alarm; BIST tells hard from soft | 4,854 upsets: 0 missed; 6 of 7,338 divergent stuck faults unreported and 116 of 1,528 comparator and delay-line stuck faults latent (ECO 1: 0 and 0) | `make fault-campaign`, `make eco-fault-campaign` (run record 012) |
-| Throughput | at most 2.0 cycles per line | 1.481 | bench `workload`, sign-off `goals` |
+| Throughput | at most 2.0 cycles per line in any mix | 1.481 on the mixed workload and 2.000 for reads alone; missed for write streams: 3.000 for full-line writes alone, 6.000 per transfer for partial-line writes alone, 2.250 for three writes to one read | bench `workload`, sign-off `goals`; the other mixes from `make throughput-mixes` at a691dd8 |
 | MBIST | all 19 macros within 3,000 cycles | 1,847 cycles from the start write in the bench, 1,833 in BIST_CYCLES | bench `mbist`, sign-off `goals` |
 | Outline | 4:1 at 52% utilization, frozen | die 407.16 x 101.79 um (41,445 um2, 4.00:1), core 52.6% utilized | `scripts/check_floorplan.tcl`, sign-off `goals` |
 | Size | about 50,000 cells planned, corrected to 82,590 in the specification (section Size); the locked count is 100,000, which the size check allows 1.5 times | 82,590 after synthesis at `QUEUE_DEPTH` 16, 95,091 placed | sign-off `size`, `placement`, `make size-breakdown` |
@@ -162,7 +170,8 @@ the releases' are from run 15. Run 19 gave the same figures for all three.
 | Hold at FF (SS) | 8 ps uncertainty | +10.7 ps (+28.2) | +9.2 ps (+28.1) | +11.3 ps (+33.1) |
 | Scan shift at SS | 10 ns | +694.9 ps | +684.2 ps | +810.9 ps |
 | Port budgets | AXI 500 ps, back end 440 ps, AHB-Lite 1,100 ps, fault and BIST 680 ps | met | met | met; worst output +80.4 ps at SS, port skew 15.3 ps on `clk` (55.6 ps allowed) |
-| Line rate | at least 28.8 GB/s (2.0 cycles a line) | 34.6 GB/s (1.481 cycles) | 34.6 GB/s (1.481) | 38.9 GB/s (1.481 cycles at 1.111 ns) |
+| Line rate, mixed workload | at least 28.8 GB/s (2.0 cycles a line) | 34.6 GB/s (1.481 cycles) | 34.6 GB/s (1.481) | 38.9 GB/s (1.481 cycles at 1.111 ns) |
+| Line rate, write streams (`make throughput-mixes`) | 2.0 cycles a line in any mix | missed: 3.000, partial 6.000 | missed: 3.000, partial 6.000 | missed: 3.000, partial 6.000 |
 | Lockstep alarm, BIST | 6 cycles, 3,000 cycles | 2, 1,847 | 2, 1,847 | 2, 1,847 |
 | Static IR drop at TT | 3% a rail, 3.375 mW a macro (grade) | 1.01% | 1.01% | 1.13% on each rail |
 | Power at TT on the workload | no limit | 135.9 mW | 136.2 mW | 152.4 mW, 113.6 mW in the macros |
@@ -188,7 +197,8 @@ figures.
 | Hold at FF (SS) | 8 ps uncertainty | +11.3 ps (+33.1) | +11.6 ps (+37.6) |
 | Scan shift at SS | 10 ns | +810.9 ps | +570.9 ps |
 | Port budgets, port skew on `clk` | budgets; 55.6 ps | met; 15.3 ps | met; 25.1 ps |
-| Line rate | at least 28.8 GB/s | 38.9 GB/s | 38.9 GB/s (1.481 cycles a line) |
+| Line rate, mixed workload | at least 28.8 GB/s | 38.9 GB/s | 38.9 GB/s (1.481 cycles a line) |
+| Line rate, write streams (`make throughput-mixes`) | 2.0 cycles a line in any mix | missed: 3.000, partial 6.000 | missed: 3.000, partial 6.000 |
 | Lockstep alarm, BIST | 6 cycles, 3,000 cycles | 2, 1,847 | 2, 1,847 |
 | Static IR drop at TT | 3% a rail | 1.13% | 0.60% on each rail |
 | Drop at SS, flow, SoC grid landing at 21.6 um | at most 2.25% (the revision's own goal) | 2.90%, 2.94% | 1.83%, 1.88% |
@@ -202,26 +212,31 @@ figures.
 | Resets, port to first synchronizer flop | 200 ps | 112.1 ps, 64.8 ps | 166.7 ps, 70.7 ps |
 | Comparator gate faults latent (own campaign, its unmodelled faults in closed loop) | none (the revision's goal) | 5,038 of 16,238 | 112 of 10,382, none on a compare gate, none undecided |
 
-ECO 2 against the same locked targets, beside revision B. Its figures are from run 24
-(`signoff run signoff/dfe_900b_eco2.toml --record` at commit f34e91d), the project's own
-checks on the same build and `make supply-feed` on its layout.
+ECO 2 against the same locked targets, beside revision B. Its figures are from run 26
+(`signoff run signoff/dfe_900b_eco2.toml --record` at commit a691dd8), the project's own
+checks on the same build, `make supply-feed` on its layout and `make throughput-mixes`.
 
-| Target (grade's limits) | Required | Revision B `dfe_900b` (run 20) | ECO 2 `dfe_900b_eco2` (run 24) |
+| Target (grade's limits) | Required | Revision B `dfe_900b` (run 20) | ECO 2 `dfe_900b_eco2` (run 26) |
 |---|---|---|---|
-| Core clock `clk` at SS, 5% OCV, 40 ps uncertainty | 1.111 ns | +78.6 ps | +78.6 ps, no failing endpoint |
-| Hold at FF | 8 ps uncertainty | +11.6 ps | +10.4 ps |
+| Core clock `clk` at SS, 5% OCV, 40 ps uncertainty | 1.111 ns | +78.6 ps | +51.8 ps, no failing endpoint |
+| Hold at FF | 8 ps uncertainty | +11.6 ps | +10.9 ps |
+| Throughput, reads alone | 2.0 cycles a transfer | 2.000 | 2.000 |
+| Throughput, full-line writes alone | 2.0 | 3.000, missed | 2.000 |
+| Throughput, partial-line writes alone (a read-modify-write is two transfers) | 2.0 | 6.000, missed | 2.000 |
+| Throughput, three full writes to one read | 2.0 | 2.250, missed | 1.500 |
+| Throughput, mixed workload | 2.0 | 1.481 | 1.035 |
 | Lockstep alarm, BIST | 6 cycles, 3,000 cycles | 2, 1,847 | 2, 2,105 (BIST_CYCLES 2,091) |
-| Static IR drop at TT | 3% a rail | 0.60% on each rail | 0.60% on each rail |
-| Drop at SS, flow, SoC grid landing at 21.6 um | at most 2.25% | 1.83%, 1.88% | 1.84%, 1.88% |
-| Power at TT on the workload | no limit | 152.8 mW | 153.0 mW |
-| Scan chains | 400 flops | longest 373 | longest 400 |
-| Outline, pins, pin orders, LEF, placement of kept cells | revision B's | | equal (frozen check with the 746 removed cells as exceptions; pin orders and LEF byte for byte) |
-| Cells added, removed, resized, moved | | | 1,646, 746, 0, 0 |
-| Coverage, mutants (default draw) | 90%; 85% and 70% | 99.5%/99.2%; 90%, 95% | 99.5%/99.2%; 93%, 95% |
+| Static IR drop at TT | 3% a rail | 0.60% on each rail | 0.61% and 0.60% |
+| Drop at SS, flow, SoC grid landing at 21.6 um | at most 2.25% | 1.83%, 1.88% | 1.94%, 2.13% |
+| Power at TT on the workload | no limit | 152.8 mW | 158.4 mW, 113.6 mW in the macros |
+| Scan chains | 400 flops | longest 373 | 48, longest 400 |
+| Outline, pins, pin orders, LEF | revision B's | | equal (frozen check against revision B's routed DEF; pin orders and LEF byte for byte) |
+| Cells after synthesis, placed | size check | 79,728, 92,624 | 84,170, 96,807 |
+| Coverage, mutants (default draw) | 90%; 85% and 70% | 99.5%/99.2%; 90%, 95% | 99.5%/99.1%; 93%, 95% |
 | DRC, LVS, equivalence | pass | pass | pass; DRC on the default 91 windows |
-| Resets, port to first synchronizer flop | 200 ps | 166.7 ps, 70.7 ps | 167.2 ps, 70.7 ps |
-| Comparator faults latent, synthesized netlist (own campaign, closed loop) | none (the ECO's goal) | 112 of 10,382 | 28 of 11,438 (wider list: new registers' and outputs' cones) |
-| Comparator faults latent, routed netlist, collapsed | none (the ECO's goal) | 2,666 of 22,719 | not run to its end |
+| Resets, port to first synchronizer flop | 200 ps | 166.7 ps, 70.7 ps | 71.9 ps, 62.1 ps |
+| Comparator faults latent, synthesized netlist (own campaign, closed loop) | none (the ECO's goal) | 112 of 10,382 | 28 of 11,438 on the synthesis of f34e91d (run record 020); not run on this synthesis |
+| Comparator faults latent, routed netlist, collapsed | none (the ECO's goal) | 2,666 of 22,719 | not run |
 
 The plan estimated about 50,000 cells. Its estimate left out the inverter on nearly
 every flop output (15,637 cells, because the kit's scan flop has an inverted output
@@ -296,35 +311,47 @@ Closed, with the figures above:
   sign-off, so no flow setting was changed ([runs/016_revision_b.rst](runs/016_revision_b.rst)).
 * J6: the grade's plan review rows are T1 to T5, and every citation names them.
 
-* ECO 2 `dfe_900b_eco2` (record run 24): the campaign on revision B's routed netlist and
+* ECO 2 `dfe_900b_eco2` (record run 26): the campaign on revision B's routed netlist and
   the reset path measured before the plan (run record 019; K4, K6: the synchronizer flop
   sits 27 um further from the pin and its branch carries two more inverters), the plan
   and its review (L1 to L18) committed before the patch, the patch with its tests and
-  five deliberate bugs of the new steps, the ECO stage on the routed database, the proof
-  of its routed netlist, its own checks, views and sign-off (run record 020). K1 to K3
-  are met on the synthesized netlist as far as the list below says.
+  five deliberate bugs of the new steps (run record 020), and the write path's mend: four
+  throughput runs in the bench, three of which fail on the RTL before the mend, every mix
+  at 2.0 cycles a transfer or better, the layout from its synthesis on revision B's
+  floorplan, its routed netlist proved equal to its RTL, its own checks, views and
+  sign-off (run record 021). K1 to K3 are met on the synthesized netlist of f34e91d as far
+  as the list below says.
+* The interface specification's two false statements (when an AW is accepted, and the
+  INJECT_LOCK flips of a read's sector mask) are corrected, and eleven behaviours that
+  it left open are stated.
 
 Open, or measured only in part:
-* ECO 2's goal of no latent comparator fault is not met. On its synthesized netlist 28 of
-  11,438 faults stay latent, none on a compare gate, OR tree or the alarm's reduction:
-  13 in the multiplexer of the merge FIFO's head ahead of the line registers, 7 in the
-  quiet phase's own control, 2 on the pattern-start term, 1 on the core reset's inverter,
-  3 window and parity terms and 2 from the closed loop, each with its reason in run
-  record 020. None has a derivation that the campaign checks. 16 faults of the insert
-  path make the bench fail with the alarm low.
-* The campaign on ECO 2's routed netlist did not run to its end: the routed rebuild of
-  the lockstep assumes the synthesized netlist's cell names, which the ECO's mixed
-  netlist breaks. On revision B's routed netlist 2,666 of 22,719 collapsed classes are
-  latent, 715 of them compare pins on state bits that are 0 in every run, which no step
-  of the comparator's own self-test can reach.
+* The released levels (`dfe`, `dfe_eco1`, `dfe_900`, `dfe_900b`) miss one line every two
+  cycles for write-heavy traffic: full-line writes alone take 3.000 cycles a line,
+  partial-line writes alone 6.000 cycles a transfer and three writes to one read 2.250
+  (`make throughput-mixes`, integration notes, section Throughput by level). Their RTL and
+  benches are locked, so their sign-off goal is judged on their own bench, whose only
+  throughput run is the mixed workload (1.481). ECO 2 carries the mend.
+* In ECO 2's bench the reads-alone run does not fail on the RTL before the mend: reads
+  alone were at 2.000 cycles a line there too.
+* ECO 2's goal of no latent comparator fault is not met. On the synthesized netlist of
+  f34e91d 28 of 11,438 faults stayed latent, none on a compare gate, OR tree or the
+  alarm's reduction: 13 in the multiplexer of the merge FIFO's head ahead of the line
+  registers, 7 in the quiet phase's own control, 2 on the pattern-start term, 1 on the core
+  reset's inverter, 3 window and parity terms and 2 from the closed loop, each with its
+  reason in run record 020. None has a derivation that the campaign checks. 16 faults of
+  the insert path make the bench fail with the alarm low. The campaign has not run on the
+  synthesis that carries the write path's mend, whose `dfe_lockstep` RTL is the same.
+* The campaign on ECO 2's routed netlist has not run. On revision B's routed netlist
+  2,666 of 22,719 collapsed classes are latent, 715 of them compare pins on state bits
+  that are 0 in every run, which no step of the comparator's own self-test can reach.
 * K5: DRC on ECO 2's layout has run on the default 91 of 451 windows only; the further
   draws (`make eco2-drc-seed`) have not run.
-* Mutant draws of seeds 1 and 2 on ECO 2 have not run; the default draw passed in run 24.
+* Mutant draws of seeds 1 and 2 on ECO 2 have not run; the default draw passed in run 26.
 * Release 1.4, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with all five
-  levels, has not run. CI with ECO 2's lock, design and bench checks passed 12 of 12 in
-  13.1 minutes on a clean clone of 92e11e4 with an empty HOME; the routed campaign's bad
-  case (`make revb-comparator-routed-case`) is not in CI, because it needs the routed
-  campaign first.
+  levels, has not run. CI runs ECO 2's lock, design and bench checks, its flow through placement with the proof of its placed netlist, and the throughput mixes of every level. The routed campaign's bad case
+  (`make revb-comparator-routed-case`) is not in CI, because it needs the routed campaign
+  first.
 * H1 on the released levels: releases 1.1 and 1.2 keep their comparator, whose static
   positions are flipped behind the compare. On the grade's netlist the comparator
   campaign, with its 213 unmodelled faults decided in closed loop, leaves 5,038 of
