@@ -2126,8 +2126,8 @@ line 20 cycles after its command.
      - 1.481
      - 1.035
 
-Two limits stop the write path. The write-data FIFO of ``dfe_be_link`` held five beats,
-and a write-buffer line was read only while at most three of them were reserved. A read
+Two limits stop revision B's write path. Its write-data FIFO of ``dfe_be_link`` holds five
+beats, and a write-buffer line is read only while at most three of them are reserved. A read
 taken in cycle ``t`` puts its beats on ``be_w`` in cycles ``t+5`` and ``t+6``, and its
 reservation ends as each beat is taken. When the next read is due, the reads of the
 three slots before it still hold two, two and one beats, so five beats must be reserved
@@ -2137,19 +2137,19 @@ at most five are reserved. Its pointers count to five and wrap. A pointer value 
 seven, which only a state outside reset can hold, writes no entry and reads entry 0, so that
 no read of the FIFO is undefined.
 
-The merge held one read-modify-write at a time: it took no old line from its last beat
-until step 7 of that line's merge, and the link's read-data register dropped ``be_rready``
-after each old beat until the beat had left, so the two old beats were two cycles apart.
-A read-modify-write took 12 cycles. ECO 2's merge has two old-line buffers, so that the
+Revision B's merge holds one read-modify-write at a time: it takes no old line from its last
+beat until step 7 of that line's merge, and the link's read-data register drops ``be_rready``
+after each old beat until the beat has left, so the two old beats are two cycles apart and
+a read-modify-write takes 12 cycles. ECO 2's merge has two old-line buffers, so that the
 next old line arrives while a merge runs, and reads the new data from the write buffer
 in the cycle of the old line's last beat when the read slot allows, or in the next read
 slot. Its merge reads stay four cycles apart, so that the steps of two merges never meet.
 The merge's single decoder serves the new beats at steps 5 and 6, so the intake takes no
 old beat then. A strobe word with an error reports its event at step 8, so the intake
 also pauses at step 7 in that case. A buffer takes the next beat 0 from step 7 of its
-merge, the cycle in which its last merged beat is written. The merge tells the link one cycle ahead
-whether it will take an old beat (``old_ready_next``), and ``be_rready`` stays high
-while the held beat leaves in that cycle. In steady state one read-modify-write
+merge, the cycle in which its last merged beat is written. The merge tells the link one
+cycle ahead whether it will take an old beat (``old_ready_next``), and ``be_rready``
+stays high while the held beat leaves in that cycle. In steady state one read-modify-write
 completes every four cycles, which takes exactly the write buffer's two read slots and
 two write slots of those four cycles.
 
@@ -2157,8 +2157,8 @@ The write and read credits (8 and 32), the lines held at once (33 and 50), the b
 a read-modify-write's final command, the BIST length and the alarm latency stay as they
 are. A merged word is still poisoned by the same rule, every decoded word still counts
 once, and the merge still reports at most one event per cycle. Its events come in the
-order in which the words are decoded, so the old words of a line can now be logged
-after the new words of the line before it.
+order in which the words are decoded, so the old words of a line can be logged after the
+new words of the line before it.
 
 .. list-table::
    :header-rows: 1
@@ -2173,10 +2173,10 @@ after the new words of the line before it.
      - 17,620
      - 18,774
 
-The link gains 580 flops (two beats of data, check bytes and last flags, and a bit more in
-each pointer) and the merge 574 net (the second old-line buffer, its line and address and
-the buffers' control, less the single buffer's line, address and busy registers). The 18,774 ``clk`` flops need 47
-scan chains of at most 400 beside the ``hclk`` chain, which the 48 scan ports allow, and
+The link gains 580 flops (two beats of data, check bytes and last flags, and one more bit
+in each pointer) and the merge 574 net (the second old-line buffer, its line and address
+and the buffers' control, less the single buffer's line, address and busy registers). The
+18,774 ``clk`` flops need 47 scan chains of at most 400 beside the ``hclk`` chain, which the 48 scan ports allow, and
 the longest chain holds 400 flops. The merge's read request now depends on the link's
 old-beat valid in the same cycle, through the write buffer's read select into the link's
 write-data reservation. Sign-off times that path with the rest.
