@@ -349,7 +349,7 @@ Open, or measured only in part:
   draws (`make eco2-drc-seed`) have not run.
 * Mutant draws of seeds 1 and 2 on ECO 2 have not run; the default draw passed in run 26.
 * Release 1.4, `make signoff SIGNOFF_FLAGS=--release` on a clean clone with all five
-  levels, has not run. CI runs ECO 2's lock, design and bench checks, its flow through placement with the proof of its placed netlist, and the throughput mixes of every level. The routed campaign's bad case
+  levels, has not run. The routed campaign's bad case
   (`make revb-comparator-routed-case`) is not in CI, because it needs the routed campaign
   first.
 * H1 on the released levels: releases 1.1 and 1.2 keep their comparator, whose static
@@ -428,7 +428,7 @@ Open, or measured only in part:
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration, safety and the hand-off views |
 | [runs/](runs/README.rst) | Run table and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and steps |
-| [eco/README.rst](eco/README.rst) | Functional ECO on the routed database of release 1.0: patch, targets, changed registers, the ECO stage, sign-off |
+| [eco/README.rst](eco/README.rst) | Functional ECO on the routed database of release 1.0: patch, targets, changed registers, the ECO stage, sign-off; ECO 2's patch, targets and sign-off |
 | [grade/design.json](grade/design.json), [signoff/dfe_900.toml](signoff/dfe_900.toml) | The 900 MHz speed grade's design description and sign-off configuration, whose plan is a section of the specification |
 | [revb/](revb/), [signoff/dfe_900b.toml](signoff/dfe_900b.toml), [flow/dfe_900b.tcl](flow/dfe_900b.tcl) | Revision B: its patch after ECO 1's, design description, deliberate bugs, sign-off configuration and level settings |
 
@@ -450,12 +450,12 @@ lock, design and bench checks, whose bench runs at 1.111 ns, and takes the grade
 through synthesis and placement with the gate, the proof against the RTL, the early
 sign-off and the floorplan and scan check, and `make ci-revb` runs revision B's lock,
 design and bench checks (its patched bench at 1.111 ns) and takes the revision through
-synthesis and placement with the gate and the proof against its RTL. It ends with a line
-of passed and failed steps. With an empty home folder it passed 11 of 11 steps on a
-clean clone of commit 407a12e in 12.7 minutes, with release 1.3's sign-off run (run 22)
-sharing the machine, and on a clean clone of 3596bca, alone on the machine, in 14.1
-minutes. Nothing left CI for the grade or the
-revision, because their steps run beside the others. The release's fault sample left CI earlier: `make
+synthesis and placement with the gate and the proof against its RTL, and `make ci-eco2`
+does the same for ECO 2. Last, `make throughput-mixes` measures every level's cycles per
+back-end transfer under ECO 2's throughput runs. It ends with a line of passed and failed
+steps. With an empty home folder it passed 13 of 13 steps on a clean clone of commit
+8089efe, alone on the machine, in 13.9 minutes. Nothing left CI for the grade, the
+revision or ECO 2, because their steps run beside the others. The release's fault sample left CI earlier: `make
 fault-sample` runs it, and it fails by design on the release RTL, whose latent
 comparator faults the ECO answers.
 
@@ -469,7 +469,7 @@ the speed grade from synthesis to GDS and its views in `build/dfe_900`, holds it
 layout to the floorplan and scan targets, proves its routed netlist equal to the RTL,
 runs the own checks and the views' checks on it and signs it off with
 `signoff/dfe_900.toml` (`make grade-signoff`, while `make grade` and `make grade-views`
-stop earlier), and last does the same for revision B in `build/dfe_900b`. `make grade-slack STAGE=4_place` (or `5_cts`, `6_global`, `6_final`) groups
+stop earlier), then does the same for revision B in `build/dfe_900b` and last for ECO 2 in `build/dfe_900b_eco2`. `make grade-slack STAGE=4_place` (or `5_cts`, `6_global`, `6_final`) groups
 the grade's failing setup endpoints by start and end unit. `make views`
 builds the hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC
 per mode, north and south pin orders, under `build/views`), and `make committed-views`
@@ -484,7 +484,9 @@ the testbench in the simulator, all outside CI.
 Revision B has the same targets under its own names: `make revb` (to GDS in
 `build/dfe_900b`), `make revb-views`, `make revb-signoff` (own checks and sign-off with
 `signoff/dfe_900b.toml`, the last step of `make signoff`) and `make revb-slack STAGE=...`
-with the comparator's paths watched. `make comparator-campaign` and `make
+with the comparator's paths watched. ECO 2 has them with the prefix `eco2` (`make eco2`,
+`make eco2-views`, `make eco2-signoff`), and `make throughput-mixes` writes the table of
+every level's mixes to `build/throughput/mixes.txt`. `make comparator-campaign` and `make
 revb-comparator-campaign` run the comparator's netlist campaign on the grade's and the
 revision's synthesized netlists (about 10 and 3 minutes on six jobs), and `make
 comparator-campaign-case` and `make revb-comparator-window-case` their bad cases. After
