@@ -371,8 +371,8 @@ counts as an uncorrectable word of the read path. The log
 (ERR_ADDR_LO, ERR_ADDR_HI, ERR_INFO) holds the most recent event, but a corrected
 event never overwrites a logged uncorrectable one until the UE flag is cleared. When
 several events come in one cycle, an uncorrectable one is logged first, then the read
-path before the merge, then the lowest word. The two beats of a line read are decoded
-in successive cycles, beat 0 first. The strobe word is logged as word 0.
+path before the merge, then the lowest word. The beats of a line read are decoded
+in order, beat 0 first. The strobe word is logged as word 0.
 
 ``fault_ecc_ce`` and ``fault_ecc_ue`` follow the CE and UE flags one cycle late. They
 stay high until cleared through FAULT_CLEAR or by a core reset, and a core reset
@@ -537,7 +537,8 @@ Performance
 
 Throughput is one line every two ``clk`` cycles, reads and writes combined, counted
 in DRAM line transfers (a read-modify-write is two), while the back end takes every
-command and beat at once. That is the sub-channel's 25.6 GB/s at 800 MHz, and 28.8
+command and beat at once and returns each read line within 40 cycles of its command.
+That is the sub-channel's 25.6 GB/s at 800 MHz, and 28.8
 GB/s in the 900 MHz grade (``dfe_900``), whose ports and cycle behaviour are the same.
 ``dfe_900b_eco2`` keeps it in any mix. The released levels (``dfe``, ``dfe_eco1``,
 ``dfe_900`` and ``dfe_900b``) keep it for reads alone and for the testbench's mixed
